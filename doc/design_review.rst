@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now in the specification
+and the test or run that covers it. Bench runs are named as in the testbench guide
+(``+test=NAME``). Rows S1 to S4 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - One proton per arm in crossing N. Both clusters stay open and are carried, so trigger word
+       N has no pair and the pair is reported late, split, or never.
+     - high
+     - Every cluster is reported with the crossing in which it opened. The last cluster of a
+       crossing only absorbs candidates of the next crossing (see S4).
+     - ``protons``: one proton per arm in every crossing, a pair straddling a crossing boundary,
+       an open cluster followed by empty crossings
+   * - R2
+     - Three true pairs of cost 1, one single-arm cluster per arm, their pair costs 40 or more,
+       unpaired cost 10. The best result (23, two unpaired) is not a full pairing, so the matcher
+       reports false vertices (82).
+     - high
+     - Pair cost capped at twice the unpaired cost, a capped pair reported as unpaired, two
+       missing clusters cost nothing, tie order fixed.
+     - Model against a brute-force search over all partial matchings; the case in ``protons``
+   * - R3
+     - Eight single-lane noise channels in the first two read cycles fill an 8-entry table, and a
+       four-lane proton in read cycle 3 is dropped. A channel-only key merges a second proton or a
+       noise hit on the channel into one mean.
+     - high
+     - 28-entry table keyed by channel and coincidence window with a lane mask. ``min_planes`` and
+       the slot limit apply after the last read cycle.
+     - ``protons``: noise early and a proton late, two protons on one channel, noise on the
+       proton's channel
+   * - R4
+     - Channel, 18-bit time and 8-bit width need 33 bits of a 32-bit word, and the 18-bit time
+       wraps every 32 crossings, so a mean across the wrap is 200 ns wrong.
+     - high
+     - The link carries 13-bit time and 7-bit width. The receiver adds the crossing's low five
+       bits, and time arithmetic is modulo 2^18 relative to the crossing's base.
+     - ``protons``: hits near both ends of a crossing with offsets across the wrap; ``skew`` runs
+       across crossing 4095 to 0
+   * - R5
+     - At 12 candidates the sort has 10 layers and the latency budget comes to 49 cycles.
+     - high
+     - Sort budget from its depth, matcher overlapped, 10 cycles after the last cluster. 39
+       cycles at 8 candidates, 45 at 12.
+     - RTL assertion of the 48-cycle bound in every run; ``workload`` prints the latency
+   * - R6
+     - A flipped header bit in one lane makes the others discard up to 1,024 crossings, and
+       with no lane locked no trigger word leaves.
+     - high
+     - The deskew keeps its own crossing number, marks a mismatched, late or bad lane missing,
+       discards one entry per cycle, and releases on its schedule with no lane joined.
+     - ``faults``: header flips of a low and a high bit, a lane that relocks after an outage,
+       every lane down
+   * - R7
+     - An accept of age 255 races the store write of its entry and returns crossing N+256 under
+       N's header. An accept after a reset returns old data.
+     - high
+     - Crossing number stored with each word, wait until written, compare on the read, valid map
+       cleared by core reset, decision on the data read.
+     - ``readout``: ages 250 to 256 under backpressure, an accept timed to the write, an accept
+       never written since reset
+   * - R8
+     - ``rst_cfg_n`` stops ``clk_cfg``, so no synchronous cfg reset happens, ``axi_bvalid``
+       stays high and a held accept is queued again and again.
+     - medium
+     - The divider is held only briefly at the start of a joint reset. Cfg ready and valid
+       outputs are forced low by the synchronized cfg reset.
+     - ``reset_cfg`` with AXI and accept transfers in flight and an access right after
+   * - R9
+     - A core reset with an arm idle leaves its clock gate closed, so the open cluster survives
+       the reset.
+     - medium
+     - Every clock gate is open while its domain's reset is asserted.
+     - ``reset_core`` with the arms idle, then traffic compared with the model
+   * - R10
+     - With every test clock multiplexer in the south centre, lane 0's clock runs about 400 um
+       before its first branch, giving 365 to 430 ps of insertion against 350 ps.
+     - medium
+     - Each lane's multiplexer and reset synchronizers sit in its own slot beside its clock pin.
+     - Insertion and skew report per lane clock after clock tree synthesis (not yet run)
+   * - R11
+     - ``accept_ready`` gated by a core-domain flop leaves 0.15 ns for the path.
+     - medium
+     - Each port's handshake is gated by a copy of the reset in the port's own domain.
+     - Port timing of ``accept_ready`` and the AXI outputs at the slow corner
+   * - R12
+     - A store (84 um) with the lane band (28 um) stacked needs a die at least 114 um tall.
+     - medium
+     - The lane band stops short of an east store column.
+     - Floorplan check at the first synthesis and at RTL freeze
+   * - R13
+     - With 12 words of skew the release moves about 40 cycles against the tracker bus, so a
+       one- or two-entry table has dropped the crossing's hypotheses.
+     - medium
+     - Table of four entries by full crossing number, an arrival window of 96 cycles, copy taken
+       when the matcher starts.
+     - ``tracker``: arrival swept across the window at 0 and 12 words of skew
+   * - R14
+     - A one-core-cycle pulse to the cfg side is lost between two ``clk_cfg`` edges, and a queue
+       pop can be lost until ``accept_ready`` sticks low.
+     - medium
+     - Core-to-cfg signals are levels held across a ``clk_cfg`` edge. The accept queue's pointers
+       stay on ``clk_cfg``, and the core asks for a pop with a toggle.
+     - ``readout`` and ``reset_all``: accepts on both core phases
+   * - R15
+     - A lane offset written between read cycles 3 and 4 corrects one crossing with two offsets.
+     - low
+     - The core copies the configuration at release and carries it with the crossing.
+     - ``config``: AXI writes during sustained traffic
+   * - R16
+     - With wander and synchronizer rounding, releases come 20 to 28 cycles apart and overrun a
+       unit with a 24-cycle interval.
+     - low
+     - Releases are never sooner than 24 cycles apart.
+     - ``skew`` with wander; ``workload`` measures the spacing of trigger words
+   * - R17
+     - Equal times in the sort and equal costs in the matcher have no stated winner.
+     - low
+     - The sort key ends in the slot number, and the lowest pairing and hypothesis win.
+     - ``protons``: equal-time and equal-cost cases
+   * - R18
+     - A crossing number that restarts at each orbit breaks addressing and age checks.
+     - medium
+     - The crossing number wraps at 4096.
+     - ``skew`` runs across 4095 to 0
+   * - S1
+     - With the release tied to the previous release, one late release delays every later one,
+       and a healthy early lane then overflows and drops one crossing in five.
+     - high
+     - Releases follow a fixed 24-cycle schedule. A joined lane that is not complete at its slot
+       is marked missing without delay, except for a short wait of up to 6 cycles for a lane whose
+       group is in progress. A lane leaves on lock loss or four missing releases.
+     - ``faults``: a silent lane while the others stay aligned; ``skew``
+   * - S2
+     - A lane more than one crossing later than the first joined lane always finds its head group
+       older than E and never joins, so alignment depends on lock order.
+     - high
+     - A locked lane that is late may hold the schedule once, for up to 48 cycles, until its
+       group for E is complete, and then joins.
+     - ``skew`` with the latest lane locking last
+   * - S3
+     - An asynchronously asserted reset clears a lane reader inside the setup window of its
+       flops while the shared deskew logic keeps running, so healthy lanes can be misaligned.
+     - high
+     - Every reset is synchronized for assertion and release, with an ordinary flop after each
+       synchronizer that drives the reset tree and the port gating.
+     - ``reset_lane`` and ``reset_all``
+   * - S4
+     - A cluster carried into the next crossing is matched against the wrong hypotheses, and the
+       two arms of one proton pair can be split between crossings.
+     - high
+     - Every cluster is reported with the crossing in which it opened. The carried cluster only
+       absorbs the next crossing's candidates within its window.
+     - ``protons``: clusters at the end of a crossing in both arms, and split across arms
