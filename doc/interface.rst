@@ -142,7 +142,11 @@ The AXI4-Lite ports are ``axi_awaddr[11:0]``, ``axi_awvalid``, ``axi_awready``,
 not used.
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0. In scan shift both are 1 and
-``clk_scan`` clocks every flop.
+``clk_scan`` clocks every flop, and every other data port is timed against ``clk_scan`` with
+2.0 ns in and out.
+
+Every input, clocks included, is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every output
+drives 4 fF, which covers a short wire to the neighbouring block's first cell.
 
 Reset gating of the ports
 -------------------------
@@ -256,7 +260,7 @@ register is written at that edge with ``axi_wstrb`` applied by byte, and ``axi_b
 the next cycle. A read is taken when ``axi_arvalid`` is high and no read response is pending, and
 ``axi_rvalid`` rises in the next cycle with the data. Both responses are held until their ready.
 A write to a read-only or unmapped address, or a read of an unmapped one, answers ``SLVERR``
-(``2'b10``) and changes nothing. Other accesses answer ``OKAY``.
+(``2'b10``) and changes nothing. Other accesses answer ``OKAY``. Address bits ``[1:0]`` are ignored.
 
 Accept. An accept is taken at a ``clk_cfg`` edge with ``accept_valid`` and ``accept_ready`` high.
 ``accept_ready`` is low while the four-entry queue is full.

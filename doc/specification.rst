@@ -163,7 +163,8 @@ Alignment and lock:
    that word as word 0 of a frame.
 2. Verify. Every eighth word after it is an expected header. A good header (sync and parity) at
    the offset adds one to the count, and four in a row lock the lane. Anything else returns to
-   hunt in the next cycle.
+   hunt in the next cycle, and the failing word is not searched again. The crossing numbers of
+   these headers are not compared with each other.
 3. Locked. The frame that begins with the fourth good header is the first one written. At each
    expected header a sync match clears the miss count and a sync mismatch adds one. Four misses
    in a row unlock the lane at that header, and that frame is not written.
@@ -186,6 +187,10 @@ written carries the dropped flag.
        ``[11:0]`` crossing number
    * - idle
      - ``[45:12]`` 0, ``[11:0]`` crossing number
+
+Bits ``[3:0]`` of a hit word and bits ``[30:0]`` of an idle word are ignored. A lane whose
+serial stream arrives k bits late, with the word boundary of the deserializer unchanged, is found
+at offset k.
 
 The 18-bit hit time is the crossing number's low five bits above the 13-bit time within the
 crossing. The crossing number in hit and idle records is the one of the frame's header.
@@ -227,6 +232,10 @@ when the synchronized write pointer is at least eight entries ahead of the read 
 discards its complete head group, one entry per cycle with no read, when its header is bad or
 its crossing is older than E. The read pointer never jumps.
 
+E is valid once it has been loaded from a lane's header, and a group counts as older than E only
+while E is valid. E stops being valid when no lane is locked. A lane that is not locked discards
+its complete groups, so that groups left from before an outage never block its buffer.
+
 A lane is joined, locked or neither. The release schedule is checked in every cycle in which the
 readers are idle and at least 24 cycles have passed since the last release. In that cycle each
 lane is classified, and the first matching row applies:
@@ -267,13 +276,16 @@ is late or silent is marked missing without delaying it. A ``WAIT`` re-phases th
 most 6 cycles, to follow one word of wander. A ``PAUSE`` happens at most once for each lane in
 each locked period, so that a lane up to 12 words later than those already joined can join
 whatever the lock order. A lane may pause from the moment it locks until it joins or until its
-pause runs out at 48 cycles.
+pause runs out at 48 cycles, and it keeps its pause while it discards an older group and reads
+the next header. A lane that leaves while still locked may pause once more. The classes are
+evaluated one cycle before the check that uses them.
 
 A joined lane leaves when its lock status drops or when it has been missing for four releases in
 a row. With no lane joined, the release of E happens at every scheduled check, with every lane
 marked missing, so every crossing gets a trigger word. In that state E is first loaded from the
 header of the lowest-numbered locked lane that has a good header, and the classes above are then
-taken against the loaded value.
+taken against the loaded value. The load may move E forwards or backwards, so at the first
+release after the load a crossing number can repeat or be skipped in the trigger words.
 
 Candidate builder
 -----------------
@@ -292,16 +304,19 @@ lane 0 first where order matters:
    ``|sd(time, reference)|`` is at most the coincidence window, and the entry's mask does not hold
    the hit's lane. The hit joins the lowest-numbered matching entry. Several hits of one cycle may
    join one entry, since they come from different lanes.
-2. A hit that matches no such entry is new. A new hit joins the lowest-numbered new leader of the
+2. A hit that matches no such entry is new. A new hit joins the lowest-numbered leader of the
    same cycle from a lower lane whose channel is equal and whose corrected time is within the
-   coincidence window of its own. A new hit that joins no leader is a leader.
+   coincidence window of its own. It can join only a leader, never another follower. A new hit
+   that joins no leader is a leader, and the differences of its followers are taken from it.
 3. The leaders of the cycle take the next free entries in lane order, each with its joined hits.
 
 The table cannot overflow, because an arm sees at most 28 hits in a crossing. After read cycle
-7, each entry whose lane mask has at least ``min_planes`` bits set is a candidate. Its planes
+7, each entry whose lane mask has at least ``min_planes`` bits set is a candidate (a
+``min_planes`` of 0 acts as 1, and 5 to 7 let no entry through). Its planes
 count ``n`` is the number of bits set, and its time is
 ``(reference + floor(S * R(n) / 4096)) mod 2^18``, where ``S`` is the sum of its lane differences
-and ``R(1..4)`` is 4096, 2048, 1366, 1024. Candidates fill the ``CANDIDATES`` slots in entry
+and ``R(1..4)`` is 4096, 2048, 1366, 1024. The floor rounds towards minus infinity. Lane
+offsets are unsigned. Candidates fill the ``CANDIDATES`` slots in entry
 order. Those beyond the last slot are counted as lost.
 
 Sorting network
@@ -331,7 +346,9 @@ the open cluster is closed. Every cluster is reported with the crossing in which
 last cluster of crossing c becomes the absorber for crossing c+1 only, with the first time of
 that cluster. It absorbs those candidates of c+1 that belong to the same proton, so that they do
 not open a second cluster, and it is never reported again. When the next crossing processed is
-not c+1, or crossing c had no cluster, there is no absorber. The first four clusters in order of
+not c+1, or crossing c had no cluster, there is no absorber. The absorber is the last cluster
+even when it was beyond the fourth and lost. The count of clusters formed includes lost ones and
+leaves out absorbed candidates. The first four clusters in order of
 closing go to the matcher and the store, and the rest are counted as lost.
 
 Vertex tap
@@ -407,7 +424,9 @@ Trigger word
 
 A pair field holds ``[19]`` arm-0 cluster valid, ``[18]`` paired, ``[17:16]`` the arm-1 cluster
 ``p(i)``, ``[15:13]`` the hypothesis of the raw cost when both clusters are valid (0 otherwise),
-and ``[12:0]`` the pair cost.
+and ``[12:0]`` the pair cost. For a missing arm-0 cluster the partner still comes from the
+winning pairing and the cost is ``U`` or 0. The hypothesis is also 0 when no hypothesis is valid.
+A hypothesis word that is found but holds no valid hypothesis leaves the no-hypotheses bit at 0.
 
 Stores and readout
 ------------------
@@ -415,7 +434,7 @@ Stores and readout
 In the cycle in which the trigger word is registered, each arm writes one 128-bit word into its
 ``fakeram_256x128`` at the crossing number modulo 256: ``[127:116]`` the crossing number and
 cluster ``k`` (0 to 3) at ``[115-29k:87-29k]``. A cluster record is ``[28]`` valid,
-``[27:10]`` first time, ``[9:6]`` size and ``[5:0]`` hits. A missing cluster is all zeros. A
+``[27:10]`` first time (the absolute 18-bit corrected time), ``[9:6]`` size and ``[5:0]`` hits. A missing cluster is all zeros. A
 256-bit valid map, cleared by core reset, marks the entries written since reset.
 
 Accepts enter a four-entry queue on ``clk_cfg``. The readout engine on ``clk_core`` takes the head

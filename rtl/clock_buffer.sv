@@ -1,0 +1,13 @@
+// Clock buffer
+
+module clock_buffer (
+  input  logic clock_in,
+  output logic clock_out
+);
+
+  BUFx4_ASAP7_75t_R u_cell (
+    .A(clock_in),
+    .Y(clock_out)
+  );
+
+endmodule
