@@ -302,6 +302,6 @@ Where requests meet
      - leaves. Its bit in ``trigger_word[115:108]`` is 1 from the first missed crossing on
    * - lane that locks
      - joins at the first release whose crossing its head group holds complete, after at most one
-       pause of up to 48 cycles
+       pause of up to 48 cycles while another lane is joined
    * - tracker hypothesis words for two crossings with equal low two bits inside the window
      - the later word replaces the earlier one

@@ -273,11 +273,14 @@ With any ``WAIT`` or ``PAUSE`` lane the release is held for a cycle. Otherwise E
 word, E becomes E+1 and the 24-cycle count restarts. Releases are therefore never closer than 24
 cycles, and once the lanes are aligned they follow a fixed 24-cycle schedule. A joined lane that
 is late or silent is marked missing without delaying it. A ``WAIT`` re-phases the schedule by at
-most 6 cycles, to follow one word of wander. A ``PAUSE`` happens at most once for each lane in
-each locked period, so that a lane up to 12 words later than those already joined can join
-whatever the lock order. A lane may pause from the moment it locks until it joins or until its
-pause runs out at 48 cycles, and it keeps its pause while it discards an older group and reads
-the next header. A lane that leaves while still locked may pause once more. The classes are
+most 6 cycles, to follow one word of wander. A lane pauses or joins only while E is valid. While another
+lane is joined, a lane may pause at most once in each locked period, so that a lane up to 12
+words later than those already joined can join whatever the lock order. A lane may pause from
+the moment it locks until it joins or until its pause runs out at 48 cycles, and it keeps its
+pause while it discards an older group and reads the next header. A release at which no lane is
+joined gives every locked lane its pause back, and a lane that leaves while still locked may
+pause once more. Without this, a lane left locked alone with its pause spent could stay one group
+behind E for good and never join. The classes are
 evaluated one cycle before the check that uses them.
 
 A joined lane leaves when its lock status drops or when it has been missing for four releases in

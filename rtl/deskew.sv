@@ -94,9 +94,14 @@ module deskew
   // - A lane that locks with an older group at its head discards it while it pauses. The pause is
   //   kept through the discard and the next peek (catching_up), because a release in that gap would
   //   leave the lane one group behind E at every later check.
-  // - A lane whose pause runs out is not read and pauses no more in this locked period. Its group
-  //   for E is then older and is discarded, and it joins only at a check that finds its group
-  //   complete.
+  // - A lane pauses or joins only against a loaded E. A pause against the value left from reset or
+  //   from before an outage holds every lane for the whole pause, because E cannot be loaded while
+  //   the count stands past the load point. The lanes are then left about three groups deep and
+  //   drop one frame in five for good.
+  // - A lane whose pause runs out is not read and pauses no more while another lane is joined.
+  //   Every release with no lane joined gives the pauses back. Without that, a lane left locked
+  //   alone with its pause spent can stay one group behind E for good, with the load point
+  //   always inside the discard of that group, and never join.
   // - Crossing numbers are compared modulo 4096 by subtraction, so E wraps from 4095 to 0 freely.
   //   A head group can never equal E by being 4096 crossings later, because the buffer holds four
   //   consecutive crossings and an unlocked lane drains what is left from before.
@@ -109,7 +114,6 @@ module deskew
   logic class_window;
   logic wait_open;
   logic [7:0] joined_q;
-  logic [7:0] pause_spent_q;
   logic [7:0][5:0] pause_count_q;
   logic [7:0] lane_match;
   logic [7:0] behind;
@@ -123,12 +127,12 @@ module deskew
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_match[lane] = lane_locked[lane] && head_known[lane] && head_good[lane] && head_equal[lane];
-      behind[lane] = catching_up[lane] || (head_known[lane] && head_good[lane] && ((head_equal[lane] && !head_complete[lane]) || head_older[lane]));
+      lane_match[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_equal[lane];
+      behind[lane] = expected_valid_q && (catching_up[lane] || (head_known[lane] && head_good[lane] && ((head_equal[lane] && !head_complete[lane]) || head_older[lane])));
       read_class[lane] = lane_match[lane] && head_complete[lane];
       wait_class[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane] && wait_open;
       discard_class[lane] = joined_q[lane] && lane_locked[lane] && head_known[lane] && head_good[lane] && head_complete[lane] && head_beyond_next[lane];
-      pause_class[lane] = !joined_q[lane] && lane_locked[lane] && !pause_spent_q[lane] && (pause_count_q[lane] < 6'(PAUSE_LIMIT)) && behind[lane];
+      pause_class[lane] = !joined_q[lane] && lane_locked[lane] && (pause_count_q[lane] < 6'(PAUSE_LIMIT)) && behind[lane];
     end
   end
 
@@ -186,8 +190,9 @@ module deskew
 
   // advance E at a release, or load it while no lane is joined
   // E means nothing until it has been loaded from a lane, so the readers discard groups older than
-  // E only after that. Otherwise a lane that locks alone loses every group to a free-running E
-  // before its header can be loaded, and never joins. E is forgotten when no lane is locked.
+  // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
+  // group to a free-running E before its header can be loaded, and never joins. E is forgotten
+  // when no lane is locked.
   assign load_now = (spacing_q == LOAD_POINT) && (joined_q == '0) && load_found;
 
   always_ff @(posedge clock) begin
@@ -215,29 +220,27 @@ module deskew
     if (reset) begin
       joined_q <= '0;
       missing_run_q <= '0;
-      pause_spent_q <= '0;
       pause_count_q <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (!lane_locked[lane] || lane_reset[lane]) begin
           joined_q[lane] <= 1'b0;
           missing_run_q[lane] <= '0;
-          pause_spent_q[lane] <= 1'b0;
           pause_count_q[lane] <= '0;
         end else if (release_now) begin
           if (read_now[lane]) begin
             joined_q[lane] <= 1'b1;
             missing_run_q[lane] <= '0;
-            pause_spent_q[lane] <= 1'b1;
           end else if (joined_q[lane]) begin
             joined_q[lane] <= missing_run_q[lane] != 2'(MISS_LIMIT - 1);
             missing_run_q[lane] <= missing_run_q[lane] + 2'd1;
             // A lane that leaves while still locked may pause once more, or a lane that has drifted
             // later than the schedule could never join again.
             if (missing_run_q[lane] == 2'(MISS_LIMIT - 1)) begin
-              pause_spent_q[lane] <= 1'b0;
               pause_count_q[lane] <= '0;
             end
+          end else if (joined_q == '0) begin
+            pause_count_q[lane] <= '0;
           end
         end else if (class_window && pause_class[lane]) begin
           pause_count_q[lane] <= pause_count_q[lane] + 6'd1;
