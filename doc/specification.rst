@@ -366,12 +366,12 @@ crossing number. Core reset clears the tags' valid bits.
 
 When the matcher starts on crossing c it takes the entry at ``c[1:0]``. When that entry is not
 valid or its tag is not c, the crossing has no hypotheses and its trigger word says so. Take
-``M(c)`` as the cycle in which the matcher starts on c. Hypotheses for c are used when their word
-is on the first tracker stage no later than ``M(c) - 1`` and later than ``M(c) - 97``, because the
-word for c+4 arrives 96 cycles after the word for c. Release moves by about 40 cycles against
-the tracker bus with 12 words of skew and wander, so the merger must put the word for c on the
-bus in a window of 56 cycles that ends 1 cycle before ``M(c)``. In this design ``M(c)`` is 28
-cycles after the release of c.
+``M(c)`` as the cycle in which the matcher starts on c, which is 15 cycles before the trigger word
+of c leaves. Hypotheses for c are used when their word is on the first tracker stage no later
+than ``M(c) - 1`` and later than ``M(c) - 97``, because the word for c+4 arrives 96 cycles after
+the word for c. Release moves by about 40 cycles against the tracker bus with 12 words of skew
+and wander, so the merger must put the word for c on the bus in a window of 56 cycles that ends
+1 cycle before ``M(c)``.
 
 Matcher
 -------
@@ -466,25 +466,26 @@ Latency and throughput
    * - release to the last record registered in the builder
      - 10
    * - candidate builder after the last record
-     - 3
+     - 4
    * - sorting network (6 layers, two a cycle, and an output register)
      - 4
    * - clusterer (one candidate a cycle, and two)
      - 10
-   * - matcher after the last cluster closes
-     - 10
-   * - trigger word and output register
-     - 2
+   * - matcher (one hypothesis a cycle, then the assignment)
+     - 14
+   * - trigger word register
+     - 1
    * - total
-     - 39
+     - 43
 
-The central trigger's budget is 48 cycles, so 9 cycles are left, of which 2 are the required
-margin. At ``CANDIDATES`` = 12 the sort has 10 layers (6 cycles) and the clusterer 14, for a total
-of 45. An assertion in the RTL checks the bound on every released crossing.
+The central trigger's budget is 48 cycles, so 5 cycles are left, of which 2 are the required
+margin. The matcher scores one hypothesis a cycle for all 16 pairs, which takes 4 cycles more
+than scoring two but halves its area. At ``CANDIDATES`` = 6 the sort has 6 layers (4 cycles) and
+the clusterer 8, for a total of 41. At 12 the total would be 49, so ``CANDIDATES`` above 10 needs
+two hypotheses a cycle. An assertion in the RTL checks the bound on every released crossing.
 
 Every unit accepts a new crossing at least every 24 cycles: the readers take 8, the builder 10,
-the sort 1, the clusterer ``CANDIDATES`` + 2, the matcher 1 (it is pipelined) and the trigger
-output 1. Releases are at least 24 cycles apart, so the block sustains one crossing every 24
+the sort 1, the clusterer ``CANDIDATES`` + 2, the matcher 15 and the trigger output 1. Releases are at least 24 cycles apart, so the block sustains one crossing every 24
 cycles.
 
 Configuration
