@@ -82,10 +82,3 @@ set_false_path -hold -from $write_gray -to $write_sync
 set_false_path -hold -from $read_gray -to $read_sync
 set_false_path -hold -from $lock_flop -to $lock_sync
 
-# scan ports
-# scan_en = 0 deselects every flop's scan input, so scan_in reaches nothing in this mode.
-set_false_path -from [get_ports scan_in*]
-# scan_out only repeats the last flop of each chain, which functional paths already time.
-set_false_path -to [get_ports scan_out*]
-# test_mode = 0 deselects clk_scan at every clock multiplexer.
-set_false_path -from [get_ports clk_scan]

@@ -23,7 +23,7 @@ Parameters and widths
      - Value
      - Meaning
    * - ``CANDIDATES``
-     - 8 (6 to 12 allowed)
+     - 6 (6 to 12 allowed, set from the first synthesis)
      - candidate slots per arm and crossing
    * - ``LANES``
      - 8

@@ -3,7 +3,7 @@
 package toulonet_pkg;
 
   // sizes
-  localparam int CANDIDATES = 8;
+  localparam int CANDIDATES = 6;
   localparam int LANES = 8;
   localparam int ARM_LANES = 4;
   localparam int CLUSTERS = 4;
