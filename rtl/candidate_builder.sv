@@ -23,6 +23,7 @@ module candidate_builder
 
   localparam int ENTRIES = TABLE_ENTRIES;
   localparam int LANES_PER_ARM = ARM_LANES;
+  localparam int CYCLES = ENTRIES / LANES_PER_ARM;
 
   // crossing settings
   tag_t tag_q;
@@ -32,6 +33,8 @@ module candidate_builder
   logic [LANES_PER_ARM-1:0][11:0] low_bias_q;
   logic [LANES_PER_ARM-1:0][11:0] high_bias_q;
   logic [LANES_PER_ARM-1:0][LANES_PER_ARM-1:0][11:0] pair_bias_q;
+  logic [17:0] window_negative_q;
+  logic [29:0] window_double_negative_q;
   logic [9:0] window_double;
 
   assign window_double = {window_q, 1'b0};
@@ -41,6 +44,8 @@ module candidate_builder
     if (release_valid) begin
       tag_q <= release_tag;
       window_q <= release_config.coincidence_window;
+      window_negative_q <= 18'd0 - {9'd0, release_config.coincidence_window};
+      window_double_negative_q <= 30'd0 - {20'd0, release_config.coincidence_window, 1'b0};
       qualify_q[0] <= 1'b0;
       for (int m = 1; m < 16; m++) begin
         qualify_q[m] <= (3'(m[0]) + 3'(m[1]) + 3'(m[2]) + 3'(m[3])) >= release_config.min_planes;
@@ -51,7 +56,7 @@ module candidate_builder
                          {3'd0, release_config.coincidence_window};
         high_bias_q[l] <= {3'd0, release_config.coincidence_window} -
                           {2'd0, release_config.lane_offset[LANES_PER_ARM*ARM+l]};
-        for (int j = 0; j < LANES_PER_ARM; j++) begin
+        for (int j = 0; j < l; j++) begin
           pair_bias_q[j][l] <= {2'd0, release_config.lane_offset[LANES_PER_ARM*ARM+j]} -
                                {2'd0, release_config.lane_offset[LANES_PER_ARM*ARM+l]} +
                                {3'd0, release_config.coincidence_window};
@@ -63,8 +68,8 @@ module candidate_builder
   // hits of one read cycle
   // A hit matches a reference inside the modular interval from its corrected time minus the window to
   // its corrected time plus the window. Both bounds and a flag for an interval that wraps around zero
-  // are formed here, so that the table compares a reference against two bounds. The flag comes from
-  // the signs of the unreduced sums, so that no compare follows the adders.
+  // are formed here, the flag from the signs of the unreduced sums, so that no compare follows the
+  // adders.
   logic [LANES_PER_ARM-1:0] hit;
   logic [LANES_PER_ARM-1:0][6:0] hit_channel;
   logic [LANES_PER_ARM-1:0][17:0] hit_time;
@@ -89,8 +94,10 @@ module candidate_builder
         hit_wrap[l] = hit_low[l][19] || (!hit_high[l][19] && hit_high[l][18]);
       end
     end
-    for (int j = 0; j < LANES_PER_ARM; j++) begin
-      for (int l = 0; l < LANES_PER_ARM; l++) begin
+    pair_distance = '0;
+    pair_near = '0;
+    for (int l = 1; l < LANES_PER_ARM; l++) begin
+      for (int j = 0; j < l; j++) begin
         pair_distance[j][l] = hit_time[l] - hit_time[j] + {{6{pair_bias_q[j][l][11]}}, pair_bias_q[j][l]};
         pair_near[j][l] = (hit_channel[j] == hit_channel[l]) && (pair_distance[j][l][17:10] == 8'd0) &&
                           (pair_distance[j][l][9:0] <= window_double);
@@ -106,7 +113,7 @@ module candidate_builder
   logic [LANES_PER_ARM-1:0][17:0] high_q;
   logic [LANES_PER_ARM-1:0] wrap_q;
   logic [LANES_PER_ARM-1:0][LANES_PER_ARM-1:0] pair_near_q;
-  logic [ENTRIES/LANES_PER_ARM-1:0] cycle_q;
+  logic [CYCLES-1:0] cycle_q;
   logic final_q;
 
   always_ff @(posedge clock) begin
@@ -123,7 +130,7 @@ module candidate_builder
     channel_q <= hit_channel;
     pair_near_q <= pair_near;
     wrap_q <= hit_wrap;
-    for (int c = 0; c < ENTRIES / LANES_PER_ARM; c++) begin
+    for (int c = 0; c < CYCLES; c++) begin
       cycle_q[c] <= record_index == 3'(c + 1);
     end
     for (int l = 0; l < LANES_PER_ARM; l++) begin
@@ -136,37 +143,31 @@ module candidate_builder
   // table
   // An entry is numbered by the read cycle and the lane of its leader, 4 * (cycle - 1) + lane. The
   // leaders of a cycle then stand in lane order after those of earlier cycles, which is the order of
-  // taking the next free entries, and entries that no leader took stay empty. This keeps the count of
-  // leaders out of the update loop.
+  // taking the next free entries, and entries that no leader took stay empty.
   //
-  // Each lane keeps the low ten bits of its corrected time instead of its difference from the
-  // reference. The difference is at most the window, below 512, so it is recovered exactly at the end
-  // as (time - reference + window) mod 1024 - window, and every lane has a single write source.
+  // The hits of a read cycle are compared with the references one cycle before the table update, and
+  // every hit writes its channel and corrected time into its own entry in that cycle, whether or not
+  // it becomes a leader. The next read cycle then compares against the entries of this one, and the
+  // update loop keeps only the masks: match, priority pick, leaders and the mask write.
+  //
+  // Each lane keeps the low ten bits of its corrected time plus the window instead of its difference
+  // from the reference. The difference is at most the window, below 512, so it is recovered exactly
+  // at the end as (time + window - reference) mod 1024 - window.
   logic gated_clock;
   logic [ENTRIES-1:0][6:0] entry_channel_q;
   logic [ENTRIES-1:0][17:0] entry_reference_q;
   logic [ENTRIES-1:0][LANES_PER_ARM-1:0] entry_mask_q;
   logic [ENTRIES-1:0][LANES_PER_ARM-1:0][9:0] entry_time_q;
+  logic [ENTRIES-1:0] entry_qualified_q;
+  logic [LANES_PER_ARM-1:0] table_hit_q;
 
-  // open the gate for a clear, a read cycle with hits, or reset
+  // open the gate for a clear, a read cycle with hits in either stage, or reset
   clock_gate u_table_gate (
     .clock(clock),
-    .enable(reset || release_valid || (|hit_q)),
+    .enable(reset || release_valid || (|hit_q) || (|table_hit_q)),
     .test_enable(scan_en),
     .gated_clock(gated_clock)
   );
-
-  // lowest set flag, through a prefix OR
-  function automatic logic [ENTRIES-1:0] first_set(input logic [ENTRIES-1:0] flags);
-    logic [ENTRIES-1:0] prefix;
-    prefix = flags;
-    for (int step = 1; step < ENTRIES; step = step * 2) begin
-      for (int e = ENTRIES - 1; e >= step; e--) begin
-        prefix[e] = prefix[e] || prefix[e-step];
-      end
-    end
-    return flags & ~{prefix[ENTRIES-2:0], 1'b0};
-  endfunction
 
   // compare two times with a tree of greater and equal terms
   function automatic logic greater(input logic [17:0] a, input logic [17:0] b);
@@ -192,7 +193,79 @@ module candidate_builder
     return above[0];
   endfunction
 
-  // match hits against entries of earlier cycles
+  // compare hits with the references of earlier read cycles
+  logic [LANES_PER_ARM-1:0][ENTRIES-1:0] near;
+
+  for (genvar l = 0; l < LANES_PER_ARM; l++) begin : g_lane
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic above;
+      logic below;
+      logic in_window;
+
+      assign above = !greater(low_q[l], entry_reference_q[e]);
+      assign below = !greater(entry_reference_q[e], high_q[l]);
+      assign in_window = wrap_q[l] ? (above || below) : (above && below);
+      assign near[l][e] = (entry_channel_q[e] == channel_q[l]) && in_window;
+    end
+  end
+
+  logic [LANES_PER_ARM-1:0][ENTRIES-1:0] near_q;
+  logic [LANES_PER_ARM-1:0][9:0] table_time_q;
+  logic [LANES_PER_ARM-1:0][LANES_PER_ARM-1:0] table_pair_q;
+  logic [CYCLES-1:0] table_cycle_q;
+  logic table_final_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      table_hit_q <= '0;
+      table_final_q <= 1'b0;
+    end else begin
+      table_hit_q <= hit_q;
+      table_final_q <= final_q;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    near_q <= near;
+    table_pair_q <= pair_near_q;
+    table_cycle_q <= cycle_q;
+    for (int l = 0; l < LANES_PER_ARM; l++) begin
+      table_time_q[l] <= high_q[l][9:0];
+    end
+  end
+
+  // write each hit's channel and reference into its own entry
+  always_ff @(posedge gated_clock) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (cycle_q[e/LANES_PER_ARM] && hit_q[e%LANES_PER_ARM]) begin
+        entry_channel_q[e] <= channel_q[e%LANES_PER_ARM];
+        entry_reference_q[e] <= corrected_q[e%LANES_PER_ARM];
+      end
+    end
+  end
+
+  // lowest set flag, from the flags of earlier read cycles and of lower lanes in the same cycle
+  function automatic logic [ENTRIES-1:0] first_set(input logic [ENTRIES-1:0] flags);
+    logic [CYCLES-1:0] cycle_any;
+    logic [ENTRIES-1:0] result;
+    for (int c = 0; c < CYCLES; c++) begin
+      cycle_any[c] = |flags[LANES_PER_ARM*c +: LANES_PER_ARM];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic earlier;
+      earlier = 1'b0;
+      for (int c = 0; c < e / LANES_PER_ARM; c++) begin
+        earlier = earlier || cycle_any[c];
+      end
+      for (int k = LANES_PER_ARM * (e / LANES_PER_ARM); k < e; k++) begin
+        earlier = earlier || flags[k];
+      end
+      result[e] = flags[e] && !earlier;
+    end
+    return result;
+  endfunction
+
+  // match hits against entries that hold no hit of their lane yet
   logic [LANES_PER_ARM-1:0][ENTRIES-1:0] match;
   logic [LANES_PER_ARM-1:0][ENTRIES-1:0] join_entry;
   logic [LANES_PER_ARM-1:0] matched;
@@ -200,14 +273,7 @@ module candidate_builder
   always_comb begin
     for (int l = 0; l < LANES_PER_ARM; l++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        logic above;
-        logic below;
-        logic in_window;
-        above = !greater(low_q[l], entry_reference_q[e]);
-        below = !greater(entry_reference_q[e], high_q[l]);
-        in_window = wrap_q[l] ? (above || below) : (above && below);
-        match[l][e] = hit_q[l] && (entry_mask_q[e] != '0) && !entry_mask_q[e][l] &&
-                      (entry_channel_q[e] == channel_q[l]) && in_window;
+        match[l][e] = table_hit_q[l] && near_q[l][e] && (entry_mask_q[e] != '0) && !entry_mask_q[e][l];
       end
       join_entry[l] = first_set(match[l]);
       matched[l] = |match[l];
@@ -229,12 +295,12 @@ module candidate_builder
       leader_table[f] = '0;
       for (int l = 0; l < LANES_PER_ARM; l++) begin
         for (int j = 0; j < l; j++) begin
-          follows_table[f][l][j] = f[l] && leader_table[f][j] && pair_near_q[j][l] && !(|follows_table[f][l]);
+          follows_table[f][l][j] = f[l] && leader_table[f][j] && table_pair_q[j][l] && !(|follows_table[f][l]);
         end
         leader_table[f][l] = f[l] && !(|follows_table[f][l]);
       end
     end
-    fresh = hit_q & ~matched;
+    fresh = table_hit_q & ~matched;
     leader = leader_table[fresh];
     follows = follows_table[fresh];
   end
@@ -242,10 +308,11 @@ module candidate_builder
   // lanes that each entry takes in this cycle
   logic [ENTRIES-1:0] create;
   logic [ENTRIES-1:0][LANES_PER_ARM-1:0] member;
+  logic [ENTRIES-1:0][LANES_PER_ARM-1:0] mask_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      create[e] = cycle_q[e/LANES_PER_ARM] && leader[e%LANES_PER_ARM];
+      create[e] = table_cycle_q[e/LANES_PER_ARM] && leader[e%LANES_PER_ARM];
       for (int k = 0; k < LANES_PER_ARM; k++) begin
         member[e][k] = join_entry[k][e];
       end
@@ -254,67 +321,76 @@ module candidate_builder
         member[e][k] = member[e][k] || (create[e] && follows[k][e%LANES_PER_ARM]);
       end
     end
+    mask_next = entry_mask_q | member;
   end
 
-  // write entries
+  // write masks, qualification and lane times
+  // A lane time is written while the lane is not yet in the entry, whether or not the hit joins, and
+  // it is read only once the mask bit is set.
   always_ff @(posedge gated_clock) begin
     if (reset || release_valid) begin
       entry_mask_q <= '0;
+      entry_qualified_q <= '0;
     end else begin
-      entry_mask_q <= entry_mask_q | member;
+      entry_mask_q <= mask_next;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_qualified_q[e] <= qualify_q[mask_next[e]];
+      end
     end
   end
 
-  // Write channel, reference and lane times whether or not the hit takes the entry, so that only the
-  // mask waits for the match result. An entry without mask bits is empty, and a lane time is read only
-  // once its mask bit is set.
   always_ff @(posedge gated_clock) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (cycle_q[e/LANES_PER_ARM] && hit_q[e%LANES_PER_ARM]) begin
-        entry_channel_q[e] <= channel_q[e%LANES_PER_ARM];
-        entry_reference_q[e] <= corrected_q[e%LANES_PER_ARM];
-      end
       for (int k = 0; k < LANES_PER_ARM; k++) begin
-        if (hit_q[k] && !entry_mask_q[e][k]) begin
-          entry_time_q[e][k] <= corrected_q[k][9:0];
+        if (table_hit_q[k] && !entry_mask_q[e][k]) begin
+          entry_time_q[e][k] <= table_time_q[k];
         end
       end
     end
   end
 
-  // qualify entries and rank them in entry order
-  function automatic logic [ENTRIES-1:0][4:0] count_before(input logic [ENTRIES-1:0] flags);
-    logic [ENTRIES-1:0][4:0] prefix;
-    for (int e = 0; e < ENTRIES; e++) begin
-      prefix[e] = 5'(flags[e]);
-    end
-    for (int step = 1; step < ENTRIES; step = step * 2) begin
-      for (int e = ENTRIES - 1; e >= step; e--) begin
-        prefix[e] = prefix[e] + prefix[e-step];
-      end
-    end
-    for (int e = ENTRIES - 1; e > 0; e--) begin
-      prefix[e] = prefix[e-1];
-    end
-    prefix[0] = 5'd0;
-    return prefix;
-  endfunction
-
+  // rank qualified entries in entry order
+  // The rank of an entry is the count of qualified entries in earlier read cycles plus those of lower
+  // lanes in its own cycle. Each slot compares the decoded count of earlier cycles against the slot
+  // number less the local count, so that no adder follows the cycle counts.
   logic finish_q;
-  logic [ENTRIES-1:0] qualified;
-  logic [ENTRIES-1:0][4:0] position;
+  logic [CYCLES-1:0][2:0] cycle_count;
+  logic [CYCLES-1:0][4:0] earlier;
+  logic [CYCLES-1:0][CANDIDATES-1:0] earlier_is;
+  logic [ENTRIES-1:0][1:0] local_rank;
   logic [4:0] qualified_count;
   logic [CANDIDATES-1:0][ENTRIES-1:0] pick;
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      qualified[e] = qualify_q[entry_mask_q[e]];
+    for (int c = 0; c < CYCLES; c++) begin
+      logic [1:0] below;
+      cycle_count[c] = 3'd0;
+      below = 2'd0;
+      for (int l = 0; l < LANES_PER_ARM; l++) begin
+        local_rank[LANES_PER_ARM*c+l] = below;
+        below = below + 2'(entry_qualified_q[LANES_PER_ARM*c+l]);
+        cycle_count[c] = cycle_count[c] + 3'(entry_qualified_q[LANES_PER_ARM*c+l]);
+      end
     end
-    position = count_before(qualified);
-    qualified_count = position[ENTRIES-1] + 5'(qualified[ENTRIES-1]);
+    for (int c = 0; c < CYCLES; c++) begin
+      earlier[c] = 5'd0;
+      for (int k = 0; k < c; k++) begin
+        earlier[c] = earlier[c] + {2'd0, cycle_count[k]};
+      end
+      for (int v = 0; v < CANDIDATES; v++) begin
+        earlier_is[c][v] = earlier[c] == 5'(v);
+      end
+    end
+    qualified_count = earlier[CYCLES-1] + {2'd0, cycle_count[CYCLES-1]};
     for (int s = 0; s < CANDIDATES; s++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        pick[s][e] = (e >= s) && qualified[e] && (position[e] == 5'(s));
+        pick[s][e] = 1'b0;
+        for (int k = 0; k < LANES_PER_ARM; k++) begin
+          if (k <= s && k <= e % LANES_PER_ARM) begin
+            pick[s][e] = pick[s][e] ||
+                         (entry_qualified_q[e] && (local_rank[e] == 2'(k)) && earlier_is[e/LANES_PER_ARM][s-k]);
+          end
+        end
       end
     end
   end
@@ -328,7 +404,7 @@ module candidate_builder
       finish_q <= 1'b0;
       picked_q <= 1'b0;
     end else begin
-      finish_q <= final_q;
+      finish_q <= table_final_q;
       picked_q <= finish_q;
     end
   end
@@ -339,7 +415,7 @@ module candidate_builder
   end
 
   // gather each slot and add its lane differences in carry-save form
-  // A lane's difference plus the window is (time - reference + window) mod 1024, from 0 to 2W.
+  // A lane value is the difference plus the window, (time + window - reference) mod 1024.
   logic [CANDIDATES-1:0] slot_valid;
   logic [CANDIDATES-1:0][17:0] slot_reference;
   logic [CANDIDATES-1:0][2:0] slot_planes;
@@ -373,7 +449,7 @@ module candidate_builder
         value[l] = '0;
         if (mask[l]) begin
           slot_planes[s] = slot_planes[s] + 3'd1;
-          value[l][9:0] = times[l] - reference[9:0] + {1'b0, window_q};
+          value[l][9:0] = times[l] - reference[9:0];
         end
       end
 
@@ -423,15 +499,13 @@ module candidate_builder
   always_comb begin
     for (int s = 0; s < CANDIDATES; s++) begin
       logic three;
-      logic [29:0] base;
       logic [29:0] correction;
       logic [1:0][29:0] shifted;
       logic [1:0][5:0][29:0] thirds;
       logic [29:0] total;
 
       three = slot_planes_q[s] == 3'd3;
-      base = {slot_reference_q[s] - {9'd0, window_q}, 12'd0};
-      correction = three ? 30'd0 - {19'd0, window_q, 1'b0} : 30'd0;
+      correction = three ? window_double_negative_q : 30'd0;
       for (int x = 0; x < 2; x++) begin
         logic [12:0] part;
         part = (x == 0) ? slot_sum_q[s] : slot_carry_q[s];
@@ -448,7 +522,7 @@ module candidate_builder
         thirds[x][4] = three ? {9'd0, part, 8'd0} : 30'd0;
         thirds[x][5] = three ? {7'd0, part, 10'd0} : 30'd0;
       end
-      total = base + correction + shifted[0] + shifted[1] +
+      total = {slot_reference_q[s], 12'd0} + {window_negative_q, 12'd0} + correction + shifted[0] + shifted[1] +
               thirds[0][0] + thirds[0][1] + thirds[0][2] + thirds[0][3] + thirds[0][4] + thirds[0][5] +
               thirds[1][0] + thirds[1][1] + thirds[1][2] + thirds[1][3] + thirds[1][4] + thirds[1][5];
 
