@@ -22,15 +22,19 @@ module sorting_network
 
   // The key is the invalid flag, the relative time with its sign bit inverted, and the slot, so that
   // keys never tie. The upper time bits travel unchanged beside the key.
-  localparam int KEY_BITS = 1 + 18 + ORDER;
-
   typedef struct packed {
     logic invalid;
     logic [17:0] order_time;
     logic [ORDER-1:0] slot;
+  } key_t;
+
+  typedef struct packed {
+    key_t key;
     logic [2:0] planes;
     logic [4:0] time_high;
   } item_t;
+
+  localparam int KEY_BITS = $bits(key_t);
 
   // merge size and compare distance of a layer
   function automatic int layer_span(input int layer);
@@ -87,7 +91,7 @@ module sorting_network
   endfunction
 
   // compare keys with a tree of greater and equal terms
-  function automatic logic key_greater(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
+  function automatic logic key_greater(input key_t a, input key_t b);
     logic [KEY_BITS-1:0] greater;
     logic [KEY_BITS-1:0] equal;
     int count;
@@ -115,15 +119,15 @@ module sorting_network
 
   always_ff @(posedge clock) begin
     for (int s = 0; s < WIDTH; s++) begin
-      entry_q[s].invalid <= 1'b1;
-      entry_q[s].order_time <= '1;
-      entry_q[s].slot <= ORDER'(s);
+      entry_q[s].key.invalid <= 1'b1;
+      entry_q[s].key.order_time <= '1;
+      entry_q[s].key.slot <= ORDER'(s);
       entry_q[s].planes <= 3'd0;
       entry_q[s].time_high <= 5'd0;
       if (s < CANDIDATES) begin
-        entry_q[s].invalid <= !in_candidates[s].valid;
-        entry_q[s].order_time[12:0] <= in_candidates[s].time_value[12:0];
-        entry_q[s].order_time[17:13] <= in_candidates[s].time_value[17:13] - in_tag.crossing[4:0] + 5'b10000;
+        entry_q[s].key.invalid <= !in_candidates[s].valid;
+        entry_q[s].key.order_time[12:0] <= in_candidates[s].time_value[12:0];
+        entry_q[s].key.order_time[17:13] <= in_candidates[s].time_value[17:13] - in_tag.crossing[4:0] + 5'b10000;
         entry_q[s].planes <= in_candidates[s].planes;
         entry_q[s].time_high <= in_candidates[s].time_value[17:13];
       end
@@ -154,7 +158,7 @@ module sorting_network
     for (genvar p = 0; p < WIDTH; p++) begin : g_first_layer
       if (partner(FIRST, p) > p) begin : g_lower
         logic swap;
-        assign swap = key_greater(source[p][$bits(item_t)-1-:KEY_BITS], source[partner(FIRST, p)][$bits(item_t)-1-:KEY_BITS]);
+        assign swap = key_greater(source[p].key, source[partner(FIRST, p)].key);
         assign swap_first[p] = swap;
       end else if (partner(FIRST, p) < p) begin : g_upper
         assign swap_first[p] = g_first_layer[partner(FIRST, p)].g_lower.swap;
@@ -172,10 +176,10 @@ module sorting_network
         logic [3:0] outcome;
         logic swap;
 
-        assign outcome[0] = key_greater(source[LOW][$bits(item_t)-1-:KEY_BITS], source[HIGH][$bits(item_t)-1-:KEY_BITS]);
-        assign outcome[1] = key_greater(source[LOW][$bits(item_t)-1-:KEY_BITS], source[partner(FIRST, HIGH)][$bits(item_t)-1-:KEY_BITS]);
-        assign outcome[2] = key_greater(source[partner(FIRST, LOW)][$bits(item_t)-1-:KEY_BITS], source[HIGH][$bits(item_t)-1-:KEY_BITS]);
-        assign outcome[3] = key_greater(source[partner(FIRST, LOW)][$bits(item_t)-1-:KEY_BITS], source[partner(FIRST, HIGH)][$bits(item_t)-1-:KEY_BITS]);
+        assign outcome[0] = key_greater(source[LOW].key, source[HIGH].key);
+        assign outcome[1] = key_greater(source[LOW].key, source[partner(FIRST, HIGH)].key);
+        assign outcome[2] = key_greater(source[partner(FIRST, LOW)].key, source[HIGH].key);
+        assign outcome[3] = key_greater(source[partner(FIRST, LOW)].key, source[partner(FIRST, HIGH)].key);
         assign swap = outcome[{swap_first[LOW], swap_first[HIGH]}];
         assign result[p] = swap ? middle[HIGH] : middle[LOW];
       end else if (partner(SECOND, p) < p) begin : g_upper
@@ -219,8 +223,8 @@ module sorting_network
   // The last register of the network is the output register.
   always_comb begin
     for (int s = 0; s < CANDIDATES; s++) begin
-      out_candidates[s].valid = !sorted[s].invalid;
-      out_candidates[s].time_value = {sorted[s].time_high, sorted[s].order_time[12:0]};
+      out_candidates[s].valid = !sorted[s].key.invalid;
+      out_candidates[s].time_value = {sorted[s].time_high, sorted[s].key.order_time[12:0]};
       out_candidates[s].planes = sorted[s].planes;
     end
   end
