@@ -1,0 +1,40 @@
+# Toulonet-PUD detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $flow_dir/3_1_global_place.odb
+read_timing_setup
+estimate_parasitics -placement
+
+# repair slew, capacitance and fanout
+repair_design
+set tie_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^TIE(HI|LO)x1_ASAP7_75t_} [$master getName]] && \
+        [string match *_[lindex $vt_order 0] [$master getName]]} {
+      lappend tie_cells [$master getName]
+    }
+  }
+}
+foreach tie_cell $tie_cells {
+  repair_tie_fanout -separation 0.5 [get_lib_pins */$tie_cell/*]
+}
+
+# connect the supplies of the new buffers and tie cells
+global_connect
+check_supply_pins
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# report
+report_design_area
+report_worst_slack -max
+report_tns
+report_clock_min_period
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $flow_dir/3_2_detail_place.odb

@@ -1,0 +1,25 @@
+# Toulonet-PUD global placement
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $flow_dir/2_4_pdn.odb
+read_timing_setup
+
+# stop on unclocked or unconstrained endpoints, loops and bad generated clocks
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+    -generated_clocks]} {
+  error "the constraints leave parts of the design untimed"
+}
+
+# place for wire length
+# Timing-driven placement stalled in its own repair_design for over 25 minutes at 175,000
+# cells, so timing repair follows placement instead, where it takes about 3 minutes.
+global_placement -density $place_density
+estimate_parasitics -placement
+
+# report
+report_design_area
+report_worst_slack -max
+report_tns
+report_clock_min_period
+
+write_db $flow_dir/3_1_global_place.odb
