@@ -29,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   VERILOG_FILES='$(abspath $(VERILOG_FILES))' SDC_FILE=$(SDC_FILE)
 
-.PHONY: flow synth floorplan place check_floorplan clean_flow ci signoff_function signoff_early model_check FORCE
+.PHONY: flow synth floorplan place check_floorplan clean_flow ci signoff_function signoff_early model_check picture FORCE
 
 flow: place check_floorplan
 synth: $(SYNTH_ODB)
@@ -133,3 +133,9 @@ signoff_early: $(FLOW_DIR)/3_3_repair_timing.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_repair_timing.odb -j $(THREADS) --out build/signoff/ci_early
 
 ci: signoff_function model_check signoff_early check_floorplan
+
+# layout picture of the placed design, cells coloured by unit
+picture: $(FLOW_DIR)/3_3_repair_timing.odb
+	PICTURE_ODB=$(FLOW_DIR)/3_3_repair_timing.odb PICTURE_CSV=$(FLOW_DIR)/placement.csv \
+	  openroad -no_init -exit scripts/dump_placement.tcl
+	python3 scripts/layout_picture.py $(FLOW_DIR)/placement.csv runs/layout.png

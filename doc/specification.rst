@@ -458,7 +458,7 @@ beat is taken.
 Latency and throughput
 ----------------------
 
-.. list-table:: Release to trigger word at ``CANDIDATES`` = 8
+.. list-table:: Release to trigger word at ``CANDIDATES`` = 6
    :header-rows: 1
 
    * - Stage
@@ -466,23 +466,24 @@ Latency and throughput
    * - release to the last record registered in the builder
      - 10
    * - candidate builder after the last record
-     - 4
+     - 3
    * - sorting network (6 layers, two a cycle, and an output register)
      - 4
-   * - clusterer (one candidate a cycle, and two)
-     - 10
+   * - clusterer (one candidate a cycle, and one)
+     - 7
    * - matcher (one hypothesis a cycle, then the assignment)
      - 14
    * - trigger word register
      - 1
    * - total
-     - 43
+     - 39
 
-The central trigger's budget is 48 cycles, so 5 cycles are left, of which 2 are the required
+The central trigger's budget is 48 cycles, so 9 cycles are left, of which 2 are the required
 margin. The matcher scores one hypothesis a cycle for all 16 pairs, which takes 4 cycles more
-than scoring two but halves its area. At ``CANDIDATES`` = 6 the sort has 6 layers (4 cycles) and
-the clusterer 8, for a total of 41. At 12 the total would be 49, so ``CANDIDATES`` above 10 needs
-two hypotheses a cycle. An assertion in the RTL checks the bound on every released crossing.
+than scoring two but halves its area. At ``CANDIDATES`` = 8 the clusterer takes 9 cycles, for a
+total of 41. At 12 the sort has 10 layers (6 cycles) and the clusterer 13, for a total of 47,
+which leaves less than the required margin, so ``CANDIDATES`` above 11 needs two hypotheses a
+cycle. An assertion in the RTL checks the bound on every released crossing.
 
 Every unit accepts a new crossing at least every 24 cycles: the readers take 8, the builder 10,
 the sort 1, the clusterer ``CANDIDATES`` + 2, the matcher 15 and the trigger output 1. Releases are at least 24 cycles apart, so the block sustains one crossing every 24

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run that decided something has a short record beside this file. Slack is setup slack at the
+SS corner with 5% derates and the SDC's uncertainty, from placement parasitics (no clock tree, so
+clocks are ideal). Hold, overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - ``clk_core`` WNS (ps)
+     - ``clk_core`` TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Synthesized cells
+     - Die (um)
+   * - r01
+     - 727e526
+     - global placement, stopped after 54 min
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 185,295
+     - 302.5 x 187.9
+   * - r02
+     - 56fba00
+     - detailed placement
+     - -797
+     - -190.2
+     - not run
+     - not run
+     - not run
+     - 116,272
+     - 259.2 x 162.0
+   * - r03
+     - db2dae5
+     - timing repair after placement
+     - -12
+     - -0.02
+     - not run
+     - not run
+     - not run
+     - 117,817
+     - 259.2 x 162.0
+   * - r04
+     - 51eb116
+     - timing repair after placement, from a clean build folder
+     - +7.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 117,807
+     - 259.2 x 162.0
+
+The picture layout.png is r04's placement, drawn by ``make picture``: lane buffers (dark) along
+the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
+them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
+(red-orange), the stores (dark) in the east column with the readout and the configuration
+(blue) in the channel between them, and the tracker pipeline (pink). Pins are drawn in red.
