@@ -29,6 +29,19 @@ module toulonet_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  // The specification starts the matcher 15 cycles before the trigger word leaves, and releases a
+  // crossing 43 cycles before its trigger word
+  localparam int MATCH_TO_TRIGGER = 15;
+  localparam int RELEASE_TO_TRIGGER = 43;
+
+  // care bits of expect.hex
+  localparam int CARE_WORD = 0;
+  localparam int CARE_RELOAD = 1;
+
+  localparam int OUTAGE_GAP_WORDS = 24;
+  localparam int LATE_LANE_WORDS = 8;
+  localparam int SKEW_LIMIT_WORDS = 12;
+
   localparam int WINDOW_EARLY = -97;
   localparam int WINDOW_LATE = -2;
   localparam int SWEEP_MARGIN = 3;
@@ -107,7 +120,7 @@ module toulonet_tb;
   int error_limit;
 
   // case data
-  logic [31:0] meta_lines [0:13];
+  logic [31:0] meta_lines [0:15];
   logic [43:0] config_lines [0:MAX_CONFIG-1];
   logic [31:0] lane_words [0:MAX_LANE_WORDS-1];
   logic [255:0] tracker_words [0:MAX_CROSSINGS-1];
@@ -118,6 +131,8 @@ module toulonet_tb;
   int config_count;
   int warmup;
   int bit_offset [8];
+  logic [31:0] expected_lost;
+  logic [31:0] expected_absorbed;
   logic [31:0] case_register [0:31];
 
   // lane timing
@@ -128,6 +143,10 @@ module toulonet_tb;
   longint wander_half_edges;
   longint wander_amplitude_ps;
   longint stream_start;
+  int gap_count;
+  int gap_index [8];
+  int gap_words [8];
+  logic [7:0] gap_lanes [8];
   longint lane_edge_count [8];
   bit stream_active;
 
@@ -195,6 +214,13 @@ module toulonet_tb;
   int spacing [$];
   int latency_largest;
   int checking_starts;
+  bit outage_open;
+  int reload_targets;
+  int reload_targets_met;
+  bit status_fixed;
+  bit reload_open;
+  bit reload_taken;
+  int reload_count;
 
   // store and readout
   bit any_written;
@@ -390,12 +416,20 @@ module toulonet_tb;
     end
 
     // read meta first to size the rest
+    // ABSORBED has no upper half, so all ones on its line means that the line is missing
+    meta_lines[15] = 32'hFFFF_FFFF;
     $readmemh({folder, "meta.hex"}, meta_lines);
     crossings = meta_lines[0];
     first_crossing = meta_lines[1] & 32'hFFF;
     config_count = meta_lines[2];
     warmup = meta_lines[3];
     for (int lane = 0; lane < 8; lane++) bit_offset[lane] = meta_lines[6 + lane] & 31;
+    expected_lost = meta_lines[14];
+    expected_absorbed = meta_lines[15];
+    if ($isunknown({expected_lost, expected_absorbed}) || expected_absorbed[31:16] != 16'h0) begin
+      fail($sformatf("case %s: meta.hex has no status totals on lines 14 and 15", case_name));
+      finish_bench();
+    end
     if (crossings < 1 || crossings > MAX_CROSSINGS || config_count > MAX_CONFIG || warmup >= crossings) begin
       fail($sformatf("case %s has unusable sizes: %0d crossings, %0d writes, %0d warm-up", case_name,
                      crossings, config_count, warmup));
@@ -481,12 +515,102 @@ module toulonet_tb;
     return lane_origin_ps + edge_index * lane_period_ps + lane_delay_ps[lane] + wander_ps(lane, edge_index);
   endfunction
 
+  // Take a word position on the lane clock to the link, with the silent gaps of the outages
   function automatic logic [31:0] link_word(input int lane, input longint position);
     longint index;
+    longint start;
+    longint delay;
+    delay = 0;
+    for (int k = 0; k < gap_count; k++) begin
+      if (!gap_lanes[k][lane]) continue;
+      start = 8 * gap_index[k] + delay;
+      if (position >= start && position < start + gap_words[k]) return 32'h0;
+      if (position >= start) delay += gap_words[k];
+    end
+    position -= delay;
     if (position < 0 || position >= 8 * crossings) return 32'h0;
     index = ((position / 8) * 8 + lane) * 8 + position % 8;
     return lane_words[int'(index)];
   endfunction
+
+  function automatic longint gap_before(input int index, input int lane);
+    longint total;
+    total = 0;
+    for (int k = 0; k < gap_count; k++) begin
+      if (gap_index[k] <= index && gap_lanes[k][lane]) total += gap_words[k];
+    end
+    return total;
+  endfunction
+
+  function automatic bit frame_silent(input int index, input int lane);
+    for (int word = 0; word < 8; word++) begin
+      if (lane_words[(index * 8 + lane) * 8 + word] != 32'h0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit outage_frame(input int index);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!frame_silent(index, lane)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic add_gap(input int index, input int words, input logic [7:0] lanes);
+    if (gap_count == 8) return;
+    gap_index[gap_count] = index;
+    gap_words[gap_count] = words;
+    gap_lanes[gap_count] = lanes;
+    note($sformatf("lanes: link of lanes %02h stretched by %0d words at case index %0d", lanes, words, index));
+    gap_count++;
+  endtask
+
+  // Keep a late lane within the skew that the specification allows
+  function automatic int late_words(input int lane);
+    longint earliest;
+    longint words;
+    earliest = lane_delay_ps[0];
+    for (int other = 1; other < 8; other++) begin
+      if (lane_delay_ps[other] < earliest) earliest = lane_delay_ps[other];
+    end
+    words = (SKEW_LIMIT_WORDS * lane_period_ps - (lane_delay_ps[lane] - earliest)) / lane_period_ps;
+    if (words > LATE_LANE_WORDS) words = LATE_LANE_WORDS;
+    if (words < 0) words = 0;
+    return int'(words);
+  endfunction
+
+  // Stretch every outage of all lanes on the link, so that the lanes come back later than the
+  // free-running releases expect and E must move back when it is loaded. A lane that stays silent
+  // four crossings longer than the others comes back later still, behind the lanes already joined.
+  task automatic stretch_outages();
+    int length;
+    int outages;
+    logic [7:0] late;
+    gap_count = 0;
+    outages = 0;
+    length = 0;
+    for (int index = warmup; index < crossings; index++) begin
+      if (outage_frame(index)) begin
+        length++;
+        if (length == 4) begin
+          add_gap(index - 1, OUTAGE_GAP_WORDS + 3 * outages, 8'hFF);
+          outages++;
+        end
+      end else begin
+        if (length >= 4 && index + 3 < crossings) begin
+          late = 8'h00;
+          for (int lane = 0; lane < 8; lane++) begin
+            late[lane] = frame_silent(index, lane) && frame_silent(index + 1, lane) && frame_silent(index + 2, lane) &&
+                         frame_silent(index + 3, lane);
+          end
+          for (int lane = 0; lane < 8; lane++) begin
+            if (late[lane]) add_gap(index + 1, late_words(lane), 8'h01 << lane);
+          end
+        end
+        length = 0;
+      end
+    end
+  endtask
 
   // Shift the link by the lane's bit offset, bit 31 first in time
   function automatic logic [31:0] serial_word(input int lane, input longint edge_index);
@@ -503,7 +627,7 @@ module toulonet_tb;
     longint when;
     latest = 0;
     for (int lane = 0; lane < 8; lane++) begin
-      edge_index = stream_start + 8 * index + 7 + ((bit_offset[lane] != 0) ? 1 : 0);
+      edge_index = stream_start + 8 * index + 7 + gap_before(index, lane) + ((bit_offset[lane] != 0) ? 1 : 0);
       when = lane_edge_ps(lane, edge_index);
       if (when > latest) latest = when;
     end
@@ -765,6 +889,8 @@ module toulonet_tb;
     allowed_missing = missing_allowed;
     if (!keep_continuity) begin
       continuity = 1'b0;
+      reload_open = 1'b0;
+      reload_taken = 1'b0;
       excuse_from = (last_index >= 0) ? last_index + 1 : warmup;
     end
   endtask
@@ -782,6 +908,34 @@ module toulonet_tb;
     any_written = 1'b1;
     last_written = crossing;
     entry_owner[crossing & 255] = crossing;
+  endtask
+
+  // Excuse the crossings that a reload skips, unless the model fixes their trigger words
+  task automatic accept_reload(input int crossing);
+    int ahead;
+    int index;
+    int skipped;
+    ahead = (crossing - previous_crossing) & 4095;
+    reload_open = 1'b0;
+    reload_taken = 1'b1;
+    reload_count++;
+    if (ahead >= 2 && ahead <= 2048) begin
+      skipped = ahead - 1;
+      for (int k = 1; k < ahead; k++) begin
+        index = index_of(previous_crossing + k);
+        if (index >= crossings) continue;
+        if (index >= warmup && expect_words[index][128 + CARE_WORD]) begin
+          fail($sformatf("reload after an outage skipped crossing %0d (case index %0d), whose trigger word the model fixes",
+                         (previous_crossing + k) & 4095, index));
+        end
+        excused[index] = 1'b1;
+      end
+      note($sformatf("reload after every lane was missing: crossing %0d follows crossing %0d, %0d skipped", crossing,
+                     previous_crossing, skipped));
+    end else begin
+      note($sformatf("reload after every lane was missing: crossing %0d follows crossing %0d, %0d repeated", crossing,
+                     previous_crossing, (previous_crossing - crossing + 1) & 4095));
+    end
   endtask
 
   task automatic check_trigger();
@@ -822,7 +976,17 @@ module toulonet_tb;
 
     // check that crossing numbers follow each other
     if (continuity && crossing != ((previous_crossing + 1) & 4095)) begin
-      fail($sformatf("lost crossing: trigger word for crossing %0d follows crossing %0d", crossing, previous_crossing));
+      if (reload_open) accept_reload(crossing);
+      else fail($sformatf("lost crossing: trigger word for crossing %0d follows crossing %0d", crossing, previous_crossing));
+    end
+
+    // The deskew reloads E after every lane was missing, so the first release after such a
+    // period may repeat or skip crossing numbers, once
+    if (word[115:108] == 8'hFF) begin
+      reload_open = !reload_taken;
+    end else begin
+      reload_open = 1'b0;
+      reload_taken = 1'b0;
     end
     if (continuity && checking && previous_crossing >= 0 && last_trigger_cycle > 0) begin
       spacing.push_back(int'(cycle - last_trigger_cycle));
@@ -852,6 +1016,17 @@ module toulonet_tb;
       end
     end
 
+    // check that the lanes come back after an outage at the crossing that E is loaded from
+    if (continuity && outage_open && word[115:108] != 8'hFF) begin
+      if (in_case && expect_words[index][128 + CARE_RELOAD]) begin
+        reload_targets_met++;
+      end else begin
+        fail($sformatf("after every lane was missing the lanes came back at crossing %0d, not at the first frame written after they locked again",
+                       crossing));
+      end
+    end
+    outage_open = continuity && word[115:108] == 8'hFF;
+
     if (!in_case || !continuity) return;
     seen[index] = 1'b1;
     last_index = index;
@@ -863,7 +1038,7 @@ module toulonet_tb;
     if (checking) begin
       expected_line = expect_words[index];
       expected = expected_line[127:0];
-      if (index >= warmup && !skip_compare && expected_line[131:128] != 4'h0) begin
+      if (index >= warmup && !skip_compare && expected_line[128 + CARE_WORD]) begin
         if (word !== expected) begin
           offset = hypothesis_sent[index] ? int'(hypothesis_cycle[index] - (trigger_cycle - trigger_after_match)) : 0;
           fail($sformatf("crossing %0d (case index %0d): trigger word differs, hypothesis word %0s",
@@ -886,6 +1061,12 @@ module toulonet_tb;
         end
       end else begin
         crossing_only_words++;
+
+        // A lane joins at its first frame after locking at the earliest, as the model has it
+        if (index >= warmup && (expected[115:108] & ~word[115:108]) != 0) begin
+          fail($sformatf("crossing %0d (case index %0d): lanes %02h take part, which the model has missing", crossing,
+                         index, expected[115:108] & ~word[115:108]));
+        end
       end
       skip_compare = 1'b0;
     end
@@ -1468,6 +1649,43 @@ module toulonet_tb;
     release_resets(core, cfg, lanes);
   endtask
 
+  // LOST and ABSORBED over the whole case against the model's totals
+  task automatic check_totals();
+    logic [31:0] lost;
+    logic [31:0] absorbed;
+    logic [1:0] response;
+    axi_read(LOST_ADDRESS, lost, response);
+    if (response !== OKAY || lost !== expected_lost) begin
+      fail($sformatf("LOST reads %0d candidates and %0d clusters, the case gives %0d and %0d", lost[15:0], lost[31:16],
+                     expected_lost[15:0], expected_lost[31:16]));
+    end
+    axi_read(ABSORBED_ADDRESS, absorbed, response);
+    if (response !== OKAY || absorbed !== expected_absorbed) begin
+      fail($sformatf("ABSORBED reads %0d, the case gives %0d", absorbed, expected_absorbed));
+    end
+    note($sformatf("status totals: %0d candidates and %0d clusters lost, %0d absorbed, as in the case", lost[15:0],
+                   lost[31:16], absorbed[15:0]));
+  endtask
+
+  // Every lane silent over the last seven frames must read as neither locked nor joined
+  task automatic check_silence(input int index);
+    logic [7:0] silent;
+    logic [31:0] lanes;
+    logic [1:0] response;
+    silent = 8'hFF;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = index - 6; i <= index; i++) begin
+        if (!frame_silent(i, lane)) silent[lane] = 1'b0;
+      end
+    end
+    axi_read(LANE_STATUS_ADDRESS, lanes, response);
+    if (response !== OKAY || (lanes[7:0] & silent) != 0 || (lanes[15:8] & silent) != 0) begin
+      fail($sformatf("LANE_STATUS %04h with lanes %02h silent since case index %0d", lanes[15:0], silent, index - 6));
+    end else begin
+      note($sformatf("status: lanes %02h silent, LANE_STATUS locked %02h joined %02h", silent, lanes[7:0], lanes[15:8]));
+    end
+  endtask
+
   // end of a run
 
   task automatic end_of_case();
@@ -1499,10 +1717,16 @@ module toulonet_tb;
       end
     end
     if (compared_words == 0) fail("no trigger word was compared with the model");
+    if (reload_targets_met != reload_targets) begin
+      fail($sformatf("the lanes came back at %0d of the %0d crossings that E must be loaded from after an outage",
+                     reload_targets_met, reload_targets));
+    end
+    if (status_fixed) check_totals();
+    else note("status totals not compared, because a reset changed the crossings counted");
     if (sweep_on) check_sweep();
 
-    note($sformatf("trigger words: %0d compared whole, %0d on the crossing number only, checking started %0d times",
-                   compared_words, crossing_only_words, checking_starts));
+    note($sformatf("trigger words: %0d compared whole, %0d on the crossing number only, checking started %0d times, %0d reloads",
+                   compared_words, crossing_only_words, checking_starts, reload_count));
     note($sformatf("readout: %0d store words compared with the model", store_compared));
     note($sformatf("readout: %0d accepts, %0d data events, %0d no-data events; accepted when stored %0d, 1 to 16 ahead %0d, more than 16 ahead %0d, overwritten or never written %0d, nothing written %0d",
                    accept_count, data_events, no_data_events, class_seen[CLASS_PRESENT], class_seen[CLASS_NEAR],
@@ -1520,10 +1744,28 @@ module toulonet_tb;
   // runs
 
   task automatic run_traffic(input bit lanes_up);
+    int points [$];
+    int length;
     accept_auto = 1'b1;
     ready_mode = READY_RANDOM;
+
+    // find the middle of every silence of eight crossings or more
+    for (int lane = 0; lane < 8; lane++) begin
+      length = 0;
+      for (int index = warmup; index < crossings - 12; index++) begin
+        length = frame_silent(index, lane) ? length + 1 : 0;
+        if (length >= 7 && length % 8 == 7) points.push_back(index);
+      end
+    end
+    points.sort();
+
     wait_stream(warmup + 10);
     check_status(lanes_up);
+    foreach (points[k]) begin
+      if (k > 0 && points[k] == points[k - 1]) continue;
+      wait_stream(points[k]);
+      check_silence(points[k]);
+    end
     wait_stream(crossings - 12);
     check_status(lanes_up);
   endtask
@@ -2062,7 +2304,7 @@ module toulonet_tb;
   endtask
 
   // Change a register just after a release and restore it before the next. The
-  // releases follow the trigger words by the specification's 39 cycles.
+  // releases follow the trigger words by the specification's latency.
   task automatic run_config_between_releases(input int count);
     logic [11:0] address;
     longint next_release;
@@ -2072,7 +2314,7 @@ module toulonet_tb;
       address = LANE_OFFSET_ADDRESS + 4 * (k % 13);
       if (k % 2 == 0) address = LANE_OFFSET_ADDRESS + 4 * ((k / 2) % 8);
       wait_trigger();
-      next_release = (cycle - 1 - 39) + 48;
+      next_release = (cycle - 1 - RELEASE_TO_TRIGGER) + 48;
       while (cycle < next_release + 3) @(negedge clk_core);
       axi_write_fast(address, ~case_register[address[6:2]]);
       axi_write_fast(address, case_register[address[6:2]]);
@@ -2143,7 +2385,7 @@ module toulonet_tb;
     sweep_first = 0;
     sweep_low = -50;
     default_offset = -50;
-    trigger_after_match = 11;
+    trigger_after_match = MATCH_TO_TRIGGER;
     sweep_span = 1;
     sweep_step = 1;
     sweep_phase = 0;
@@ -2178,6 +2420,14 @@ module toulonet_tb;
     lost_flag_crossings = 0;
     latency_largest = 0;
     checking_starts = 0;
+    reload_open = 1'b0;
+    reload_taken = 1'b0;
+    reload_count = 0;
+    outage_open = 1'b0;
+    reload_targets = 0;
+    reload_targets_met = 0;
+    status_fixed = 1'b1;
+    gap_count = 0;
     any_written = 1'b0;
     last_written = 0;
     for (int k = 0; k < 256; k++) entry_owner[k] = -1;
@@ -2271,9 +2521,7 @@ module toulonet_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("hypothesis_offset=%d", default_offset)) default_offset = -50;
 
-    // The specification starts the matcher 28 cycles after the release and puts the
-    // trigger word at the pins 39 cycles after it
-    if (!$value$plusargs("match_to_trigger=%d", trigger_after_match)) trigger_after_match = 11;
+    if (!$value$plusargs("match_to_trigger=%d", trigger_after_match)) trigger_after_match = MATCH_TO_TRIGGER;
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 10;
     if (!$value$plusargs("skew=%d", skew_words)) skew_words = (test_name == "skew") ? 12 : 4;
     void'($urandom(seed));
@@ -2283,7 +2531,9 @@ module toulonet_tb;
                    period_ps, 3 * period_ps));
 
     load_case();
+    for (int i = warmup; i < crossings; i++) reload_targets += expect_words[i][128 + CARE_RELOAD];
     setup_lanes(skew_words, test_name == "skew" || skew_words == 12);
+    stretch_outages();
     watchdog_ps = 200_000_000 + 2 * longint'(crossings) * 8 * 3 * period_ps;
     clocks_go = 1'b1;
 
@@ -2306,6 +2556,7 @@ module toulonet_tb;
     if (test_name == "config") run_config_checks();
     start_streams();
 
+    status_fixed = !(test_name inside {"reset_core", "reset_cfg", "reset_lane", "reset_all"});
     case (test_name)
       "workload": run_traffic(1'b1);
       "skew": run_traffic(1'b1);
