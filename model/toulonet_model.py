@@ -714,7 +714,10 @@ def write_hex(path, digits, values):
 
 
 def load_case(folder):
-    meta = read_hex(os.path.join(folder, "meta.hex"), 8, 14)
+    # lines 14 and 15, where present, hold the expected LOST and ABSORBED totals for the bench
+    meta = read_hex(os.path.join(folder, "meta.hex"), 8)
+    if len(meta) not in (14, 16):
+        raise ModelError(f"{folder}/meta.hex: {len(meta)} lines, expected 14 or 16")
     crossings, first, writes, warmup, accepts, seed = meta[:6]
     bit_offsets = meta[6:14]
     config = read_hex(os.path.join(folder, "config.hex"), 11, writes)
@@ -726,7 +729,7 @@ def load_case(folder):
     care_zero = set()
     if os.path.exists(expect_path):
         expected = read_hex(expect_path, 33, crossings)
-        care_zero = {index for index, value in enumerate(expected) if value >> 128 == 0}
+        care_zero = {index for index, value in enumerate(expected) if (value >> 128) & 1 == 0}
     return Case(crossings, first, warmup, bit_offsets, seed, [(entry >> 32, entry & WORD_MASK) for entry in config],
                 lanes, tracker, care_zero)
 
@@ -850,7 +853,7 @@ def check(folder, slots):
     results = simulate(case, slots)
     passed = failed = 0
     for result, line, store in zip(results, expected, stored):
-        care = line >> 128
+        care = (line >> 128) & 1
         word = line & ((1 << 128) - 1)
         store_expected = (result["stores"][1] << 128) | result["stores"][0]
         problems = []

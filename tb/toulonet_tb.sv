@@ -30,9 +30,9 @@ module toulonet_tb;
   localparam logic [1:0] SLVERR = 2'b10;
 
   // The specification starts the matcher 15 cycles before the trigger word leaves, and releases a
-  // crossing 43 cycles before its trigger word
+  // crossing 39 cycles before its trigger word
   localparam int MATCH_TO_TRIGGER = 15;
-  localparam int RELEASE_TO_TRIGGER = 43;
+  localparam int RELEASE_TO_TRIGGER = 39;
 
   // care bits of expect.hex
   localparam int CARE_WORD = 0;
