@@ -88,8 +88,15 @@ $(STAMPS)/2_4_pdn.sha: $(FLOW_DIR)/2_3_tapcell.odb $(COMMON) flow/scripts/pdn.tc
 $(FLOW_DIR)/2_4_pdn.odb: $(STAMPS)/2_4_pdn.sha
 	$(call run_stage,pdn)
 
+# scan flops
+$(STAMPS)/2_5_scan_swap.sha: $(FLOW_DIR)/2_4_pdn.odb $(COMMON) flow/scripts/scan_swap.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/2_5_scan_swap.odb: $(STAMPS)/2_5_scan_swap.sha
+	$(call run_stage,scan_swap)
+
 # placement
-$(STAMPS)/3_1_global_place.sha: $(FLOW_DIR)/2_4_pdn.odb $(SDC_FILE) $(COMMON) \
+$(STAMPS)/3_1_global_place.sha: $(FLOW_DIR)/2_5_scan_swap.odb $(SDC_FILE) $(COMMON) \
     flow/scripts/global_place.tcl FORCE
 	$(hash_inputs)
 

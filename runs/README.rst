@@ -58,8 +58,18 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - not run
      - 117,807
      - 259.2 x 162.0
+   * - r05
+     - this commit
+     - scan flops, timing repair after placement
+     - +5.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 117,807
+     - 259.2 x 162.0
 
-The picture layout.png is r04's placement, drawn by ``make picture``: lane buffers (dark) along
+The picture layout.png is r05's placement, drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
 (red-orange), the stores (dark) in the east column with the readout and the configuration

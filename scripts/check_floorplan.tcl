@@ -387,4 +387,24 @@ result placement.taps [expr {$taps > 0}] "$taps well taps and end caps"
 set legal [expr {![catch {check_placement} message]}]
 result placement.legal $legal [expr {$legal ? "check_placement clean" : $message}]
 
+# scan flops, every flop a scan flop with its enable on scan_en
+# The chains are not stitched yet, so the chain count and order are not checked here.
+set plain_flops 0
+set scan_flops 0
+set loose_enables 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFF* $master_name]} {
+    incr plain_flops
+  } elseif {[string match SDF* $master_name]} {
+    incr scan_flops
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL"} {
+      incr loose_enables
+    }
+  }
+}
+result scan.flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
+result scan.enable [expr {$loose_enables == 0}] "$loose_enables scan flops with an unconnected enable"
+
 finish

@@ -1,7 +1,7 @@
 # Toulonet-PUD global placement
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/2_4_pdn.odb
+read_db $flow_dir/2_5_scan_swap.odb
 read_timing_setup
 
 # stop on unclocked or unconstrained endpoints, loops and bad generated clocks

@@ -10,34 +10,34 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Placed layout](runs/layout.png)
 
-The picture is the placement of run r04 (commit 51eb116), cells coloured by unit: lane buffers
+The picture is the placement of run r05, cells coloured by unit: lane buffers
 along the north edge, lane receivers in their slots below them, the candidate builders, sort,
 clusterers and matcher in the middle, and the two cluster stores in the east column. runs/README.rst
 gives the colours.
 
 **Status: not signed off.** The design is at its trial netlist: specification, RTL, testbench,
-constraints and a placed, setup-repaired database on the designed floorplan. Scan, the clock
-trees, routing and the full sign-off are not built yet.
+constraints and a placed, setup-repaired database with scan flops on the designed floorplan.
+Scan chains, the clock trees, routing and the full sign-off are not built yet.
 
 ## Targets and results
 
 Bench figures come from `signoff run --only lock,design,bench` on commit db2dae5, and layout
-figures from run r04 on commit 51eb116 (runs/README.rst lists every run).
+figures from run r05 (runs/README.rst lists every run).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 39 by the latency budget at 6 slots; the RTL assertion held in every bench run | bench |
-| Setup at SS, every clock | 0 ps | +7.7 ps after placement, ideal clocks, no routing | r04 |
+| Setup at SS, every clock | 0 ps | +5.0 ps after placement with scan flops, ideal clocks, no routing | r05 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
 | Clock skew | 80 ps | not measured (no clock tree) | |
 | Insertion delay | 350 ps core and lanes, 420 ps cfg | not measured (no clock tree) | |
 | Gray bus bit delay | 600 ps | 68 to 76 ps at placement, ideal clocks, no script yet | r02 |
 | Gray bus spread | 150 ps | not measured | |
-| SLVT share | 32% of cells or less | 22.6% | r04 |
+| SLVT share | 32% of cells or less | 22.7% | r05 |
 | Static IR drop | 3% per rail | not measured | |
-| Placed cells | about 50,000 (estimate) | 118,485 plus 5,648 taps | r04 |
-| Outline | 1.6:1, 46% starting utilization | 259.2 x 162.0 um, 46.0% | r04 |
+| Placed cells | about 50,000 (estimate) | 118,835 plus 5,648 taps | r05 |
+| Outline | 1.6:1, 46% starting utilization | 259.2 x 162.0 um, 46.0% | r05 |
 
 The cell count is 2.4 times the estimate. The two candidate builders hold about half of it: their
 28-entry tables, with 112 window compares a cycle, do not shrink with `CANDIDATES`, which is
@@ -83,14 +83,13 @@ runs/r03_timing_repair.rst give the counts and what was cut.
 Closed: the specification, interface and review table, the reference model and its cases, the
 RTL of every unit at full size, the top-level bench (twelve runs, all passing), the constraints
 of both modes (the early sign-off passes on the placed database), and the flow to a placed and
-setup-repaired database on the designed floorplan.
+setup-repaired database with scan flops on the designed floorplan.
 
 Open, each with its figure in signoff/pending:
 
-- scan: flops are not yet swapped to scan flops and no chain is stitched;
+- scan: every flop is a scan flop, but no chain is stitched;
 - clock trees, routing, GDS and the full sign-off;
 - the project's own scripts for the Gray buses, clock trees, SLVT share, a four-state simulation
   and the scan shift simulation;
 - the tracker pipeline's flops are not held in their west and east columns;
 - the `test_mode` net of the clock multiplexers has 1.07 ns of slew;
-- mutants: see signoff/pending.
