@@ -59,7 +59,7 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 117,807
      - 259.2 x 162.0
    * - r05
-     - this commit
+     - b7e0a03
      - scan flops, timing repair after placement
      - +5.0
      - 0
