@@ -45,3 +45,10 @@ grid database of r04.
 
 The scan flops cost 46 ps before repair and 1,000 um2 of area. The chains are not stitched, so
 nothing is timed in the shift mode yet.
+
+Worst setup endpoint of each group after the repair, at SS with ideal clocks::
+
+    clk_core    g_arm[1].u_builder.slot_difference_q[47]_reg/D     5.02 ps
+    clk_cfg     axi_wready (output)                             210.63 ps
+    clk_rx0..7  g_lane[N].u_receiver.rx_data_q[*]_reg/D      1576 to 1596 ps
+    max delay   u_clock_reset.g_lane[7].u_rx_core_reset_sync    255.71 ps (of 600)
