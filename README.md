@@ -21,8 +21,9 @@ Scan chains, the clock trees, routing and the full sign-off are not built yet.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` on commit db2dae5, and layout
-figures from run r05 (runs/README.rst lists every run).
+Bench figures come from `make ci` on a clean clone of commit db48d25, and layout figures from run
+r05 on commit b7e0a03, which that same CI run rebuilt to the same slack (runs/README.rst lists
+every run).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,7 +56,7 @@ runs/r03_timing_repair.rst give the counts and what was cut.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants checks, the reference model's checks, the flow through global placement, the early sign-off on the placed database, and the floorplan check |
+| `make ci` | the test command: lock, design, bench and mutants checks, the reference model's checks, the flow through placement and setup repair, the early sign-off on the placed database, and the floorplan check (about 18 minutes on 8 threads) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under build/flow/ |
 | `make picture` | draws runs/layout.png from the placed database |
 | `make check_floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
