@@ -8,6 +8,11 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # The platform lists ICG cells as dont_use, which only stops the mapper from choosing one.
 setattr -set keep 1 t:ICG*
 
+# keep every reset synchronizer flop
+# The port copies of the core resets equal the tree copies, and merged with them they would
+# gate the east outputs from the south centre.
+setattr -set keep 1 {reset_sync$*/t:$dff}
+
 # elaborate, flatten and optimize
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -13,6 +13,8 @@ module clock_reset (
   output logic [7:0] rx_clock,
   output logic       core_reset,
   output logic       core_cfg_reset,
+  output logic       core_port_reset,
+  output logic       core_cfg_port_reset,
   output logic [7:0] core_lane_reset,
   output logic       cfg_reset,
   output logic       cfg_core_reset,
@@ -49,6 +51,21 @@ module clock_reset (
     .clock(core_clock),
     .reset_n_in(rst_cfg_n),
     .reset(core_cfg_reset)
+  );
+
+  // Port copies of the core domain resets
+  // They gate the east outputs. Synthesis keeps them apart from the copies above, which drive
+  // the reset tree from the south centre.
+  reset_sync u_core_port_reset_sync (
+    .clock(core_clock),
+    .reset_n_in(rst_core_n),
+    .reset(core_port_reset)
+  );
+
+  reset_sync u_core_cfg_port_reset_sync (
+    .clock(core_clock),
+    .reset_n_in(rst_cfg_n),
+    .reset(core_cfg_port_reset)
   );
 
   // Count the first cycles of a joint reset

@@ -6,6 +6,7 @@ module readout (
   input  logic         core_reset,
   input  logic         store_reset,
   input  logic         cfg_reset,
+  input  logic         port_reset,
   input  logic         scan_en,
   input  logic         accept_valid,
   input  logic [11:0]  accept_crossing,
@@ -228,7 +229,7 @@ module readout (
   end
 
   assign readout_data = readout_data_q;
-  assign readout_valid = readout_valid_q && !core_reset;
-  assign readout_last = readout_last_q && !core_reset;
+  assign readout_valid = readout_valid_q && !port_reset;
+  assign readout_last = readout_last_q && !port_reset;
 
 endmodule

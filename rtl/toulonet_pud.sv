@@ -87,6 +87,8 @@ module toulonet_pud
   logic [7:0] rx_clock;
   logic core_reset;
   logic core_cfg_reset;
+  logic core_port_reset;
+  logic core_cfg_port_reset;
   logic [7:0] core_lane_reset;
   logic cfg_reset;
   logic cfg_core_reset;
@@ -106,6 +108,8 @@ module toulonet_pud
     .rx_clock        (rx_clock),
     .core_reset      (core_reset),
     .core_cfg_reset  (core_cfg_reset),
+    .core_port_reset (core_port_reset),
+    .core_cfg_port_reset (core_cfg_port_reset),
     .core_lane_reset (core_lane_reset),
     .cfg_reset       (cfg_reset),
     .cfg_core_reset  (cfg_core_reset),
@@ -397,7 +401,7 @@ module toulonet_pud
   );
 
   // no trigger while the core is in reset
-  assign trigger_valid = trigger_valid_q & ~core_reset;
+  assign trigger_valid = trigger_valid_q & ~core_port_reset;
 
   // readout
   readout u_readout (
@@ -406,6 +410,7 @@ module toulonet_pud
     .core_reset         (core_reset | core_cfg_reset),
     .store_reset        (core_reset),
     .cfg_reset          (cfg_reset | cfg_core_reset),
+    .port_reset         (core_port_reset | core_cfg_port_reset),
     .scan_en            (scan_en),
     .accept_valid       (accept_valid),
     .accept_crossing    (accept_crossing),
@@ -429,7 +434,11 @@ module toulonet_pud
   logic [3:0][11:0] release_crossing_q;
 
   always_ff @(posedge core_clock) begin
-    cycle_q <= cycle_q + 16'd1;
+    if (core_reset) begin
+      cycle_q <= '0;
+    end else begin
+      cycle_q <= cycle_q + 16'd1;
+    end
     if (release_valid) begin
       release_cycle_q[release_tag.crossing[1:0]] <= cycle_q;
       release_crossing_q[release_tag.crossing[1:0]] <= release_tag.crossing;

@@ -7,28 +7,40 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
-# Read the slow-corner views of every Vt and of both macros.
-proc read_slow_corner {} {
+# Read the views of every Vt and of both macros at one corner, or at the slow and the fast
+# corner together. The macros have only a typical view, which serves both.
+proc read_libraries {{corners {slow}}} {
   global platform_dir vt_order lane_macro store_macro
   source $platform_dir/liberty_suppressions.tcl
-  foreach vt $vt_order {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set files [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
-      if {[llength $files] != 1} {
-        error "expected one $group $vt Liberty file at SS, found [llength $files]"
-      }
-      read_liberty [lindex $files 0]
-    }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $platform_dir/lib/NLDM/$lane_macro.lib
-  read_liberty $platform_dir/lib/NLDM/$store_macro.lib
+  foreach corner $corners {
+    set tag [dict get {slow SS fast FF} $corner]
+    set corner_option {}
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    # Take the releases that the platform names. The kit ships a second SIMPLE RVT view at FF.
+    foreach vt $vt_order {
+      foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        set files [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${release}.lib*]
+        if {[llength $files] != 1} {
+          error "expected one $group $vt Liberty file at $tag, found [llength $files]"
+        }
+        read_liberty {*}$corner_option [lindex $files 0]
+      }
+    }
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$lane_macro.lib
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$store_macro.lib
+  }
 }
 
 # Read the constraints and the layer parasitics for timing-driven steps.
 # A constraint that matches nothing is only a warning in OpenSTA, so it is caught here.
-proc read_timing_setup {} {
+proc read_timing_setup {{corners {slow}}} {
   global platform_dir dont_use_cells signal_routing_layers clock_routing_layers
-  read_slow_corner
+  read_libraries $corners
   utl::teeStringBegin
   read_sdc $::env(SDC_FILE)
   set sdc_messages [utl::teeStringEnd]
@@ -36,9 +48,18 @@ proc read_timing_setup {} {
   if {$unmatched} {
     error "$unmatched constraints in $::env(SDC_FILE) match nothing"
   }
+
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
   set_dont_use $dont_use_cells
+}
+
+# Free the test controls, in the flow only.
+# Repair then buffers both nets, and the scan paths into SI get setup and hold repair at the
+# functional clocks. Neither port is timed as data.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Stop on a cell whose supply pin is on no net.

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 read_db $flow_dir/3_1_global_place.odb
 read_timing_setup
+free_test_controls
 estimate_parasitics -placement
 
 # repair slew, capacitance and fanout

@@ -9,6 +9,11 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
     -generated_clocks]} {
   error "the constraints leave parts of the design untimed"
 }
+free_test_controls
+
+# buffer every port that is not a clock
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_[lindex $vt_order 0]
+global_connect
 
 # place for wire length
 # Timing-driven placement stalled in its own repair_design for over 25 minutes at 175,000
