@@ -29,18 +29,23 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   VERILOG_FILES='$(abspath $(VERILOG_FILES))' SDC_FILE=$(SDC_FILE)
 
-.PHONY: flow synth floorplan place check_floorplan clean_flow ci signoff_function signoff_early model_check picture FORCE
+.PHONY: flow synth floorplan place scan cts route final gds views reports scan_shift four_state signoff check_floorplan clean_flow ci signoff_function signoff_early model_check picture FORCE
 
 flow: place check_floorplan
 synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_3_repair_timing.odb
+scan: $(FLOW_DIR)/3_4_scan_stitch.odb
+cts: $(FLOW_DIR)/4_2_cts_repair.odb
+route: $(FLOW_DIR)/5_3_fill.odb
 
 # Hash a stage's inputs and move its stamp only when the hash changes, so that a stage reruns
-# when the content of an input changes and not when a file is merely rewritten.
+# when the content of an input changes and not when a file is merely rewritten. The settings
+# that this file passes to the tools are hashed with them.
+STAGE_SETTINGS := threads $(THREADS)
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAGE_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -50,11 +55,11 @@ define run_stage
 	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(@F:.odb=.log)
 endef
 
-COMMON := Makefile flow/scripts/settings.tcl flow/scripts/common.tcl
+COMMON := flow/scripts/settings.tcl flow/scripts/common.tcl
 
 # synthesis
-$(STAMPS)/synth.sha: $(VERILOG_FILES) $(SDC_FILE) design.json flow/config.mk flow/synth.tcl \
-    Makefile FORCE
+$(STAMPS)/synth.sha: STAGE_SETTINGS += dont_use $(DONT_USE_CELLS)
+$(STAMPS)/synth.sha: $(VERILOG_FILES) $(SDC_FILE) design.json flow/config.mk flow/synth.tcl FORCE
 	$(hash_inputs)
 
 $(SYNTH_ODB): $(STAMPS)/synth.sha
@@ -117,9 +122,211 @@ $(STAMPS)/3_3_repair_timing.sha: $(FLOW_DIR)/3_2_detail_place.odb $(SDC_FILE) $(
 $(FLOW_DIR)/3_3_repair_timing.odb: $(STAMPS)/3_3_repair_timing.sha
 	$(call run_stage,repair_timing)
 
-# floorplan targets on the placed design
-check_floorplan: $(FLOW_DIR)/3_2_detail_place.odb
+# scan chains
+$(STAMPS)/3_4_scan_stitch.sha: $(FLOW_DIR)/3_3_repair_timing.odb $(COMMON) \
+    flow/scripts/scan_stitch.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/3_4_scan_stitch.odb: $(STAMPS)/3_4_scan_stitch.sha
+	$(call run_stage,scan_stitch)
+
+# The stage also writes the chain list and a netlist for the shift simulation.
+$(FLOW_DIR)/reports/scan_chains.txt $(FLOW_DIR)/3_4_scan_stitch.v: $(FLOW_DIR)/3_4_scan_stitch.odb ;
+
+# clock trees and the repair that follows them
+$(STAMPS)/4_1_cts.sha: $(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FILE) $(COMMON) flow/scripts/cts.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.sha
+	$(call run_stage,cts)
+
+$(STAMPS)/4_2_cts_repair.sha: $(FLOW_DIR)/4_1_cts.odb $(SDC_FILE) $(COMMON) \
+    flow/scripts/cts_repair.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair.sha
+	$(call run_stage,cts_repair)
+
+# routing and fill
+$(STAMPS)/5_1_global_route.sha: $(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FILE) $(COMMON) \
+    flow/scripts/global_route.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sha
+	$(call run_stage,global_route)
+
+$(STAMPS)/5_2_detail_route.sha: $(FLOW_DIR)/5_1_global_route.odb $(COMMON) \
+    flow/scripts/detail_route.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
+	$(call run_stage,detail_route)
+
+$(STAMPS)/5_3_fill.sha: $(FLOW_DIR)/5_2_detail_route.odb $(COMMON) flow/scripts/fill.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/5_3_fill.odb: $(STAMPS)/5_3_fill.sha
+	$(call run_stage,fill)
+
+# final database, netlists, parasitics and timing
+# Each timing report and timing model is one OpenROAD session with one corner and one mode.
+PYTHON_EXE ?= python3
+KIT := $(FLOW_HOME)/platforms/asap7
+VIEWS := $(FLOW_DIR)/views
+FINAL_SPEFS := $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef
+TIMING_RUNS := func_slow func_fast shift_slow shift_fast
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+FINAL_REPORTS := $(TIMING_RUNS:%=$(FLOW_DIR)/reports/final_%.rpt)
+
+# Split a run name such as func_slow into the mode and the corner of its session.
+timing_run = TIMING_MODE=$(word 1,$(subst _, ,$(1))) TIMING_CORNER=$(word 2,$(subst _, ,$(1)))
+
+final: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
+
+# final database, netlists and parasitics
+$(STAMPS)/6_1_final.sha: $(FLOW_DIR)/5_3_fill.odb $(COMMON) flow/scripts/final.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/6_1_final.sha
+	$(call run_stage,final)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FINAL_SPEFS): $(FLOW_DIR)/final.odb ;
+
+# final timing, one mode and one corner a session
+$(STAMPS)/6_2_final_report.sha: $(FLOW_DIR)/final.odb $(FINAL_SPEFS) $(MODE_SDCS) $(COMMON) \
+    flow/scripts/corner.tcl flow/scripts/final_report.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/reports/final_%.rpt: $(STAMPS)/6_2_final_report.sha
+	@mkdir -p $(LOGS)
+	$(call timing_run,$*) $(OPENROAD) flow/scripts/final_report.tcl 2>&1 | \
+	  tee $(LOGS)/final_report_$*.log
+
+# GDS
+# The kit's cell layouts are merged by name. The macros have no layout and stay empty cells.
+GDS_VTS := L R SL
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(GDS_VTS:%=$(KIT)/lef/asap7sc7p5t_28_%_1x_220121a.lef) \
+  $(KIT)/lef/fakeregfile_32x46.lef $(KIT)/lef/fakeram_256x128.lef
+GDS_CELLS := $(GDS_VTS:%=$(KIT)/gds/asap7sc7p5t_28_%_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+gds: $(FLOW_DIR)/final.gds
+
+$(STAMPS)/6_3_gds.sha: $(FLOW_DIR)/final.def $(GDS_LEFS) $(GDS_CELLS) flow/scripts/stream_gds.py FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/6_3_gds.sha
+	@mkdir -p $(LOGS)
+	/usr/bin/time -f 'elapsed %e s, peak %M kB' $(PYTHON_EXE) flow/scripts/stream_gds.py \
+	  --def $(FLOW_DIR)/final.def --top toulonet_pud --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | \
+	  tee $(LOGS)/gds.log
+
+# hand-off views
+VIEW_FILES := $(VIEWS)/toulonet_pud.gds $(VIEWS)/toulonet_pud.lef \
+  $(TIMING_RUNS:%=$(VIEWS)/toulonet_pud_%.lib) \
+  $(VIEWS)/toulonet_pud.v $(VIEWS)/toulonet_pud_pg.v \
+  $(VIEWS)/toulonet_pud_slow.spef $(VIEWS)/toulonet_pud_fast.spef \
+  $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+
+views: $(VIEW_FILES)
+
+$(STAMPS)/6_4_abstract.sha: $(FLOW_DIR)/final.odb $(COMMON) flow/scripts/abstract.tcl FORCE
+	$(hash_inputs)
+
+$(VIEWS)/toulonet_pud.lef: $(STAMPS)/6_4_abstract.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+$(STAMPS)/6_5_timing_model.sha: $(FLOW_DIR)/final.odb $(FINAL_SPEFS) $(MODE_SDCS) $(COMMON) \
+    flow/scripts/corner.tcl flow/scripts/timing_model.tcl FORCE
+	$(hash_inputs)
+
+$(VIEWS)/toulonet_pud_%.lib: $(STAMPS)/6_5_timing_model.sha
+	@mkdir -p $(LOGS)
+	$(call timing_run,$*) $(OPENROAD) flow/scripts/timing_model.tcl 2>&1 | \
+	  tee $(LOGS)/timing_model_$*.log
+
+$(VIEWS)/toulonet_pud.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/toulonet_pud.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/toulonet_pud_pg.v: $(FLOW_DIR)/final_pg.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/toulonet_pud_%.spef: $(FLOW_DIR)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# project reports on the final database
+# Each report leaves a .pass file only when it exits 0, so that make -k reports runs them all
+# and keeps the log of a failed one.
+REPORTS := $(FLOW_DIR)/reports
+FINAL_ODB := $(FLOW_DIR)/final.odb
+REPORT_COMMON := scripts/report_common.tcl flow/scripts/settings.tcl
+REPORT_CORNERS := slow fast
+REPORT_RUN := openroad -no_init -exit -threads $(THREADS)
+
+reports: $(foreach corner,$(REPORT_CORNERS),$(REPORTS)/gray_bus_report_$(corner).pass \
+    $(REPORTS)/clock_tree_report_$(corner).pass) \
+  $(REPORTS)/slvt_share.pass $(REPORTS)/utilization.pass
+
+# timing reports, one corner a session, on the final SPEF of that corner
+$(REPORTS)/gray_bus_report_%.pass: $(FINAL_ODB) $(FLOW_DIR)/final_%.spef $(SDC_FILE) \
+    $(REPORT_COMMON) scripts/gray_bus_report.tcl
+	@mkdir -p $(@D)
+	REPORT_ODB=$(FINAL_ODB) REPORT_CORNER=$* REPORT_SPEF=$(FLOW_DIR)/final_$*.spef \
+	  REPORT_SDC=$(SDC_FILE) $(REPORT_RUN) scripts/gray_bus_report.tcl 2>&1 | tee $(@:.pass=.log)
+	@touch $@
+
+$(REPORTS)/clock_tree_report_%.pass: $(FINAL_ODB) $(FLOW_DIR)/final_%.spef $(SDC_FILE) \
+    $(REPORT_COMMON) scripts/clock_tree_report.tcl
+	@mkdir -p $(@D)
+	REPORT_ODB=$(FINAL_ODB) REPORT_CORNER=$* REPORT_SPEF=$(FLOW_DIR)/final_$*.spef \
+	  REPORT_SDC=$(SDC_FILE) REPORT_SINKS=$(REPORTS)/clock_sinks_$*.tsv \
+	  $(REPORT_RUN) scripts/clock_tree_report.tcl 2>&1 | tee $(@:.pass=.log)
+	@touch $@
+
+# database reports
+$(REPORTS)/slvt_share.pass: $(FINAL_ODB) $(REPORT_COMMON) scripts/slvt_share.tcl
+	@mkdir -p $(@D)
+	REPORT_ODB=$(FINAL_ODB) $(REPORT_RUN) scripts/slvt_share.tcl 2>&1 | tee $(@:.pass=.log)
+	@touch $@
+
+$(REPORTS)/utilization.pass: $(FINAL_ODB) $(REPORT_COMMON) scripts/utilization.tcl
+	@mkdir -p $(@D)
+	REPORT_ODB=$(FINAL_ODB) $(REPORT_RUN) scripts/utilization.tcl 2>&1 | tee $(@:.pass=.log)
+	@touch $@
+
+# floorplan targets on the placed design, scan chains on the stitched one
+check_floorplan: $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/3_4_scan_stitch.odb \
+    $(FLOW_DIR)/reports/scan_chains.txt
 	openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# scan shift simulation through every chain
+# Sign-off runs it on the routed netlist. Hold buffers in the links do not invert, so the chain
+# list of the stitch stays valid.
+SCAN_NETLIST ?= $(FLOW_DIR)/3_4_scan_stitch.v
+SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
+SCAN_SIMULATOR ?= verilator
+
+scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --simulator $(SCAN_SIMULATOR) --work $(FLOW_DIR)/scan_shift
+
+# four-state simulation of the RTL from reset
+four_state:
+	bash scripts/four_state_sim.sh --out build/four_state
 
 clean_flow:
 	rm -rf $(FLOW_DIR)
@@ -130,16 +337,28 @@ clean_flow:
 SIGNOFF_CONFIG := signoff/toulonet_pud.toml
 
 signoff_function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/ci_function
 
 model_check:
 	python3 model/check_matcher.py
 	python3 model/toulonet_model.py check tests/cases/*
 
-signoff_early: $(FLOW_DIR)/3_3_repair_timing.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_repair_timing.odb -j $(THREADS) --out build/signoff/ci_early
+signoff_early: $(FLOW_DIR)/3_4_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_scan_stitch.odb -j $(THREADS) \
+	  --out build/signoff/ci_early
 
 ci: signoff_function model_check signoff_early check_floorplan
+
+# sign-off of the routed level
+# Every project check runs, whatever the others give, and then the sign-off command. Each miss
+# stands in signoff/pending with its figure.
+signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	status=0; \
+	$(MAKE) -k reports four_state scan_shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/toulonet_pud || status=1; \
+	exit $$status
 
 # layout picture of the placed design, cells coloured by unit
 picture: $(FLOW_DIR)/3_3_repair_timing.odb

@@ -12,6 +12,8 @@ set placed_odb [input CHECK_ODB $flow_dir/3_2_detail_place.odb]
 set synth_odb [input SYNTH_ODB $flow_dir/results/asap7/toulonet_pud/base/1_synth.odb]
 set settings [input CHECK_SETTINGS flow/scripts/settings.tcl]
 set limits [input CHECK_LIMITS signoff/toulonet_pud.limits.toml]
+set scan_odb [input CHECK_SCAN_ODB $flow_dir/3_4_scan_stitch.odb]
+set scan_list [input CHECK_SCAN_CHAINS $flow_dir/reports/scan_chains.txt]
 
 set failures 0
 proc result {item ok detail} {
@@ -33,7 +35,7 @@ proc finish {} {
   exit 0
 }
 
-foreach path [list $placed_odb $synth_odb $settings $limits] {
+foreach path [list $placed_odb $synth_odb $settings $limits $scan_odb $scan_list] {
   if {![file exists $path]} {
     result inputs 0 "$path is missing"
     finish
@@ -388,7 +390,6 @@ set legal [expr {![catch {check_placement} message]}]
 result placement.legal $legal [expr {$legal ? "check_placement clean" : $message}]
 
 # scan flops, every flop a scan flop with its enable on scan_en
-# The chains are not stitched yet, so the chain count and order are not checked here.
 set plain_flops 0
 set scan_flops 0
 set loose_enables 0
@@ -406,5 +407,273 @@ foreach inst [$block getInsts] {
 }
 result scan.flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
 result scan.enable [expr {$loose_enables == 0}] "$loose_enables scan flops with an unconnected enable"
+
+# scan chains, traced from the ports of the stitched database
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db $scan_odb
+set scan_block [[$scan_db getChip] getBlock]
+puts "check_floorplan: chains of $scan_odb"
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Return the clock sources behind a net, through buffers, clock gates and test multiplexers.
+proc clock_sources {net} {
+  global clock_source_cache
+  set key [$net getId]
+  if {[info exists clock_source_cache($key)]} {
+    return $clock_source_cache($key)
+  }
+  set clock_source_cache($key) {}
+  set sources {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend sources "port [$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      lappend sources {*}[clock_sources [[$inst findITerm CLK] getNet]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend sources "flop [$inst getName]"
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend sources {*}[clock_sources [$input getNet]]
+        }
+      }
+    }
+  }
+  set clock_source_cache($key) [lsort -unique $sources]
+  return $clock_source_cache($key)
+}
+
+# Return the domain of a scan flop: rxN, cfg behind the divider flop, or core.
+proc clock_domain {inst} {
+  set functional {}
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    return none
+  }
+  foreach source [clock_sources $clock_net] {
+    if {$source ni {{port clk_scan} {port test_mode}}} {
+      lappend functional $source
+    }
+  }
+  if {[llength $functional] != 1} {
+    return mixed
+  }
+  lassign [lindex $functional 0] kind source
+  if {$kind eq "flop"} {
+    return cfg
+  } elseif {$source eq "clk_core"} {
+    return core
+  } elseif {[regexp {^clk_rx([0-7])$} $source -> lane]} {
+    return rx$lane
+  }
+  return $source
+}
+
+# Return the one load of a net with the given pin name, or NULL.
+proc single_load {net pin_name} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin_name} {
+      lappend found $iterm
+    }
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "NULL"}]
+}
+
+# Return the flops that a net reaches through at most two gates.
+proc flops_behind {net depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst]} {
+      lappend flops [$inst getName]
+    } elseif {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[flops_behind [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# count the scan flops
+set scan_total 0
+foreach inst [$scan_block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_total
+  }
+}
+
+# follow each chain from scan_in through the SI and QN pins to scan_out
+set chain_errors {}
+set port_errors {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set chain_flops($chain) {}
+  set in_port [$scan_block findBTerm "scan_in\[$chain\]"]
+  set out_port [$scan_block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL" || [$in_port getNet] eq "NULL" || \
+      [$out_port getNet] eq "NULL"} {
+    lappend port_errors "chain $chain has no scan ports"
+    lappend chain_errors "chain $chain has no scan ports"
+    continue
+  }
+
+  # scan input buffer
+  set in_loads [[$in_port getNet] getITerms]
+  set buffer [expr {[llength $in_loads] == 1 ? [[lindex $in_loads 0] getInst] : "NULL"}]
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    lappend port_errors "scan_in\[$chain\] drives [llength $in_loads] pins and no single buffer"
+    lappend chain_errors "chain $chain has no scan input"
+    continue
+  }
+  set net [[$buffer findITerm Y] getNet]
+
+  # links
+  set ended 0
+  while {[llength $chain_flops($chain)] <= $scan_total} {
+    set load [single_load $net SI]
+    if {$load ne "NULL" && [is_scan_flop [$load getInst]]} {
+      set flop [$load getInst]
+      lappend chain_flops($chain) [$flop getName]
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL" && [$output_net getBTerms] eq [list $out_port]} {
+          set ended 1
+        }
+      }
+    }
+    break
+  }
+  if {!$ended} {
+    lappend chain_errors "chain $chain stops after [llength $chain_flops($chain)] flops\
+      without reaching scan_out\[$chain\] through a buffer"
+  }
+  set out_drivers 0
+  foreach iterm [[$out_port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr out_drivers
+    }
+  }
+  if {$out_drivers != 1} {
+    lappend port_errors "scan_out\[$chain\] has $out_drivers drivers"
+  }
+}
+result scan.chains [expr {[llength $chain_errors] == 0}] \
+  "[expr {16 - [llength $chain_errors]}] of 16 chains from scan_in to scan_out[expr {\
+  [llength $chain_errors] ? ": [lrange $chain_errors 0 2]" : ""}]"
+result scan.ports [expr {[llength $port_errors] == 0}] \
+  "[llength $port_errors] scan ports without their own buffer[expr {\
+  [llength $port_errors] ? ": [lrange $port_errors 0 2]" : ""}]"
+
+# every scan flop on exactly one chain
+set on_chain [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  foreach name $chain_flops($chain) {
+    dict incr on_chain $name
+  }
+}
+set repeated 0
+dict for {name count} $on_chain {
+  if {$count > 1} {
+    incr repeated
+  }
+}
+set unchained [expr {$scan_total - [dict size $on_chain]}]
+result scan.coverage [expr {$unchained == 0 && $repeated == 0 && $scan_total > 0}] \
+  "$scan_total scan flops, $unchained on no chain, $repeated on more than one"
+
+# one clock tree a chain, lanes on chains 0 to 7, cfg on 8 and core on 9 to 15
+set domain_errors {}
+set core_lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set expected [expr {$chain < 8 ? "rx$chain" : ($chain == 8 ? "cfg" : "core")}]
+  set domains [dict create]
+  foreach name $chain_flops($chain) {
+    dict incr domains [clock_domain [$scan_block findInst $name]]
+  }
+  if {[dict keys $domains] ne [list $expected]} {
+    lappend domain_errors "chain $chain: $domains, expected $expected"
+  }
+  if {$chain >= 9} {
+    lappend core_lengths [llength $chain_flops($chain)]
+  }
+  puts "check_floorplan: chain $chain, $expected, [llength $chain_flops($chain)] flops"
+}
+result scan.domains [expr {[llength $domain_errors] == 0}] \
+  "[llength $domain_errors] chains off their own clock tree[expr {\
+  [llength $domain_errors] ? ": [lrange $domain_errors 0 2]" : ""}]"
+set core_lengths [lsort -integer $core_lengths]
+set shortest [lindex $core_lengths 0]
+set longest [lindex $core_lengths end]
+result scan.balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] \
+  "core chains of $shortest to $longest flops, within 5%"
+
+# synchronizers
+# No chain may end on a first stage, and a first stage may feed only its own second stage,
+# which must follow it on the chain.
+set sync_errors {}
+set first_stages 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set names $chain_flops($chain)
+  for {set position 0} {$position < [llength $names]} {incr position} {
+    set name [lindex $names $position]
+    if {![regexp {u_\w*sync\w*\.stage1_q} $name]} {
+      continue
+    }
+    incr first_stages
+    set next [lindex $names [expr {$position + 1}]]
+    set behind [flops_behind [[[$scan_block findInst $name] findITerm QN] getNet] 2]
+    if {$next eq ""} {
+      lappend sync_errors "chain $chain ends on $name"
+    } elseif {$behind ne [list $next]} {
+      lappend sync_errors "$name feeds [llength $behind] flops, not only $next after it"
+    }
+  }
+}
+result scan.synchronizers [expr {[llength $sync_errors] == 0 && $first_stages > 0}] \
+  "$first_stages first stages, [llength $sync_errors] errors[expr {\
+  [llength $sync_errors] ? ": [lrange $sync_errors 0 2]" : ""}]"
+
+# chain list for the shift simulation
+set list_errors 0
+set list_lines 0
+set list_file [open $scan_list]
+while {[gets $list_file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  incr list_lines
+  if {![regexp {^(\d+) (\d+) (\S+) (\S+)$} $line -> chain position name domain] || $chain > 15 || \
+      [lindex $chain_flops($chain) $position] ne $name} {
+    incr list_errors
+  }
+}
+close $list_file
+result scan.list [expr {$list_errors == 0 && $list_lines == [dict size $on_chain]}] \
+  "$list_lines lines in $scan_list, $list_errors differ from the database"
 
 finish

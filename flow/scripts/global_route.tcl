@@ -1,0 +1,55 @@
+# Toulonet-PUD global routing
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $flow_dir/4_2_cts_repair.odb
+set ::clock_tree_built 1
+read_timing_setup {slow fast}
+free_test_controls
+set_propagated_clock [all_clocks]
+
+# Keep a quarter of every layer's tracks for the detailed router, more on M2 and M3, where
+# cell pins and short nets crowd it.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# route
+pin_access
+global_route -congestion_report_file $flow_dir/reports/congestion.rpt \
+  -congestion_iterations 50 -allow_congestion -verbose
+set overflow [grt::get_global_route_overflow]
+puts "global_route: overflow $overflow"
+if {$overflow > 0} {
+  write_db $flow_dir/5_1_global_route_failed.odb
+  error "global routing leaves $overflow of overflow; see $flow_dir/reports/congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair on global-route parasitics, then reroute the nets that moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -max_utilization 64
+repair_timing -hold -hold_margin 10 -max_utilization 64
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+global_connect
+check_supply_pins
+check_placement -verbose
+
+# report
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $flow_dir/5_1_global_route.odb
