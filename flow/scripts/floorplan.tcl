@@ -61,6 +61,17 @@ set width_grid $site_width
 set margin [expr {round($core_margin * $dbu)}]
 set core_height [expr {round(sqrt($core_area / $die_aspect) * $dbu / $height_grid) * $height_grid}]
 set core_width [expr {round($core_area * $dbu * $dbu / $core_height / $width_grid) * $width_grid}]
+
+# Hold the core at its frozen size.
+# The outline was fixed at RTL freeze, where 116,886 synthesized cells and 10 macros at 46% gave
+# this core and the die of 259.2 x 162.0 um around it. Later netlists only change the
+# utilization, which is reported below.
+set frozen_width 251.370
+set frozen_height 157.680
+puts "floorplan: the utilization rule gives a core of [expr {$core_width / double($dbu)}] x\
+  [expr {$core_height / double($dbu)}] um, frozen at $frozen_width x $frozen_height um"
+set core_width [expr {round($frozen_width * $dbu)}]
+set core_height [expr {round($frozen_height * $dbu)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 if {$die_width > $die_aspect * $die_height} {

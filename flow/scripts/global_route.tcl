@@ -15,10 +15,16 @@ set_global_routing_layer_adjustment M4-M7 0.25
 
 # route
 pin_access
+utl::teeStringBegin
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt \
   -congestion_iterations 50 -allow_congestion -verbose
-set overflow [grt::get_global_route_overflow]
-puts "global_route: overflow $overflow"
+set route_messages [utl::teeStringEnd]
+
+# read the total overflow from the final congestion table
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $route_messages -> overflow]} {
+  error "no total overflow in the global router's congestion report"
+}
+puts "global_route: total overflow $overflow"
 if {$overflow > 0} {
   write_db $flow_dir/5_1_global_route_failed.odb
   error "global routing leaves $overflow of overflow; see $flow_dir/reports/congestion.rpt"
