@@ -69,6 +69,29 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 117,807
      - 259.2 x 162.0
 
+   * - r06
+     - 15f1f31
+     - clock tree trials on copies of placed databases
+     - -489 to -1,193 before repair
+     - not read
+     - not run
+     - not run
+     - not run
+     - 116,886
+     - 259.2 x 162.0
+   * - r07
+     - 433f1d9
+     - first pass: scan chains, clock trees, repair at both corners, global routing
+     - -9.6 at global route
+     - -0.04
+     - -49 ps (axi_awready)
+     - 0
+     - see the record
+     - 116,886
+     - 259.2 x 162.0
+
+From r06 on, slack is read with propagated clocks after the trees.
+
 The picture layout.png is r05's placement, drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap

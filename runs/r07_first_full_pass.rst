@@ -1,0 +1,98 @@
+Run r07: first pass to a routed layout
+======================================
+
+The first run of every stage from the frozen RTL to the GDS, on commit 433f1d9 at 8 threads, from
+a build folder whose synthesis and floorplan matched that commit's inputs. It was taken through
+whatever each stage left, so that closure can start from facts.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Runtime
+     - Result
+   * - synthesis
+     - about 6 min
+     - 116,886 cells (13,395 sequential), 14,607.5 um2; SLVT 22.3%
+   * - floorplan to grid
+     - 2 min
+     - die 259.2 x 162.0 um, 46.0% at the start
+   * - placement and repair
+     - 5 min
+     - setup +6.2 ps, no failing endpoint (ideal clocks)
+   * - scan stitch
+     - 7 s
+     - 16 chains: 8 of 170, 219 (cfg), 7 of 1,686 or 1,687; 13,385 scan flops
+   * - clock trees
+     - 51 s
+     - see below
+   * - repair after the trees
+     - 18 min
+     - setup -25.5 ps, hold -50.4 ps; 5,643 hold buffers
+   * - global routing and repair
+     - 30 min
+     - overflow 0; setup -9.6 ps (TNS -37.5 ps), hold -49.0 ps
+   * - detailed routing
+     -
+     -
+
+Clock trees
+-----------
+
+Latency at SS after the tree stage, placement parasitics, from ``report_clock_latency``::
+
+    clk_core   60.24 (divider)    496.22 latency   435.98 skew   (registers from about 380 ps)
+    clk_cfg   773.71             903.89 latency   130.19 skew   (source latency 222 to 257 ps)
+    clk_rx0   110.53             141.15 latency    30.63 skew
+    ...
+    clk_rx7   109.66             142.67 latency    33.01 skew
+
+The lane trees meet both targets. clk_core misses its 350 ps insertion, and clk_cfg, counted from
+the clk_core pin through the divider, misses its 420 ps by about 480 ps. Its own tree is deep for
+219 registers because the tree builder balances the register file's gated branch, and the
+divider, though on the core root, still adds 222 ps ahead of it. runs/r06_clock_tree_trials.rst
+gives the trials behind the tree settings.
+
+Timing repair
+-------------
+
+The repair after the trees opened at -265 ps on the enable of the matcher's pipeline clock gate,
+whose clock pin sits near the core root while its enable starts at a leaf::
+
+    0* | ... | -264.900 | -42873.0 | -9718.2 | 556 | u_matcher.u_pipeline_gate.u_cell/ENA
+    final | ... | -18.854 | ... | 1 | u_matcher.u_pipeline_gate.u_cell/ENA
+
+Hold repair then inserted 5,643 buffers. Most hold misses were scan paths (QN to SI of
+neighbouring flops on different leaves) and the paths out of the divider, which is clocked about
+300 ps ahead of the core registers.
+
+Global routing
+--------------
+
+The router's congestion table after its last iteration::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              708365        372858           52.64%             0 /  0 /  0
+    M3             1106064        453021           40.96%             0 /  0 /  0
+    M4             1019194        429277           42.12%             0 /  0 /  0
+    M5             1010993        160341           15.86%             0 /  0 /  0
+    M6              682629        212498           31.13%             0 /  0 /  0
+    M7              689207         16743            2.43%             0 /  0 /  0
+    Total          5216452       1644738           31.53%             0 /  0 /  0
+
+No picture of the congestion map was made: OpenROAD's GUI, run offscreen, cannot save an image on
+this machine (GUI-0078, failed to write image, in every format tried).
+
+Worst endpoints on global-route parasitics, both corners loaded::
+
+    axi_awready (output)                  407.61  359.59  -48.02 (VIOLATED)   hold
+    axi_wready (output)                   407.61  365.83  -41.77 (VIOLATED)   hold
+    g_arm[0].u_builder.qualified_count_q[4]_reg/D  1416.05 1425.60  -9.55 (VIOLATED)   setup
+
+The two hold misses are the combinational ready outputs of the AXI4-Lite slave. With both
+corners in one session the divided clock's late latency carries the slow corner's delays up to
+the divider, so the capture side of this port-to-port path reads 117 ps late at the fast corner.
+Sign-off times one corner a session and is the judge here.
