@@ -360,8 +360,8 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/toulonet_pud || status=1; \
 	exit $$status
 
-# layout picture of the placed design, cells coloured by unit
-picture: $(FLOW_DIR)/3_3_repair_timing.odb
-	PICTURE_ODB=$(FLOW_DIR)/3_3_repair_timing.odb PICTURE_CSV=$(FLOW_DIR)/placement.csv \
+# layout picture of the routed design before fill, cells coloured by unit
+picture: $(FLOW_DIR)/5_2_detail_route.odb
+	PICTURE_ODB=$(FLOW_DIR)/5_2_detail_route.odb PICTURE_CSV=$(FLOW_DIR)/placement.csv \
 	  openroad -no_init -exit scripts/dump_placement.tcl
 	python3 scripts/layout_picture.py $(FLOW_DIR)/placement.csv runs/layout.png
