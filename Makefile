@@ -55,7 +55,7 @@ define run_stage
 	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(@F:.odb=.log)
 endef
 
-COMMON := flow/scripts/settings.tcl flow/scripts/common.tcl
+COMMON := flow/scripts/settings.tcl flow/scripts/common.tcl constraints/scan_ports.sdc
 
 # synthesis
 $(STAMPS)/synth.sha: STAGE_SETTINGS += dont_use $(DONT_USE_CELLS)
@@ -175,7 +175,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 VIEWS := $(FLOW_DIR)/views
 FINAL_SPEFS := $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef
 TIMING_RUNS := func_slow func_fast shift_slow shift_fast
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+MODE_SDCS := constraints/func.sdc constraints/scan_ports.sdc constraints/shift.sdc
 FINAL_REPORTS := $(TIMING_RUNS:%=$(FLOW_DIR)/reports/final_%.rpt)
 
 # Split a run name such as func_slow into the mode and the corner of its session.
@@ -228,7 +228,7 @@ VIEW_FILES := $(VIEWS)/toulonet_pud.gds $(VIEWS)/toulonet_pud.lef \
   $(TIMING_RUNS:%=$(VIEWS)/toulonet_pud_%.lib) \
   $(VIEWS)/toulonet_pud.v $(VIEWS)/toulonet_pud_pg.v \
   $(VIEWS)/toulonet_pud_slow.spef $(VIEWS)/toulonet_pud_fast.spef \
-  $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+  $(VIEWS)/func.sdc $(VIEWS)/scan_ports.sdc $(VIEWS)/shift.sdc
 
 views: $(VIEW_FILES)
 

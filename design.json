@@ -165,7 +165,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/scan_ports.sdc"
     ]
   },
   "goal": {

@@ -12,8 +12,8 @@ Outline
 The outline is a rectangle at 1.6:1, wider than tall. Its core holds the standard cells and the
 ten macros at 46% utilization at the first synthesis. The core height is snapped to 2.16 um, a
 common multiple of the row height (0.27 um) and the M4 pitch, so that a macro flush with the core
-edge has its pins on track. A core margin of 2.16 um surrounds the core, and the north margin grows
-until the die reaches 1.6:1.
+edge has its pins on track. A core margin of 2.16 um surrounds the core, and the east margin grows
+to 5.67 um, which brings the die to 1.6:1.
 
 .. list-table::
    :header-rows: 1

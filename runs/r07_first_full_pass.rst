@@ -36,8 +36,14 @@ Stages
      - 30 min
      - overflow 0; setup -9.6 ps (TNS -37.5 ps), hold -49.0 ps
    * - detailed routing
-     -
-     -
+     - 78 min, 40 GB peak
+     - 36,278 violations after the first iteration, 5,431, 3,925, 97, 18, 13, then 0
+   * - fill, extraction, GDS
+     - 3 min
+     - 597,563 fillers; 1,560,598 vias streamed; no missing wire or cell in the GDS
+   * - sign-off
+     - 54 min at -j 10
+     - SIGNOFF FAIL, see below
 
 Clock trees
 -----------
@@ -96,3 +102,63 @@ The two hold misses are the combinational ready outputs of the AXI4-Lite slave. 
 corners in one session the divided clock's late latency carries the slow corner's delays up to
 the divider, so the capture side of this port-to-port path reads 117 ps late at the fast corner.
 Sign-off times one corner a session and is the judge here.
+
+Sign-off
+--------
+
+``signoff run signoff/toulonet_pud.toml -j 10`` on the routed database and GDS. Its verdict lines
+and the worst paths stand in r07_signoff_excerpts.txt. Most failures were rows of the pending
+list under which nothing failed any more, so the list was rewritten from this run. What failed
+on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack, setup
+     - -45.3 ps at SS in ``func`` (83 of 27,518 endpoints, -0.87 ns in all); +89 ps at TT, +133 ps
+       at FF, +314 ps in ``shift``
+     - the candidate builder's table compares: ``pick_q`` fans out through four BUFx2 levels into
+       an AND5x1 at 344 ps of slew, and both clocks sit behind 177 ps of delay buffers
+   * - slack, hold in ``func``
+     - -50.5 ps at SS, -46.3 ps at FF, ``scan_in[12]`` to the first SI of its chain
+     - the scan ports had no functional budget while the flow repaired hold, so nothing padded them
+   * - slack, hold in ``shift``
+     - -137 ps at SS, 64 to 399 endpoints
+     - D pins of the lane synchronizers' first stages and of the flops behind functional inputs,
+       which no flop captures while ``scan_en`` is 1
+   * - clocks, port skew
+     - ``u_trigger.trigger_valid_reg`` 74 ps after the core mean at SS (at most 52 ps)
+     - the store word flops at the east edge are the latest leaves of the core tree
+   * - clocks, slew
+     - 110 ps at TT at ``u_trigger.store_word_a[79]_reg/CLK`` (at most 60 ps), 23 pins
+     - one long leaf net at the east edge
+   * - electrical, slew
+     - 213 pins over 320 ps at SS, worst 433 ps
+     - long scan and enable nets that repair after routing did not reach
+   * - structure, crossings, sdc
+     - unlisted constant outputs and unread inputs, crossing names that matched nothing, scan
+       port budgets missing
+     - configuration; mended in the configuration and rechecked (below)
+   * - record
+     - no runs/signoff.csv
+     - not recorded yet
+
+Passed on the routed layout: lock, size, design, bench, coverage (99.8% of lines, 99.7% of
+branches), mutants (90% and 90%), gatesim on both netlists, equiv, rtl, placement, macros, grid,
+routing (no router violation, open or short), antenna (the kit has no antenna rules), power
+(81.2 mW), ir (1.21%, 8.4 mV), drc (no violation in the 89 windows that the deck ran on, 42,445
+stock-only markers), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck),
+corners, parasitics, constrained, exceptions and goals.
+
+The project's reports on the same database: Gray bus bits at most 99.3 ps and 15.5 ps of spread
+within a bus at SS (50.0 and 7.3 ps at FF); SLVT 20.3% of 134,797 cells; outline 259.2 x 162.0 um at 1.6:1; the scan shift simulation
+shifts all 16 chains through ``final.v``; the clock tree report fails clk_core (insertion 503 ps at
+SS and 373 ps at FF, skew 454 ps with the divider and 122 ps without it) and clk_cfg at SS
+(577 ps from the clk_core pin), and passes every lane clock (at most 157 ps, skew at most 26 ps).
+
+Not done in this run: an ECO stage on the routed database. A first try repaired 148 cells and
+added 14 hold buffers, then was stopped by the kernel for memory while it rerouted beside the
+sign-off run's DRC, so it is not part of the flow yet.

@@ -9,7 +9,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/scan_ports.sdc"]
 
 [[mode]]
 name = "shift"
@@ -32,14 +32,19 @@ reason = "asynchronous reset pins, each taken by a two-flop synchronizer in ever
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_core_n", "rst_cfg_n", "rst_rx*_n"]
-modes = ["shift"]
-reason = "asynchronous reset pins; in shift mode every synchronizer runs on clk_scan"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_lane*.u_receiver.write_pointer_gray*", "g_lane*.u_reader.read_pointer_gray*", "g_lane*.u_receiver.locked"]
+from = ["g_lane[*].u_receiver.write_pointer_gray[*]_reg", "u_deskew.g_reader[*].u_reader.read_pointer_gray[*]_reg", "g_lane[*].u_receiver.locked_reg"]
 reason = "Gray-coded buffer pointers and the lock level between each lane clock and clk_core"
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "trigger_word[80]", "trigger_word[81]"]
+reason = "the slave answers only OKAY and SLVERR, whose low bits are 0, and trigger word bits 81 and 80 are specified as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "address bits 1 and 0 are ignored, and no register has a field above bit 11, so the upper write data bits and their byte strobes are never stored"
 
 [[coverage.exclude]]
 module = "axi_config"
@@ -74,6 +79,17 @@ input_ns = [0.0, 0.57]
 name = "cfg_phase"
 modes = ["func"]
 output_ns = [0.0, 0.57]
+
+# With scan_en at 0 the scan ports carry no outside delay.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"

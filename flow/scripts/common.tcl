@@ -41,12 +41,16 @@ proc read_libraries {{corners {slow}}} {
 proc read_timing_setup {{corners {slow}}} {
   global platform_dir dont_use_cells signal_routing_layers clock_routing_layers
   read_libraries $corners
-  utl::teeStringBegin
-  read_sdc $::env(SDC_FILE)
-  set sdc_messages [utl::teeStringEnd]
-  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|no valid objects)} $sdc_messages]
-  if {$unmatched} {
-    error "$unmatched constraints in $::env(SDC_FILE) match nothing"
+  # The scan ports' functional budgets stand in a file of their own beside the mode's SDC.
+  set sdc_files [list $::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] scan_ports.sdc]]
+  foreach sdc_file $sdc_files {
+    utl::teeStringBegin
+    read_sdc $sdc_file
+    set sdc_messages [utl::teeStringEnd]
+    set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|no valid objects)} $sdc_messages]
+    if {$unmatched} {
+      error "$unmatched constraints in $sdc_file match nothing"
+    }
   }
 
   source $platform_dir/setRC.tcl

@@ -51,16 +51,18 @@ proc check_annotation {} {
   }
 }
 
-# Load the final database with one corner, its parasitics and one mode's constraints.
+# Load the final database with one corner, its parasitics and one mode's constraint files.
 # The clocks are propagated, so the SDC's port budgets count from the built tree.
-proc load_final {corner sdc_file} {
+proc load_final {corner sdc_files} {
   global flow_dir
   read_db $flow_dir/final.odb
   read_libraries $corner
   set spef_file $flow_dir/final_$corner.spef
   read_spef $spef_file
   set ::clock_tree_built 1
-  read_sdc $sdc_file
+  foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+  }
   set_propagated_clock [all_clocks]
 
   # Read the parasitics again, because a load that the SDC sets after the first reading is timed

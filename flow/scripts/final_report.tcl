@@ -8,7 +8,12 @@ set corner $::env(TIMING_CORNER)
 # Load one mode at one corner, as sign-off does.
 # With both corners in one session, a divided clock takes the slow corner's latency up to its
 # divider at the fast corner too.
-load_final $corner [file join $project_dir constraints $mode.sdc]
+# The functional mode adds the scan ports' budgets, as sign-off reads them.
+set sdc_files [list [file join $project_dir constraints $mode.sdc]]
+if {$mode eq "func"} {
+  lappend sdc_files [file join $project_dir constraints scan_ports.sdc]
+}
+load_final $corner $sdc_files
 
 set report $flow_dir/reports/final_${mode}_${corner}.rpt
 file delete $report

@@ -35,7 +35,11 @@ puts "timing model: left set_driving_cell out of $sdc_file ($dropped lines)"
 # Load one corner alone.
 # With both corners in one session, the fast view gets the slow corner's clock-to-output, which
 # hides hold misses at the top level.
-load_final $corner $sdc_file
+set sdc_files [list $sdc_file]
+if {$mode eq "func"} {
+  lappend sdc_files [file join $project_dir constraints scan_ports.sdc]
+}
+load_final $corner $sdc_files
 
 # write the view
 set view $flow_dir/views/toulonet_pud_${mode}_${corner}.lib

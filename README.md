@@ -10,36 +10,41 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Placed layout](runs/layout.png)
 
-The picture is the placement of run r07, cells coloured by unit: lane buffers along the north
+The picture is run r07's routed design before fill, cells coloured by unit: lane buffers along the north
 edge, lane receivers in their slots below them, the candidate builders, sort, clusterers and
 matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
 colours.
 
-**Status: not signed off.** The RTL is frozen, and the flow runs from it to a routed GDS with
-scan chains and clock trees. The first whole sign-off of that layout is the state that
-signoff/pending records, item by item.
+**Status: not signed off.** The RTL is frozen, and the flow runs from it to a routed, filled GDS
+with 16 scan chains and ten clock trees. The first whole sign-off of that layout (run r07) ends in
+SIGNOFF FAIL: every layout, deck, logic and function check passes, and the misses are timing
+(setup -45 ps, hold -50 ps), clock slew and port skew, signal slew, and the clock insertion and
+skew targets of clk_core and clk_cfg. signoff/pending lists each with its figure.
 
 ## Targets and results
 
-Bench figures come from `make ci`. Layout figures come from run r07 (commit 433f1d9), the first
-pass to a routed layout; runs/README.rst lists every run.
+Bench figures come from `make ci`. Layout figures come from run r07 on commit 433f1d9: the routed
+database, signed off by `signoff run` (runs/r07_first_full_pass.rst, with excerpts in
+runs/r07_signoff_excerpts.txt), and the project's reports on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 39 by the latency budget at 6 slots; the RTL assertion held in every bench run | bench |
-| Setup at SS, every clock | 0 ps | -9.6 ps (TNS -37.5 ps) at global route, after repair | r07 |
-| Hold at SS and FF | 0 ps | -49 ps at global route, on the combinational `axi_awready` and `axi_wready` | r07 |
-| Clock skew | 80 ps | lane clocks 28 to 41 ps; clk_core and clk_cfg over 100 ps | r07, clock tree stage |
-| Insertion delay | 350 ps core and lanes, 420 ps cfg | lanes 137 to 152 ps; clk_core 496 ps; clk_cfg 904 ps from the clk_core pin | r07, clock tree stage |
-| Gray bus bit delay | 600 ps | see signoff/pending | |
-| Gray bus spread | 150 ps | see signoff/pending | |
-| SLVT share | 32% of cells or less | 22.3% at synthesis | r07 |
-| Static IR drop | 3% per rail | see signoff/pending | |
-| Placed cells | about 50,000 (estimate) | 116,886 synthesized | r07 |
-| Outline | 1.6:1, 46% starting utilization | 259.2 x 162.0 um, 46.0% | r07, frozen |
+| Setup at SS, every clock | 0 ps | **-45.3 ps** in `func` (83 endpoints); +314 ps in `shift` | r07, sign-off |
+| Hold at SS and FF | 0 ps | **-50.5 ps** in `func` at SS, -46.3 ps at FF (`scan_in` paths); `shift` rechecked after its exceptions, see signoff/pending | r07, sign-off |
+| Clock skew | 80 ps | lane clocks 11 to 26 ps; **clk_core 122 ps** (454 ps with the divider on the root); clk_cfg 51 ps | r07, `make reports` at SS |
+| Insertion delay | 350 ps core and lanes, 420 ps cfg | lanes 141 to 157 ps; **clk_core 503 ps**; **clk_cfg 577 ps** from the clk_core pin | r07, `make reports` at SS |
+| Gray bus bit delay | 600 ps | at most 99.3 ps at SS, 50.0 ps at FF | r07, `make reports` |
+| Gray bus spread | 150 ps | at most 15.5 ps at SS, 7.3 ps at FF | r07, `make reports` |
+| SLVT share | 32% of cells or less | 20.3% of 134,797 placed cells | r07, `make reports` |
+| Static IR drop | 3% per rail | 1.21% (8.4 mV) at 81.2 mW; macro power is the specification's estimate | r07, sign-off |
+| DRC, LVS, routing | no violation | none (DRC in 89 of 442 windows, as the command draws them) | r07, sign-off |
+| Placed cells | about 50,000 (estimate) | 134,797 placed, 116,886 synthesized | r07 |
+| Outline | 1.6:1, 46% starting utilization | 259.2 x 162.0 um, 46.0%, 53.5% after routing | r07, frozen |
 
-The cell count is 2.3 times the estimate. The two candidate builders hold about half of it: their
+The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
+repair added about 6,000 buffers. The two candidate builders hold about half of it: their
 28-entry tables, with 112 window compares a cycle, do not shrink with `CANDIDATES`, which is
 therefore set to 6, its lowest allowed value. runs/r01_first_synthesis.rst and
 runs/r03_timing_repair.rst give the counts and what was cut.
@@ -103,17 +108,25 @@ whole run to GDS takes about three hours, most of it in hold repair and detailed
 ## Closed and open
 
 Closed: the specification, interface and review table, the reference model and its cases, the
-RTL of every unit at full size (frozen), the top-level bench (twelve runs, all passing), the
-constraints of both modes, the four-state simulation (passes), and the flow from RTL through
-placement, 16 stitched scan chains, ten clock trees, repair at both corners and global routing
-with no overflow.
+RTL of every unit at full size (frozen), the top-level bench (twelve runs, all passing, also on
+both netlists), coverage (99.8% of lines, 99.7% of branches) and mutants in CI, the constraints of
+both modes, the four-state simulation, the scan shift simulation of the routed netlist, and the
+flow from RTL to a routed GDS with no router violation, no DRC or LVS error, equivalence proved,
+IR drop within its limit and the Gray buses within their bounds.
 
 Open, each with its figure in signoff/pending:
 
-- clk_core and clk_cfg miss their insertion and skew targets (runs/r06_clock_tree_trials.rst);
-- setup and hold are not met at global route, and the hold repair after the trees takes about
-  5,600 buffers, most of them on scan paths;
-- the cell count is 2.3 times the estimate;
-- the tracker pipeline's flops are not held in their west and east columns;
-- no congestion picture: OpenROAD's GUI cannot save an image on this machine (GUI-0078), so the
-  run records quote the router's congestion table instead.
+- setup at SS in `func` (-45.3 ps) and hold on the scan inputs in `func` (-50.5 ps). The scan
+  ports' functional budgets (constraints/scan_ports.sdc) were written after r07, so the flow now
+  repairs them; the next run rebuilds everything, since every stage reads that file;
+- clk_core misses its insertion and skew targets and clk_cfg its insertion target. The tree
+  builder delays the ungated core registers by 177 ps to match the gated branches, and the trials
+  in runs/r06_clock_tree_trials.rst did not remove that;
+- clock pin slew at TT (110 ps against 60) and port skew at the east edge (74 ps against 52);
+- signal slew on 213 long scan and enable nets at SS;
+- runs/signoff.csv is not recorded;
+- no ECO stage yet: the first try ran out of memory beside the sign-off run;
+- the cell count is 2.3 times the estimate, and the tracker pipeline's flops are not held in
+  their west and east columns;
+- no congestion picture: OpenROAD's GUI cannot save an image on this machine (GUI-0078), so
+  runs/r07_first_full_pass.rst quotes the router's congestion table instead.
