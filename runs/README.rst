@@ -81,18 +81,18 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 259.2 x 162.0
    * - r07
      - 433f1d9
-     - first pass: scan chains, clock trees, repair at both corners, global routing
-     - -9.6 at global route
-     - -0.04
-     - -49 ps (axi_awready)
+     - routed GDS and a whole sign-off (SIGNOFF FAIL)
+     - -45.3 (sign-off, SS); -9.6 at global route
+     - -0.87
+     - -50.5 ps func, -137 ps shift (sign-off)
      - 0
-     - see the record
+     - 0 router, 0 deck
      - 116,886
      - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees.
 
-The picture layout.png is r05's placement, drawn by ``make picture``: lane buffers (dark) along
+The picture layout.png is r07's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
 (red-orange), the stores (dark) in the east column with the readout and the configuration
