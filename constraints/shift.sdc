@@ -42,14 +42,11 @@ set_max_delay 600 -ignore_clock_latency -from $reset_pins
 # The synchronizers take the pins at any time, so there is no hold check.
 set_false_path -hold -from $reset_pins
 
-# Drop the hold checks on data pins that no flop captures in this mode.
-# With scan_en at 1 every scan flop takes SI, so the first stage of a synchronizer never captures
-# its D, which comes from another tree, no flop captures what a functional input drives, and only
-# scan_out is observed. The scan shift simulation shifts every chain through the routed netlist with
+# Drop the hold checks on the D pins of the synchronizers' first stages.
+# With scan_en at 1 every scan flop takes SI, so a first stage never captures its D, which comes
+# from another tree. The scan shift simulation shifts every chain through the routed netlist with
 # these inputs live.
 set write_sync [get_cells {*u_reader.u_write_sync.stage1_q*_reg}]
 set read_sync [get_cells {*u_receiver.u_read_sync.stage1_q*_reg}]
 set lock_sync [get_cells {*u_reader.u_lock_sync.stage1_q_reg}]
 set_false_path -hold -to [get_pins -of_objects [concat $write_sync $read_sync $lock_sync] -filter "name == D"]
-set functional_inputs [delete_from_list $data_inputs [get_ports scan_in*]]
-set_false_path -hold -from $functional_inputs

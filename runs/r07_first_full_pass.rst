@@ -162,3 +162,15 @@ SS and 373 ps at FF, skew 454 ps with the divider and 122 ps without it) and clk
 Not done in this run: an ECO stage on the routed database. A first try repaired 148 cells and
 added 14 hold buffers, then was stopped by the kernel for memory while it rerouted beside the
 sign-off run's DRC, so it is not part of the flow yet.
+
+Recheck of the mended configuration
+-----------------------------------
+
+``signoff run ... --only structure,crossings,sdc,slack,clocks,electrical,exceptions,constrained``
+on the same layout passed structure (4 constant outputs and 26 unread inputs listed) and
+crossings (134 crossings, every one on a listed synchroniser). In ``shift`` the synchronizers'
+D pins no longer fail hold, and what remains is -63.6 ps at SS on ``scan_in[12]`` to the first SI
+of its chain and -75.8 ps at FF on clk_cfg to clk_core D pins (212 endpoints): in shift mode the
+cfg tree starts at its own multiplexer, about 220 ps ahead of where the divider starts it. That
+recheck also cut hold from every functional input in ``shift``, which the constrained check
+refuses (565 ports timed for setup with hold cut), so that exception was taken out again.

@@ -80,16 +80,16 @@ name = "cfg_phase"
 modes = ["func"]
 output_ns = [0.0, 0.57]
 
-# With scan_en at 0 the scan ports carry no outside delay.
+# With scan_en at 0 the scan ports carry a short outside delay.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"

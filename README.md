@@ -32,7 +32,7 @@ runs/r07_signoff_excerpts.txt), and the project's reports on it.
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 39 by the latency budget at 6 slots; the RTL assertion held in every bench run | bench |
 | Setup at SS, every clock | 0 ps | **-45.3 ps** in `func` (83 endpoints); +314 ps in `shift` | r07, sign-off |
-| Hold at SS and FF | 0 ps | **-50.5 ps** in `func` at SS, -46.3 ps at FF (`scan_in` paths); `shift` rechecked after its exceptions, see signoff/pending | r07, sign-off |
+| Hold at SS and FF | 0 ps | **-50.5 ps** in `func` at SS, -46.3 ps at FF (`scan_in` paths); **-137 ps** in `shift` at SS (-75.8 ps at FF after the synchronizer exceptions) | r07, sign-off |
 | Clock skew | 80 ps | lane clocks 11 to 26 ps; **clk_core 122 ps** (454 ps with the divider on the root); clk_cfg 51 ps | r07, `make reports` at SS |
 | Insertion delay | 350 ps core and lanes, 420 ps cfg | lanes 141 to 157 ps; **clk_core 503 ps**; **clk_cfg 577 ps** from the clk_core pin | r07, `make reports` at SS |
 | Gray bus bit delay | 600 ps | at most 99.3 ps at SS, 50.0 ps at FF | r07, `make reports` |
