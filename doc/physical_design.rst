@@ -90,6 +90,9 @@ chain of a netlist.
 
 The flow reads the functional constraints with ``scan_en`` and ``test_mode`` left free, so that
 repair buffers both nets and repairs the scan paths for setup and hold at the functional clocks.
+In the functional mode each scan port is timed against the clock of its own chain with 100 ps
+outside (``constraints/scan_ports.sdc``), so that the links from ``scan_in`` and to ``scan_out``
+keep their setup and hold checks.
 
 Clock trees
 -----------
@@ -145,7 +148,8 @@ Hand-off views
      - ``toulonet_pud_slow.spef`` and ``toulonet_pud_fast.spef``; the kit has one set of
        extraction rules, so both hold the same values
    * - Constraints
-     - ``func.sdc`` and ``shift.sdc``, as in ``constraints/``
+     - ``func.sdc`` with ``scan_ports.sdc`` (the scan ports' functional budgets, read after it),
+       and ``shift.sdc``, as in ``constraints/``
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets
 count from. An integrator without that file must replace ``at_mean_arrival`` by the clock and
