@@ -89,6 +89,16 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 0 router, 0 deck
      - 116,886
      - 259.2 x 162.0
+   * - r08
+     - 42eb6b3
+     - timing ECO trial on r07's routed database, stopped for memory while rerouting
+     - +5.1 after repair, extracted
+     - 0
+     - -27.2 ps (axi_awready, two corners)
+     - not run
+     - not run
+     - 116,886
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees.
 

@@ -159,9 +159,8 @@ shifts all 16 chains through ``final.v``; the clock tree report fails clk_core (
 SS and 373 ps at FF, skew 454 ps with the divider and 122 ps without it) and clk_cfg at SS
 (577 ps from the clk_core pin), and passes every lane clock (at most 157 ps, skew at most 26 ps).
 
-Not done in this run: an ECO stage on the routed database. A first try repaired 148 cells and
-added 14 hold buffers, then was stopped by the kernel for memory while it rerouted beside the
-sign-off run's DRC, so it is not part of the flow yet.
+Not done in this run: an ECO stage on the routed database. The trial of r08 repaired setup on the
+extracted wires, but ran out of memory while rerouting, so it is not part of the flow yet.
 
 Recheck of the mended configuration
 -----------------------------------
