@@ -126,7 +126,7 @@ Open, each with its figure in signoff/pending:
 - signal slew on 213 long scan and enable nets at SS;
 - runs/signoff.csv is not recorded;
 - no ECO stage yet: the trial of r08 repaired setup to +5.1 ps on r07's extracted wires, then ran
-  out of memory while rerouting (49 GB resident on a 47 GB machine), so the stage must be split in two sessions;
+  out of memory while rerouting (47 GiB resident, all of the machine's memory), so the stage must be split in two sessions;
 - the cell count is 2.3 times the estimate, and the tracker pipeline's flops are not held in
   their west and east columns;
 - no congestion picture: OpenROAD's GUI cannot save an image on this machine (GUI-0078), so
