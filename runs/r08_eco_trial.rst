@@ -41,7 +41,7 @@ clock carries the slow delays up to its divider) and which sign-off, one corner 
 not fail in r07.
 
 The reroute did not finish. Twice the kernel stopped the session for memory during the first
-iteration of detailed routing: once at 26 GB beside the sign-off run's DRC, and once alone with
+iteration of detailed routing: once with 29 GiB resident beside the sign-off run's DRC, and once alone with
 47 GiB resident, all of the machine's memory, since the session still held the timing graph and the extracted parasitics beside the
 router. The stage is therefore not in the flow. Split into a repair session that writes its
 database and a routing session that reads it, it should stay within the 41 GB that r07's detailed
