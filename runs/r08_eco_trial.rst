@@ -43,6 +43,15 @@ not fail in r07.
 The reroute did not finish. Twice the kernel stopped the session for memory during the first
 iteration of detailed routing: once with 29 GiB resident beside the sign-off run's DRC, and once alone with
 47 GiB resident, all of the machine's memory, since the session still held the timing graph and the extracted parasitics beside the
-router. The stage is therefore not in the flow. Split into a repair session that writes its
-database and a routing session that reads it, it should stay within the 41 GB that r07's detailed
-routing took.
+router. A second try split the stage in two sessions: the repair, with the incremental global route, wrote
+its database, and a fresh session ran detailed routing on it. The repair repeated the figures
+above. The routing session reached 45 GiB, and at 30% of its first iteration it counted
+1,776,109 violations against none for r07's own first iteration at that point::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 1776109 violations.
+
+It was stopped there. The count points at the nets whose wires were destroyed: their new guides
+from the incremental global route do not seem to reach the routing session, or the router then
+treats the whole design as changed. The stage stays out of the flow, and the next try should
+check the guides of a destroyed net before detailed routing, and route only those nets.
