@@ -125,8 +125,9 @@ Open, each with its figure in signoff/pending:
 - clock pin slew at TT (110 ps against 60) and port skew at the east edge (74 ps against 52);
 - signal slew on 213 long scan and enable nets at SS;
 - runs/signoff.csv is not recorded;
-- no ECO stage yet: the trial of r08 repaired setup to +5.1 ps on r07's extracted wires, then ran
-  out of memory while rerouting (47 GiB resident, all of the machine's memory), so the stage must be split in two sessions;
+- no ECO stage yet: the trial of r08 repaired setup to +5.1 ps on r07's extracted wires, but its
+  reroute ran out of memory in one session and, split in two, counted 1.78 million violations in
+  its first iteration (runs/r08_eco_trial.rst);
 - the cell count is 2.3 times the estimate, and the tracker pipeline's flops are not held in
   their west and east columns;
 - no congestion picture: OpenROAD's GUI cannot save an image on this machine (GUI-0078), so
