@@ -80,7 +80,7 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 116,886
      - 259.2 x 162.0
    * - r07
-     - 433f1d9
+     - a029c81
      - routed GDS and a whole sign-off (SIGNOFF FAIL)
      - -45.3 (sign-off, SS); -9.6 at global route
      - -0.87

@@ -23,7 +23,7 @@ skew targets of clk_core and clk_cfg. signoff/pending lists each with its figure
 
 ## Targets and results
 
-Bench figures come from `make ci`. Layout figures come from run r07 on commit 433f1d9: the routed
+Bench figures come from `make ci`. Layout figures come from run r07 on commit a029c81: the routed
 database, signed off by `signoff run` (runs/r07_first_full_pass.rst, with excerpts in
 runs/r07_signoff_excerpts.txt), and the project's reports on it.
 
