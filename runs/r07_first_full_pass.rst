@@ -2,8 +2,8 @@ Run r07: first pass to a routed layout
 ======================================
 
 The first run of every stage from the frozen RTL to the GDS, with the flow of commit a029c81 at 8
-threads, from a build folder whose synthesis and floorplan matched that commit's inputs. It was taken through
-whatever each stage left, so that closure can start from facts.
+threads, from a build folder whose synthesis and floorplan matched that commit's inputs. It was
+taken through whatever each stage left, so that closure can start from facts.
 
 Stages
 ------
