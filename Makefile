@@ -353,11 +353,13 @@ ci: signoff_function model_check signoff_early check_floorplan
 # sign-off of the routed level
 # Every project check runs, whatever the others give, and then the sign-off command. Each miss
 # stands in signoff/pending with its figure.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	status=0; \
 	$(MAKE) -k reports four_state scan_shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/toulonet_pud || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/toulonet_pud || status=1; \
 	exit $$status
 
 # layout picture of the routed design before fill, cells coloured by unit

@@ -35,7 +35,9 @@ report_worst_slack -min
 report_tns
 
 # repair on global-route parasitics, then reroute the nets that moved
-repair_design
+# r07 left 213 pins over the slow corner's 320 ps slew limit after extraction, on long scan and
+# enable nets that this repair had passed: keep a fifth of the limit in hand for routing detours.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
