@@ -116,6 +116,109 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf BUFx16f_ASAP7_75t_SL \
 # hang the divider on the core root
 $divider_clock connect $core_root
 
+# Split every long leaf net among its buffer and copies of it.
+# The clusters can outgrow their diameter: a leaf of 31 clock pins over 82 um at the east edge,
+# ten of them at one spot and the rest strewn up to 60 um west, gave 110 ps of slew at TT, where
+# 60 ps is the limit. The pins are parted in two by nearest centre, again and again, until every
+# group spans at most 50 um. Each group gets a buffer at its centre, fed from the leaf's input, so
+# that the level count stays the same.
+proc span {loads} {
+  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc part_loads {loads limit} {
+  set done {}
+  set pending [list $loads]
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $group] < 2 || [span $group] <= $limit} {
+      lappend done $group
+      continue
+    }
+    # Start from the two pins furthest apart on the longer side.
+    set xs [lsort -real -index 1 $group]
+    set ys [lsort -real -index 2 $group]
+    set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+    set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+    set ends [expr {$width >= $height ? [list [lindex $xs 0] [lindex $xs end]] : \
+      [list [lindex $ys 0] [lindex $ys end]]}]
+    set centres [lmap load $ends {lrange $load 1 2}]
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set halves {{} {}}
+      foreach load $group {
+        lassign $load iterm x y
+        set distances [lmap centre $centres {
+          expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+        }]
+        set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+        lset halves $side [concat [lindex $halves $side] [list $load]]
+      }
+      set centres [lmap half $halves {
+        if {![llength $half]} {
+          break
+        }
+        list [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}] \
+          [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
+      }]
+    }
+    lappend pending {*}$halves
+  }
+  return $done
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set longest_leaf [expr {50 * $dbu}]
+set leaf_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_*]
+set split 0
+set copies 0
+foreach buffer_name $leaf_buffers {
+  set buffer [$block findInst $buffer_name]
+  set leaf [[$buffer findITerm Y] getNet]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[span $loads] <= $longest_leaf} {
+    continue
+  }
+  set groups [part_loads $loads $longest_leaf]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set inst $buffer
+    } else {
+      set name "${buffer_name}_split_$index"
+      set inst [odb::dbInst_create $block [$buffer getMaster] $name]
+      [$inst findITerm A] connect [[$buffer findITerm A] getNet]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$inst findITerm Y] connect $net
+      foreach load $group {
+        [lindex $load 0] connect $net
+      }
+      incr copies
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "cts: split %s, %d clock pins over %.1f um, into %d groups" [$leaf getName] \
+    [llength $loads] [expr {[span $loads] / double($dbu)}] [llength $groups]]
+  incr split
+}
+puts "cts: $split long leaf nets split, $copies leaf buffers added"
+
 # Return the buffers of the tree below a root net whose outputs drive register clock pins.
 proc leaf_buffers {root} {
   set leaves {}
@@ -156,7 +259,6 @@ proc leaf_buffers {root} {
 
 # Hang each macro clock pin on a copy of the nearest leaf buffer of its domain.
 # The copy takes the leaf's input, so that the macro is clocked with that leaf's registers.
-set dbu [$block getDbUnitsPerMicron]
 set hung 0
 foreach entry $macro_pins {
   lassign $entry inst iterm root
