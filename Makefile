@@ -162,7 +162,17 @@ $(STAMPS)/5_2_detail_route.sha: $(FLOW_DIR)/5_1_global_route.odb $(COMMON) \
 $(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
 	$(call run_stage,detail_route)
 
-$(STAMPS)/5_3_fill.sha: $(FLOW_DIR)/5_2_detail_route.odb $(COMMON) flow/scripts/fill.tcl FORCE
+# timing ECO on the extracted wires, threshold voltage swaps alone
+$(STAMPS)/5_2_eco.sha: $(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILE) $(COMMON) \
+    flow/scripts/eco_extract.tcl flow/scripts/eco.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/5_2_eco_extract.log
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+
+$(STAMPS)/5_3_fill.sha: $(FLOW_DIR)/5_2_eco.odb $(COMMON) flow/scripts/fill.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/5_3_fill.odb: $(STAMPS)/5_3_fill.sha

@@ -1,7 +1,7 @@
 # Toulonet-PUD filler cells
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/5_2_detail_route.odb
+read_db $flow_dir/5_2_eco.odb
 
 # Fill the empty sites with fillers alone, of every Vt, since the placer checks each gap against
 # the implant of its neighbours. Decap cells placed after routing can break spacing to the wires.
