@@ -42,11 +42,11 @@ set_max_delay 600 -ignore_clock_latency -from $reset_pins
 # The synchronizers take the pins at any time, so there is no hold check.
 set_false_path -hold -from $reset_pins
 
-# Drop the hold checks on the D pins of the synchronizers' first stages.
-# With scan_en at 1 every scan flop takes SI, so a first stage never captures its D, which comes
-# from another tree. The scan shift simulation shifts every chain through the routed netlist with
-# these inputs live.
-set write_sync [get_cells {*u_reader.u_write_sync.stage1_q*_reg}]
-set read_sync [get_cells {*u_receiver.u_read_sync.stage1_q*_reg}]
-set lock_sync [get_cells {*u_reader.u_lock_sync.stage1_q_reg}]
-set_false_path -hold -to [get_pins -of_objects [concat $write_sync $read_sync $lock_sync] -filter "name == D"]
+# Drop the hold checks between scan flops on their D pins.
+# With scan_en at 1 every scan flop takes SI, so none captures its D. Without this, the trees of
+# the functional clocks, which start apart in shift mode, read as hold misses on paths that carry
+# nothing (clk_cfg registers into clk_core D pins, write pointers into the lane synchronizers).
+# Paths from the ports keep their hold checks. The scan shift simulation shifts every chain
+# through the routed netlist with these paths live.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_false_path -hold -from $scan_flops -to [get_pins -of_objects $scan_flops -filter "name == D"]
