@@ -28,6 +28,65 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 10 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
+# Swap the drivers of nets over the slew limit to SLVT.
+# The misses after routing lie within a few percent of the limit, on long nets whose driver a
+# faster flavour mends without a buffer.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "cannot read the slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+set faster 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers [dict create]
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  set swapped_now 0
+  set kinds [dict create]
+  foreach cell [dict values $drivers] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master_name [[$inst getMaster] getName]
+    dict incr kinds $master_name
+    if {![regsub {_(R|L)$} $master_name {_SL} target]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $target]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $master
+    incr swapped_now
+  }
+  puts "eco: slew pass $pass, [dict size $drivers] drivers, $swapped_now swapped to SLVT"
+  puts "eco: drivers by master: $kinds"
+  incr faster $swapped_now
+  if {!$swapped_now} {
+    break
+  }
+}
+
 # Stop on any change that is not a swap between flavours of one cell.
 proc cell_base {name} {
   regsub {_(R|L|SL)$} $name {} base
