@@ -111,6 +111,10 @@ M5, where they are routed.
   lane buffer's write clock is on its lane's tree and its read clock on the core tree.
 - Clock gates are ICG cells behind the ``clock_gate`` wrapper. The tree builder balances the
   gated branches against the ungated registers by adding delay buffers to the latter.
+- The tree builder's leaf clusters can outgrow their diameter. Every leaf net whose pins span
+  more than 50 um (half perimeter) is parted by nearest centre into groups of at most 50 um, and
+  each group gets a copy of the leaf buffer at its centre, fed from the leaf's input. The level
+  count stays the same, and the clock pin slew stays within 60 ps at TT.
 
 Timing repair after the trees reads the constraints as sign-off reads them (``clock_tree_built``
 set), so that the port budgets count from each clock's mean arrival, and repairs setup and hold
@@ -121,8 +125,16 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins and rails. Global
 routing keeps 45% of the M2 tracks, 35% of M3 and 25% of the layers above for the detailed router.
-After global routing the flow repairs slew, setup and hold on the global-route parasitics and
-reroutes what moved. The empty sites are filled with filler cells after detailed routing.
+After global routing the flow repairs slew, setup and hold on the global-route parasitics, with a
+fifth of the slew and load limits kept in hand for the detours of detailed routing, and reroutes
+what moved.
+
+After detailed routing a timing ECO works on the extracted wires. It times the slow corner alone,
+as sign-off does, and only swaps cells to faster threshold voltages: first on the paths that miss
+setup (10 ps margin), then on the drivers of nets over the slew limit. Every flavour of a cell has
+the same outline and pins, so no wire changes, and the stage stops on any other change. Hold
+misses and the slew misses whose drivers are SLVT already need buffers, and so a reroute, which
+the ECO does not do. The empty sites are filled with filler cells after the ECO.
 
 Hand-off views
 --------------
