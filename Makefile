@@ -377,3 +377,11 @@ picture: $(FLOW_DIR)/5_2_detail_route.odb
 	PICTURE_ODB=$(FLOW_DIR)/5_2_detail_route.odb PICTURE_CSV=$(FLOW_DIR)/placement.csv \
 	  openroad -no_init -exit scripts/dump_placement.tcl
 	python3 scripts/layout_picture.py $(FLOW_DIR)/placement.csv runs/layout.png
+
+# congestion map at global route, for the run named by RUN (make congestion RUN=r09)
+.PHONY: congestion
+congestion: $(FLOW_DIR)/5_1_global_route.odb
+	$(if $(RUN),,$(error RUN must name the run that built $(FLOW_DIR), for example RUN=r09))
+	CONGESTION_ODB=$(FLOW_DIR)/5_1_global_route.odb CONGESTION_CSV=$(FLOW_DIR)/congestion.csv \
+	  openroad -no_init -exit -threads 2 scripts/congestion_map.tcl
+	python3 scripts/congestion_map.py $(FLOW_DIR)/congestion.csv runs/congestion.png --run $(RUN)
