@@ -42,6 +42,19 @@ module toulonet_tb;
   localparam int LATE_LANE_WORDS = 8;
   localparam int SKEW_LIMIT_WORDS = 12;
 
+  // Frames sent after the case in the faults run: a settling time, then eight headers with a parity
+  // error on each lane in turn, each followed by good frames in which the lane joins again
+  localparam int TAIL_SETTLE = 8;
+  localparam int TAIL_STEP = 12;
+  localparam int TAIL_BAD = 8;
+  localparam int TAIL_FRAMES = TAIL_SETTLE + 8 * TAIL_STEP + 4;
+  localparam int TAIL_AGE = 16;
+
+  // A WAIT holds a release by at most 6 cycles, so releases that no lane may pause come at most 30
+  // cycles apart
+  localparam int RELEASE_SPACING = 24;
+  localparam int WAIT_CYCLES = 6;
+
   localparam int WINDOW_EARLY = -97;
   localparam int WINDOW_LATE = -2;
   localparam int SWEEP_MARGIN = 3;
@@ -149,6 +162,8 @@ module toulonet_tb;
   logic [7:0] gap_lanes [8];
   longint lane_edge_count [8];
   bit stream_active;
+  int tail_frames;
+  bit shift_framing;
 
   // monitor state
   longint cycle;
@@ -221,6 +236,11 @@ module toulonet_tb;
   bit reload_open;
   bit reload_taken;
   int reload_count;
+  int tail_seen;
+  int tail_previous_frame;
+  longint tail_previous_cycle;
+  int tail_spacing_largest;
+  int tail_spacing_count;
 
   // store and readout
   bit any_written;
@@ -528,9 +548,46 @@ module toulonet_tb;
       if (position >= start) delay += gap_words[k];
     end
     position -= delay;
+    if (position >= 8 * crossings && position < 8 * (crossings + tail_frames)) begin
+      return tail_word(lane, position - 8 * crossings);
+    end
     if (position < 0 || position >= 8 * crossings) return 32'h0;
     index = ((position / 8) * 8 + lane) * 8 + position % 8;
     return lane_words[int'(index)];
+  endfunction
+
+  function automatic logic [3:0] header_parity(input logic [11:0] crossing);
+    return crossing[3:0] ^ crossing[7:4] ^ crossing[11:8];
+  endfunction
+
+  function automatic bit tail_bad(input int frame, input int lane);
+    int step;
+    if (frame < TAIL_SETTLE) return 1'b0;
+    step = frame - TAIL_SETTLE;
+    return step / TAIL_STEP == lane && step % TAIL_STEP < TAIL_BAD;
+  endfunction
+
+  // Frames after the case carry no hits. A bad header fails its parity and reads TAIL_AGE
+  // crossings old, so that only its parity keeps the lane from pausing.
+  function automatic logic [31:0] tail_word(input int lane, input longint offset);
+    int frame;
+    logic [11:0] crossing;
+    if (offset % 8 != 0) return 32'h0;
+    frame = int'(offset / 8);
+    crossing = 12'(first_crossing + crossings + frame);
+    if (tail_bad(frame, lane)) begin
+      crossing = crossing - 12'(TAIL_AGE);
+      return {16'hB38F, crossing, ~header_parity(crossing)};
+    end
+    return {16'hB38F, crossing, header_parity(crossing)};
+  endfunction
+
+  // Frames of a header and seven idle words, numbered by the lane clock edge
+  function automatic logic [31:0] shift_word(input longint edge_index);
+    logic [11:0] crossing;
+    if (edge_index % 8 != 0) return 32'h0;
+    crossing = 12'(edge_index / 8);
+    return {16'hB38F, crossing, header_parity(crossing)};
   endfunction
 
   function automatic longint gap_before(input int index, input int lane);
@@ -694,7 +751,7 @@ module toulonet_tb;
         clock = 1'b1;
         lane_edge_count[l] = edge_index;
         #(data_delay_ps);
-        data = serial_word(l, edge_index + 1);
+        data = shift_framing ? shift_word(edge_index + 1) : serial_word(l, edge_index + 1);
         #(lane_period_ps / 2 - data_delay_ps);
         clock = 1'b0;
         edge_index++;
@@ -1079,6 +1136,74 @@ module toulonet_tb;
     end
   endtask
 
+  // Trigger words of the frames after the case in the faults run. A lane with a bad header is
+  // missing, and a locked lane that is not joined must not hold the release while its header is bad.
+  task automatic check_tail();
+    int frame;
+    int step;
+    int lane;
+    int position;
+    int spacing_now;
+    logic [7:0] missing;
+    logic [7:0] required;
+    logic [7:0] allowed;
+
+    if (tail_frames == 0 || trigger_valid !== 1'b1) return;
+    frame = (int'(trigger_word[127:116]) - first_crossing - crossings) & 4095;
+    if (frame >= tail_frames) return;
+    missing = trigger_word[115:108];
+    spacing_now = int'(cycle - tail_previous_cycle);
+    if (tail_seen > 0 && frame != tail_previous_frame + 1) begin
+      fail($sformatf("tail: trigger word for frame %0d after the case follows frame %0d", frame, tail_previous_frame));
+    end
+    tail_seen++;
+    tail_previous_frame = frame;
+    tail_previous_cycle = cycle;
+    if (frame < TAIL_SETTLE) return;
+
+    // find the lane with bad headers and the frame's place in its turn
+    step = frame - TAIL_SETTLE;
+    lane = step / TAIL_STEP;
+    position = step % TAIL_STEP;
+    required = 8'h00;
+    allowed = 8'h00;
+    if (lane < 8) begin
+      if (position < TAIL_BAD) required = 8'h01 << lane;
+      if (position < TAIL_BAD + 2) allowed = 8'h01 << lane;
+    end
+    if ((missing & required) != required) begin
+      fail($sformatf("tail frame %0d: lane %0d sent a header with a parity error and is not marked missing", frame,
+                     lane));
+    end
+    if ((missing & ~allowed) != 0) begin
+      fail($sformatf("tail frame %0d: lanes %02h missing, only %02h may be", frame, missing, allowed));
+    end
+
+    // check the schedule while the lane's headers are bad
+    if (lane < 8 && position < TAIL_BAD) begin
+      tail_spacing_count++;
+      if (spacing_now > tail_spacing_largest) tail_spacing_largest = spacing_now;
+      if (spacing_now > RELEASE_SPACING + WAIT_CYCLES) begin
+        fail($sformatf("tail frame %0d: trigger word %0d cycles after the previous one while lane %0d, locked and not joined, sends headers with a parity error",
+                       frame, spacing_now, lane));
+      end
+    end
+  endtask
+
+  task automatic finish_tail();
+    int guard;
+    if (tail_frames == 0) return;
+    wait_stream(crossings + tail_frames - 1);
+    guard = 0;
+    while (tail_seen < tail_frames && guard < 300) begin
+      @(negedge clk_core);
+      guard++;
+    end
+    if (tail_seen != tail_frames) fail($sformatf("tail: %0d of %0d trigger words seen", tail_seen, tail_frames));
+    note($sformatf("tail: %0d frames after the case, bad headers on each lane in turn, %0d releases checked, largest spacing %0d cycles",
+                   tail_seen, tail_spacing_count, tail_spacing_largest));
+  endtask
+
   // readout
 
   function automatic int classify(input int crossing);
@@ -1318,6 +1443,7 @@ module toulonet_tb;
       check_tracker_bus();
       check_cfg_stability();
       check_trigger();
+      check_tail();
       check_readout();
       if (cfg_edge_now) begin
         monitor_axi();
@@ -1706,6 +1832,7 @@ module toulonet_tb;
     stop_accepts();
     ready_mode = READY_ALWAYS;
     wait_readout_idle(3000);
+    finish_tail();
 
     // check that every crossing after the warm-up was seen
     lost = 0;
@@ -1738,7 +1865,6 @@ module toulonet_tb;
       $display("FIGURE cycles_per_crossing %0d", median);
       $display("FIGURE latency_cycles %0d", latency_largest);
     end
-    finish_bench();
   endtask
 
   // runs
@@ -2358,6 +2484,100 @@ module toulonet_tb;
     check_status(1'b1);
   endtask
 
+  // scan shift held
+
+  // Read a register with the monitor off, sampling the outputs in the middle of a core cycle after
+  // a clk_cfg edge, where they hold until the next one
+  task automatic quiet_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit taken;
+    bit answered;
+    int guard;
+    wait_cfg();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    guard = 0;
+    do begin
+      taken = (axi_arready === 1'b1);
+      wait_cfg();
+      guard++;
+    end while (!taken && guard < 20);
+    axi_arvalid = 1'b0;
+    guard = 0;
+    do begin
+      answered = (axi_rvalid === 1'b1);
+      data = axi_rdata;
+      response = axi_rresp;
+      wait_cfg();
+      guard++;
+    end while (!answered && guard < 20);
+    axi_rready = 1'b0;
+    if (!answered) begin
+      fail($sformatf("AXI read of %03h not answered after scan shift", address));
+      response = 2'b11;
+    end
+  endtask
+
+  function automatic logic [509:0] output_state();
+    return {tracker_out, trigger_word, trigger_valid, readout_data, readout_valid, readout_last, axi_awready, axi_wready,
+            axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp, axi_rvalid, accept_ready, cfg_phase, scan_out};
+  endfunction
+
+  // In scan shift every tree runs on clk_scan. With clk_scan held low no flop may change, whatever
+  // the functional clocks and the lane words do, so a tree left on its functional clock shows.
+  task automatic run_shift_hold();
+    logic [31:0] lanes;
+    logic [1:0] response;
+    logic [509:0] held;
+    int cycles;
+    int changes;
+
+    // wait for every lane to lose its lock on silence
+    wait_stream(crossings + 6);
+    axi_read(LANE_STATUS_ADDRESS, lanes, response);
+    if (response !== OKAY || lanes[15:0] !== 16'h0000) begin
+      fail($sformatf("LANE_STATUS %04h after six silent frames, no lane locked or joined expected", lanes[15:0]));
+    end
+
+    // Enter scan shift in the middle of a low clk_core phase, so that no tree sees a rising edge.
+    // scan_en changes only while every tree stands still, one cycle after test_mode on the way in
+    // and one cycle before it on the way out, so that no scan flop shifts on a lane clock edge.
+    monitor_on = 1'b0;
+    @(negedge clk_core);
+    #(half_ps / 2);
+    test_mode = 1'b1;
+    wait_cycles(1);
+    #(half_ps / 2);
+    scan_en = 1'b1;
+    wait_cycles(2);
+    held = output_state();
+    shift_framing = 1'b1;
+    note("shift hold: test_mode and scan_en at 1, clk_scan low, frames on every lane clock");
+
+    // send 12 frames and check that every output holds
+    changes = 0;
+    for (cycles = 0; cycles < 12 * 24; cycles++) begin
+      @(negedge clk_core);
+      if (output_state() !== held) changes++;
+    end
+    if (changes > 0) fail($sformatf("outputs changed in %0d of %0d core cycles of scan shift with clk_scan low", changes,
+                                    cycles));
+
+    // leave scan shift and find every lane still unlocked
+    #(half_ps / 2);
+    scan_en = 1'b0;
+    wait_cycles(1);
+    #(half_ps / 2);
+    test_mode = 1'b0;
+    shift_framing = 1'b0;
+    quiet_read(LANE_STATUS_ADDRESS, lanes, response);
+    if (response !== OKAY || lanes[7:0] !== 8'h00) begin
+      fail($sformatf("LANE_STATUS %04h after 12 frames sent in scan shift with clk_scan low, no lane locked expected",
+                     lanes[15:0]));
+    end
+    note($sformatf("shift hold: outputs held for %0d core cycles, LANE_STATUS %04h after it", cycles, lanes[15:0]));
+  endtask
+
   // main
 
   task automatic initialise();
@@ -2479,6 +2699,13 @@ module toulonet_tb;
     axi_operations = 0;
     stream_start = 64'h3FFF_FFFF_FFFF_FFFF;
     stream_active = 1'b0;
+    tail_frames = 0;
+    tail_seen = 0;
+    tail_previous_frame = -1;
+    tail_previous_cycle = 0;
+    tail_spacing_largest = 0;
+    tail_spacing_count = 0;
+    shift_framing = 1'b0;
 
     // idle the ports
     rst_core_n = 1'b0;
@@ -2531,6 +2758,7 @@ module toulonet_tb;
                    period_ps, 3 * period_ps));
 
     load_case();
+    if (test_name == "faults") tail_frames = TAIL_FRAMES;
     for (int i = warmup; i < crossings; i++) reload_targets += expect_words[i][128 + CARE_RELOAD];
     setup_lanes(skew_words, test_name == "skew" || skew_words == 12);
     stretch_outages();
@@ -2575,6 +2803,8 @@ module toulonet_tb;
       end
     endcase
     end_of_case();
+    if (test_name == "config") run_shift_hold();
+    finish_bench();
   end
 
 endmodule
