@@ -120,4 +120,14 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $flow_dir/5_2_eco.odb
+# Write the swaps for a session of their own.
+# The resizer's swaps in this session leave the nets of the swapped cells without wires, while a
+# plain swap of masters in a session without the resizer keeps them.
+set swaps [open $flow_dir/5_2_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  if {$before ne [$inst getMaster]} {
+    puts $swaps [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $swaps
