@@ -99,10 +99,20 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - not run
      - 116,886
      - 259.2 x 162.0
+   * - r09
+     - 3d201ec (from 990f9be)
+     - routed GDS, timing ECO and a whole sign-off from an empty build folder (SIGNOFF FAIL)
+     - +10.1 (sign-off, SS); -67.3 at global route
+     - 0
+     - -12.1 ps func, -23.4 ps shift (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 116,886
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees.
 
-The picture layout.png is r07's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
+The picture layout.png is r09's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
 (red-orange), the stores (dark) in the east column with the readout and the configuration

@@ -10,38 +10,42 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Placed layout](runs/layout.png)
 
-The picture is run r07's routed design before fill, cells coloured by unit: lane buffers along the north
+The picture is run r09's routed design before fill, cells coloured by unit: lane buffers along the north
 edge, lane receivers in their slots below them, the candidate builders, sort, clusterers and
 matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
 colours.
 
 **Status: not signed off.** The RTL is frozen, and the flow runs from it to a routed, filled GDS
-with 16 scan chains and ten clock trees. The first whole sign-off of that layout (run r07) ends in
-SIGNOFF FAIL: every layout, deck, logic and function check passes, and the misses are timing
-(setup -45 ps, hold -50 ps), clock slew and port skew, signal slew, and the clock insertion and
-skew targets of clk_core and clk_cfg. signoff/pending lists each with its figure.
+with 16 scan chains, ten clock trees and a timing ECO. The latest whole sign-off (run r09) ends in
+SIGNOFF FAIL: setup is met in both modes at every corner, and every layout, deck, logic and
+function check passes. The misses are hold on two input ports (-23 ps at worst), clock pin slew on
+the cfg tree, signal slew on a few long nets, and the clock insertion and skew targets of clk_core
+and clk_cfg. signoff/pending lists each with its figure.
 
 ## Targets and results
 
-Bench figures come from `make ci`. Layout figures come from run r07 on commit a029c81: the routed
-database, signed off by `signoff run` (runs/r07_first_full_pass.rst, with excerpts in
-runs/r07_signoff_excerpts.txt), and the project's reports on it.
+Bench figures come from `make ci`. Layout figures come from run r09: `make signoff` in a fresh
+clone of commit 990f9be with an empty build folder, resumed at the ECO stage with commit 3d201ec
+(runs/r09_clean_pass.rst, with excerpts in runs/r09_signoff_excerpts.txt and the figures in
+runs/signoff.csv), and the project's reports on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 39 by the latency budget at 6 slots; the RTL assertion held in every bench run | bench |
-| Setup at SS, every clock | 0 ps | **-45.3 ps** in `func` (83 endpoints); +314 ps in `shift` | r07, sign-off |
-| Hold at SS and FF | 0 ps | **-50.5 ps** in `func` at SS, -46.3 ps at FF (`scan_in` paths); **-137 ps** in `shift` at SS (-75.8 ps at FF after the synchronizer exceptions) | r07, sign-off |
-| Clock skew | 80 ps | lane clocks 11 to 26 ps; **clk_core 122 ps** (454 ps with the divider on the root); clk_cfg 51 ps | r07, `make reports` at SS |
-| Insertion delay | 350 ps core and lanes, 420 ps cfg | lanes 141 to 157 ps; **clk_core 503 ps**; **clk_cfg 577 ps** from the clk_core pin | r07, `make reports` at SS |
-| Gray bus bit delay | 600 ps | at most 99.3 ps at SS, 50.0 ps at FF | r07, `make reports` |
-| Gray bus spread | 150 ps | at most 15.5 ps at SS, 7.3 ps at FF | r07, `make reports` |
-| SLVT share | 32% of cells or less | 20.3% of 134,797 placed cells | r07, `make reports` |
-| Static IR drop | 3% per rail | 1.21% (8.4 mV) at 81.2 mW; macro power is the specification's estimate | r07, sign-off |
-| DRC, LVS, routing | no violation | none (DRC in 89 of 442 windows, as the command draws them) | r07, sign-off |
-| Placed cells | about 50,000 (estimate) | 134,797 placed, 116,886 synthesized | r07 |
-| Outline | 1.6:1, 46% starting utilization | 259.2 x 162.0 um, 46.0%, 53.5% after routing | r07, frozen |
+| Setup, every clock and corner | 0 ps | +10.1 ps in `func` at SS, +151.8 at TT, +215.5 at FF; +297.7 ps in `shift` at SS | r09, sign-off |
+| Hold, every corner | 0 ps | **-4.9 ps** in `func` at SS, **-12.1 ps** at FF (143 endpoints); **-23.2 ps** in `shift` at SS, **-23.4 ps** at FF; all from `scan_in[9]` or `readout_ready` | r09, sign-off |
+| Clock pin slew | 60 ps at TT | **81.6 ps**, 15 pins of the cfg tree | r09, sign-off |
+| Signal slew | 320 ps | **8 pins over at SS**, 24 at TT, 94 at FF | r09, sign-off |
+| Clock skew | 80 ps | lane clocks 10.7 to 24.4 ps; **clk_core 421.4 ps** counting the divider flop; clk_cfg 52.3 ps | r09, `make reports` at SS |
+| Insertion delay | 350 ps core and lanes, 420 ps cfg | lanes 139.9 to 155.4 ps; **clk_core 469.6 ps**; **clk_cfg 576.8 ps** from the clk_core pin (330.7 and 353.5 ps at FF) | r09, `make reports` at SS |
+| Gray bus bit delay | 600 ps | at most 93.6 ps | r09, `make reports` |
+| Gray bus spread | 150 ps | at most 10.1 ps | r09, `make reports` |
+| SLVT share | 32% of cells or less | 20.59% of 134,942 placed cells | r09, `make reports` |
+| Static IR drop | 3% per rail | within the limit at 81.4 mW; macro power is the specification's estimate | r09, sign-off |
+| DRC, LVS, routing | no violation | none | r09, sign-off |
+| Placed cells | about 50,000 (estimate) | 134,942 placed, 116,886 synthesized | r09 |
+| Outline | 1.6:1, 46% starting utilization | 259.2 x 162.0 um, 46.0%, 53.7% after routing | r09, frozen |
 
 The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
 repair added about 6,000 buffers. The two candidate builders hold about half of it: their
@@ -82,6 +86,7 @@ from a report, a review or a failing test, named in its commit.
 | `make four_state` | the four-state simulation of the RTL from reset (Icarus) |
 | `make scan_shift` | shifts a pattern through every chain of a netlist (`SCAN_NETLIST=`) |
 | `make picture` | draws runs/layout.png |
+| `make congestion RUN=name` | draws runs/congestion.png, the congestion map at global route |
 | `make check_floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `python3 model/check_matcher.py` | checks the matcher against a brute-force search |
 | `python3 model/make_cases.py` | regenerates the bench's cases under tests/cases/ |
@@ -116,19 +121,22 @@ IR drop within its limit and the Gray buses within their bounds.
 
 Open, each with its figure in signoff/pending:
 
-- setup at SS in `func` (-45.3 ps) and hold on the scan inputs in `func` (-50.5 ps). The scan
-  ports' functional budgets (constraints/scan_ports.sdc) were written after r07, so the flow now
-  repairs them; the next run rebuilds everything, since every stage reads that file;
-- clk_core misses its insertion and skew targets and clk_cfg its insertion target. The tree
-  builder delays the ungated core registers by 177 ps to match the gated branches, and the trials
+- hold on `scan_in[9]` and `readout_ready` in both modes (at most -23.4 ps). The ECO swaps
+  threshold voltages only, so a hold buffer after routing, which needs its nets rerouted, is not
+  in the flow yet. A detailed route in a fresh session reroutes every net (r08), so the buffers
+  must come before detailed routing or with a reroute in the same session;
+- clk_core misses its insertion target at SS and its skew target, and clk_cfg its insertion target.
+  The tree builder delays the ungated core registers to match the gated branches, and the trials
   in runs/r06_clock_tree_trials.rst did not remove that;
-- clock pin slew at TT (110 ps against 60) and port skew at the east edge (74 ps against 52);
-- signal slew on 213 long scan and enable nets at SS;
-- runs/signoff.csv is not recorded;
-- no ECO stage yet: the trial of r08 repaired setup to +5.1 ps on r07's extracted wires, but its
-  reroute ran out of memory in one session and, split in two, counted 1.78 million violations in
-  its first iteration (runs/r08_eco_trial.rst);
+- clock pin slew at TT on the cfg tree (81.6 ps against 60);
+- signal slew on 8 pins at SS and 94 at FF, on long nets and the scan enable of lane 2;
+- the shift-mode false path between scan flops (constraints/shift.sdc) has no proof or bench
+  assertion of its own yet; the sign-off's exceptions check notes that it needs one;
+- r09 ran from a clone outside the project's usual parent folder, so its `lock` check read N/A;
+  `make ci` runs `lock` from the checkout;
+- with both corners loaded, the flow's hold repair sees the divided clock's slow latency at the
+  fast corner and adds hold buffers that sign-off does not need (5,537 after the trees);
+- the placer leaves the south band of the core nearly empty and fills M2 over the placed area
+  (runs/congestion.png);
 - the cell count is 2.3 times the estimate, and the tracker pipeline's flops are not held in
-  their west and east columns;
-- no congestion picture: OpenROAD's GUI cannot save an image on this machine (GUI-0078), so
-  runs/r07_first_full_pass.rst quotes the router's congestion table instead.
+  their west and east columns.
