@@ -290,6 +290,38 @@ header of the lowest-numbered locked lane that has a good header, and the classe
 taken against the loaded value. The load may move E forwards or backwards, so at the first
 release after the load a crossing number can repeat or be skipped in the trigger words.
 
+Joining after a lock
+~~~~~~~~~~~~~~~~~~~~
+
+A lane that locks while E is valid first writes frame F, the one that begins with its fourth good
+header. It joins at F when its reader knows header F at the check of F: it is classed ``PAUSE``
+until group F is complete and then ``JOIN``. Otherwise it is not read at F and is marked missing.
+At the check of F+1 its head group is older than E, so it pauses while it discards group F and
+reads header F+1, and it joins at F+1. It never joins later than F+1 while it stays locked,
+because one pause of 48 cycles covers a lane up to 12 words behind the lanes already joined.
+
+Which crossing applies depends on how far, d, header F arrives behind the same header of the
+latest joined lane, counted in lane words at the receivers (a lane with a bit offset sees each word
+one word later). Every record takes the same path to the reader: the write, the Gray register and
+the two synchronizer flops. A group counts as complete as soon as its eighth record has come
+through, but a header is known only after the peek, about three cycles later. Header F of the
+locking lane is written d - 7 words after the last record of the latest joined lane's group F. With
+d at most 5 it is therefore known before that group is complete, and with d of 8 or more about six
+cycles after it. The check of F comes within a few cycles of that group being complete, once a
+``WAIT``, a pause or a join has set the schedule, so the lane joins as follows:
+
+.. list-table:: Crossing at which a locking lane joins
+   :header-rows: 1
+
+   * - Header F behind the latest joined lane
+     - Joins at
+   * - at most 5 words
+     - F
+   * - more than 5 and less than 8 words
+     - F or F+1, decided by the synchronizers
+   * - 8 words or more
+     - F+1
+
 Candidate builder
 -----------------
 

@@ -58,6 +58,7 @@ class CaseBuilder:
         self.silent = set()
         self.tracker = [0] * crossings
         self.care_zero = set()
+        self.late_joins = set()
         self.notes = []
 
     def crossing(self, index):
@@ -169,7 +170,7 @@ class CaseBuilder:
 
     def case(self, lanes):
         return model.Case(self.crossings, self.first, WARMUP, self.bit_offsets, self.bit_offset_seed, self.writes,
-                          lanes, self.tracker, self.care_zero)
+                          lanes, self.tracker, self.care_zero, late_joins=self.late_joins)
 
 
 # Hypothesis helpers
@@ -477,6 +478,9 @@ def finish(builder, slots, hypothesis_maker, folder, description, checks=None):
                      f"{absorbed_total} candidates absorbed.\n")
         if targets:
             readme.write(f"E is reloaded after a total outage at indices {compress(targets)}.\n")
+        if builder.late_joins:
+            readme.write(f"A lane locks behind the joined lanes with its first frame at indices "
+                         f"{compress(builder.late_joins)} (care bit 2) and joins one crossing later.\n")
         if care_zero:
             readme.write(f"Care 0 after warm-up at indices {compress(care_zero)}.\n")
         for note in builder.notes:
@@ -750,13 +754,18 @@ def faults(slots, folder):
                        "locks at 87, lane 6 fails the parity of header 84 and locks at 88")
 
     # total outages, the second with lane 0 back eight crossings after the others
+    # Lane 0 locks on its fourth header after the silence and is sent at least 8 words behind the
+    # joined lanes, so it joins one crossing after its first frame.
     outages = ((96, 105, 0), (120, 129, 8), (154, 163, 0))
     for first, last, lane_0_late in outages:
         silence(range(1, model.LANES), first, last)
         silence((0,), first, last + lane_0_late)
         builder.care_zero.update(range(first, last + 1))
         faults_list.append(f"indices {first} to {last}, every lane: silent, free-running releases"
-                           + (f", lane 0 silent up to {last + lane_0_late}" if lane_0_late else ""))
+                           + (f", lane 0 silent up to {last + lane_0_late}, locks at {last + lane_0_late + 4} "
+                              f"behind the joined lanes and joins at {last + lane_0_late + 5}" if lane_0_late else ""))
+        if lane_0_late:
+            builder.late_joins.add(last + lane_0_late + 4)
     builder.notes.append("Faults:")
     builder.notes.extend("- " + text for text in faults_list)
 
@@ -776,8 +785,9 @@ def faults(slots, folder):
                 "faults: lanes 1 and 6 do not join at 87 and 88")
         targets = [index for index in range(crossings) if by_index[index]["care"] & RELOAD_TARGET]
         require(targets == [109, 133, 167], f"faults: E is reloaded at {targets}")
-        require(by_index[141]["missing"] == 0 and by_index[140]["missing"] == 0x01,
-                "faults: lane 0 does not join at 141")
+        require([by_index[index]["missing"] for index in range(138, 143)] == [0x01] * 4 + [0] and
+                all(by_index[index]["care"] & 1 for index in range(138, 144)),
+                "faults: lane 0 does not join at 142 after locking at 141, or its crossings are not compared")
         for index in (115, 144, 173):
             require(by_index[index]["missing"] == 0 and by_index[index]["care"] & 1,
                     f"faults: lanes not back at index {index}")

@@ -26,6 +26,7 @@ SIZE_LIMIT = 15
 HITS_LIMIT = 63
 FORMED_LIMIT = 15
 ACCEPT_WAIT_WINDOW = 16
+CARE_LATE_JOIN = 4
 PAIRINGS = list(permutations(range(CLUSTERS)))
 
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
@@ -299,10 +300,16 @@ def frame_good(frame, crossing):
     return not header["parity_error"] and not header["sync_miss"] and header["crossing"] == crossing
 
 
-def lane_participation(frames, crossings):
-    """Lanes that take part in each crossing, and the indices at which a lane joins."""
+def lane_participation(frames, crossings, late_joins=()):
+    """Lanes that take part in each crossing, and the joins as (index, lane, fixed).
+
+    A lane that locks with its first frame at an index of late_joins is sent far enough behind the
+    joined lanes that its reader does not know that header at its release. It is missing there and
+    joins at the next crossing, which the specification then fixes.
+    """
     joined = [False] * LANES
     misses = [0] * LANES
+    deferred = [None] * LANES
     taking_part = []
     joins = []
     for index, crossing in enumerate(crossings):
@@ -310,6 +317,7 @@ def lane_participation(frames, crossings):
         for lane in range(LANES):
             frame = frames[lane].get(index)
             good = frame is not None and frame_good(frame, crossing)
+            first = frame is not None and frames[lane].get(index - 1) is None
             if joined[lane] and frame is None:
                 joined[lane] = False
             elif joined[lane]:
@@ -319,10 +327,12 @@ def lane_participation(frames, crossings):
                     misses[lane] += 1
                     if misses[lane] == 4:
                         joined[lane] = False
+            elif good and first and index in late_joins:
+                deferred[lane] = index
             elif good:
                 joined[lane] = True
                 misses[lane] = 0
-                joins.append((index, lane))
+                joins.append((index, lane, deferred[lane] == index - 1))
             if joined[lane] and good:
                 mask |= 1 << lane
         taking_part.append(mask)
@@ -605,7 +615,7 @@ def arm_read_cycles(frames, index, arm, taking_part, config):
 
 class Case:
     def __init__(self, crossings, first, warmup, bit_offsets, bit_offset_seed, writes, lanes, tracker,
-                 care_zero=(), accepts=()):
+                 care_zero=(), accepts=(), late_joins=()):
         self.crossings = crossings
         self.first = first
         self.warmup = warmup
@@ -616,6 +626,7 @@ class Case:
         self.tracker = list(tracker)
         self.care_zero = set(care_zero)
         self.accepts = list(accepts)
+        self.late_joins = set(late_joins)
 
     def crossing(self, index):
         return (self.first + index) % 4096
@@ -640,7 +651,7 @@ def simulate(case, slots, trace=False, stop=None):
         receivers.append(receive_lane(stream, case.bit_offsets[lane]))
     frames = [receiver.frames for receiver in receivers]
     crossings = [case.crossing(index) for index in range(case.crossings)]
-    taking_part, joins = lane_participation(frames, crossings)
+    taking_part, joins = lane_participation(frames, crossings, case.late_joins)
 
     # check that every lane joins during warm-up
     for lane in range(LANES):
@@ -651,13 +662,15 @@ def simulate(case, slots, trace=False, stop=None):
     care = [1] * case.crossings
     for index in range(min(case.warmup, case.crossings)):
         care[index] = 0
-    for index, lane in joins:
-        if index >= case.warmup:
+    for index, lane, fixed in joins:
+        if index >= case.warmup and not fixed:
             for other in range(index - 3, index + 3):
                 if 0 <= other < case.crossings:
                     care[other] = 0
     for index in case.care_zero:
         care[index] = 0
+    for index in case.late_joins:
+        care[index] |= CARE_LATE_JOIN
 
     clusterers = [Clusterer(), Clusterer()]
     results = []
@@ -727,11 +740,13 @@ def load_case(folder):
               for lane in range(LANES)] for index in range(crossings)]
     expect_path = os.path.join(folder, "expect.hex")
     care_zero = set()
+    late_joins = set()
     if os.path.exists(expect_path):
         expected = read_hex(expect_path, 33, crossings)
         care_zero = {index for index, value in enumerate(expected) if (value >> 128) & 1 == 0}
+        late_joins = {index for index, value in enumerate(expected) if (value >> 128) & CARE_LATE_JOIN}
     return Case(crossings, first, warmup, bit_offsets, seed, [(entry >> 32, entry & WORD_MASK) for entry in config],
-                lanes, tracker, care_zero)
+                lanes, tracker, care_zero, late_joins=late_joins)
 
 
 def write_case(folder, case, results):

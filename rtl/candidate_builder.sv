@@ -57,15 +57,25 @@ module candidate_builder
     end
   end
 
+`ifndef SYNTHESIS
+  // The reset synchronizer can power up released, so the check waits until the reset has been
+  // seen and judges no state from before it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) reset_seen_q <= 1'b1;
+  end
+
   // check that hit times lie in the released crossing
   always_ff @(posedge clock) begin
     for (int l = 0; l < LANES_PER_ARM; l++) begin
-      if (!reset && record_valid && record_lane[l] && !record[l][45] && record[l][44]) begin
+      if (reset_seen_q && !reset && record_valid && record_lane[l] && !record[l][45] && record[l][44]) begin
         assert (record[l][36:32] == tag_q.crossing[4:0])
           else $error("hit time outside crossing %0d on lane %0d", tag_q.crossing, l);
       end
     end
   end
+`endif
 
   // hits of one read cycle
   logic [LANES_PER_ARM-1:0] hit;

@@ -333,17 +333,27 @@ module deskew
     record_q <= read_data;
   end
 
+`ifndef SYNTHESIS
+  // The reset synchronizer can power up released, so the checks wait until the reset has been
+  // seen and judge no state from before it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) reset_seen_q <= 1'b1;
+  end
+
   // check the schedule
   always_ff @(posedge clock) begin
-    if (!reset && release_now) begin
+    if (reset_seen_q && !reset && release_now) begin
       assert (!read_active_q)
         else $error("release while the readers are still busy");
     end
-    if (!reset && record_valid_q) begin
+    if (reset_seen_q && !reset && record_valid_q) begin
       assert ((record_lane_q & release_missing_q) == '0)
         else $error("record from a lane that is marked missing");
     end
   end
+`endif
 
   assign release_valid = release_valid_q;
   assign release_tag.crossing = release_crossing_q;

@@ -489,9 +489,18 @@ module matcher
     end
   end
 
+`ifndef SYNTHESIS
+  // The reset synchronizer can power up released, so the checks wait until the reset has been
+  // seen and judge no state from before it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) reset_seen_q <= 1'b1;
+  end
+
   // check the crossing spacing
   always_ff @(posedge clock) begin
-    if (!reset && in_valid) begin
+    if (reset_seen_q && !reset && in_valid) begin
       assert (stage_q == '0)
         else $error("matcher: a crossing arrived while the previous one was still being matched");
     end
@@ -499,10 +508,11 @@ module matcher
 
   // check that exactly one split was chosen
   always_ff @(posedge clock) begin
-    if (!reset && stage_q[LATENCY-2]) begin
+    if (reset_seen_q && !reset && stage_q[LATENCY-2]) begin
       assert ((winner != '0) && ((winner & (winner - 1'b1)) == '0))
         else $error("matcher: no single least pairing");
     end
   end
+`endif
 
 endmodule

@@ -445,18 +445,29 @@ module toulonet_pud
     end
   end
 
+`ifndef SYNTHESIS
+  // The reset synchronizer can power up released, so the checks wait until the reset has been
+  // seen and judge no state from before it.
+  logic core_reset_seen_q = 1'b0;
+
   always_ff @(posedge core_clock) begin
-    if (!core_reset && trigger_valid_q && release_crossing_q[trigger_word[117:116]] == trigger_word[127:116]) begin
+    if (core_reset) core_reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset_seen_q && !core_reset && trigger_valid_q &&
+        release_crossing_q[trigger_word[117:116]] == trigger_word[127:116]) begin
       assert (16'(cycle_q - release_cycle_q[trigger_word[117:116]]) <= 16'(LATENCY_LIMIT))
         else $error("crossing %0d took more than %0d cycles from release to trigger word", trigger_word[127:116], LATENCY_LIMIT);
     end
   end
 
   always_ff @(posedge core_clock) begin
-    if (!core_reset && cluster_valid[0] != cluster_valid[1]) begin
+    if (core_reset_seen_q && !core_reset && cluster_valid[0] != cluster_valid[1]) begin
       assert (0)
         else $error("the two arms finished a crossing in different cycles");
     end
   end
+`endif
 
 endmodule

@@ -23,6 +23,23 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# Bench runs beyond the twelve of design.json. The runs with +verilator+rand+reset+2 start every
+# register at a random value. The scan_clock run toggles clk_scan, which design.json gives no period,
+# so it cannot stand in the design's own list.
+[[extra_bench]]
+top = "toulonet_tb"
+files = ["tb/toulonet_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=reset_all +seed=11 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=reset_cfg +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=reset_lane +seed=3 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=skew +verilator+rand+reset+2 +verilator+seed+6",
+  "+test=scan_clock",
+]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

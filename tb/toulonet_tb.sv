@@ -37,10 +37,12 @@ module toulonet_tb;
   // care bits of expect.hex
   localparam int CARE_WORD = 0;
   localparam int CARE_RELOAD = 1;
+  localparam int CARE_LATE_JOIN = 2;
 
   localparam int OUTAGE_GAP_WORDS = 24;
   localparam int LATE_LANE_WORDS = 8;
   localparam int SKEW_LIMIT_WORDS = 12;
+  localparam int WANDER_WORDS = 1;
 
   // Frames sent after the case in the faults run: a settling time, then eight headers with a parity
   // error on each lane in turn, each followed by good frames in which the lane joins again
@@ -164,6 +166,9 @@ module toulonet_tb;
   bit stream_active;
   int tail_frames;
   bit shift_framing;
+  bit scan_framing;
+  bit core_stopped;
+  int scan_word_index;
 
   // monitor state
   longint cycle;
@@ -173,6 +178,7 @@ module toulonet_tb;
   int errors;
   bit finished;
   logic previous_cfg_phase;
+  bit previous_cfg_phase_valid;
   longint joint_release_cycle;
 
   // reset pin bookkeeping
@@ -228,6 +234,12 @@ module toulonet_tb;
   int lost_flag_crossings;
   int spacing [$];
   int latency_largest;
+  longint release_after [int];
+  longint release_by [int];
+  int release_latency_largest;
+  int release_latency_low;
+  int release_latency_high;
+  int release_latency_count;
   int checking_starts;
   bit outage_open;
   int reload_targets;
@@ -613,36 +625,29 @@ module toulonet_tb;
     return 1'b1;
   endfunction
 
+  // Keep the gaps in case order, which link_word needs
   task automatic add_gap(input int index, input int words, input logic [7:0] lanes);
+    int place;
     if (gap_count == 8) return;
-    gap_index[gap_count] = index;
-    gap_words[gap_count] = words;
-    gap_lanes[gap_count] = lanes;
+    place = gap_count;
+    while (place > 0 && gap_index[place - 1] > index) begin
+      gap_index[place] = gap_index[place - 1];
+      gap_words[place] = gap_words[place - 1];
+      gap_lanes[place] = gap_lanes[place - 1];
+      place--;
+    end
+    gap_index[place] = index;
+    gap_words[place] = words;
+    gap_lanes[place] = lanes;
     note($sformatf("lanes: link of lanes %02h stretched by %0d words at case index %0d", lanes, words, index));
     gap_count++;
   endtask
 
-  // Keep a late lane within the skew that the specification allows
-  function automatic int late_words(input int lane);
-    longint earliest;
-    longint words;
-    earliest = lane_delay_ps[0];
-    for (int other = 1; other < 8; other++) begin
-      if (lane_delay_ps[other] < earliest) earliest = lane_delay_ps[other];
-    end
-    words = (SKEW_LIMIT_WORDS * lane_period_ps - (lane_delay_ps[lane] - earliest)) / lane_period_ps;
-    if (words > LATE_LANE_WORDS) words = LATE_LANE_WORDS;
-    if (words < 0) words = 0;
-    return int'(words);
-  endfunction
-
   // Stretch every outage of all lanes on the link, so that the lanes come back later than the
-  // free-running releases expect and E must move back when it is loaded. A lane that stays silent
-  // four crossings longer than the others comes back later still, behind the lanes already joined.
+  // free-running releases expect and E must move back when it is loaded
   task automatic stretch_outages();
     int length;
     int outages;
-    logic [7:0] late;
     gap_count = 0;
     outages = 0;
     length = 0;
@@ -654,18 +659,55 @@ module toulonet_tb;
           outages++;
         end
       end else begin
-        if (length >= 4 && index + 3 < crossings) begin
-          late = 8'h00;
-          for (int lane = 0; lane < 8; lane++) begin
-            late[lane] = frame_silent(index, lane) && frame_silent(index + 1, lane) && frame_silent(index + 2, lane) &&
-                         frame_silent(index + 3, lane);
-          end
-          for (int lane = 0; lane < 8; lane++) begin
-            if (late[lane]) add_gap(index + 1, late_words(lane), 8'h01 << lane);
-          end
-        end
         length = 0;
       end
+    end
+  endtask
+
+  // Time at which the header of a case frame is at a lane's pins, or, with aligned set, complete in
+  // the receiver, which is one word later with a bit offset
+  function automatic longint header_ps(input int lane, input int index, input bit aligned);
+    return lane_edge_ps(lane, stream_start + 8 * index + gap_before(index, lane) +
+                              ((aligned && bit_offset[lane] != 0) ? 1 : 0));
+  endfunction
+
+  // A lane that locks with its first frame at a crossing marked with care bit 2 must reach its
+  // header at least 8 words after the latest other lane, so that it joins one crossing later.
+  // Stretch its link while it is still silent, by the fewest words that do it with the wander of
+  // that moment, and keep it within 12 words of skew and a word of wander on each side.
+  task automatic place_late_lanes();
+    int lane;
+    longint latest;
+    longint earliest;
+    int words;
+    longint edge_index;
+    for (int index = warmup + 4; index < crossings; index++) begin
+      if (!expect_words[index][128 + CARE_LATE_JOIN]) continue;
+      lane = -1;
+      for (int candidate = 0; candidate < 8; candidate++) begin
+        if (frame_silent(index - 4, candidate) && !frame_silent(index - 3, candidate)) lane = candidate;
+      end
+      if (lane < 0) begin
+        fail($sformatf("case index %0d is marked for a late join, but no lane comes back three crossings before it", index));
+        continue;
+      end
+      latest = 0;
+      earliest = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int other = 0; other < 8; other++) begin
+        if (other == lane) continue;
+        if (header_ps(other, index, 1'b1) > latest) latest = header_ps(other, index, 1'b1);
+        if (header_ps(other, index, 1'b0) < earliest) earliest = header_ps(other, index, 1'b0);
+      end
+      edge_index = stream_start + 8 * index + gap_before(index, lane) + ((bit_offset[lane] != 0) ? 1 : 0);
+      words = 0;
+      while (lane_edge_ps(lane, edge_index + words) < latest + LATE_LANE_WORDS * lane_period_ps) words++;
+      add_gap(index - 4, words, 8'h01 << lane);
+      if (header_ps(lane, index, 1'b0) - earliest > (SKEW_LIMIT_WORDS + 2 * WANDER_WORDS) * lane_period_ps) begin
+        fail($sformatf("lane %0d cannot lock 8 words behind the others at case index %0d within the skew of the specification",
+                       lane, index));
+      end
+      note($sformatf("lanes: lane %0d has header %0d %0d ps after the latest other lane in the receivers and %0d ps after the earliest at the pins",
+                     lane, index, header_ps(lane, index, 1'b1) - latest, header_ps(lane, index, 1'b0) - earliest));
     end
   endtask
 
@@ -751,11 +793,16 @@ module toulonet_tb;
         clock = 1'b1;
         lane_edge_count[l] = edge_index;
         #(data_delay_ps);
-        data = shift_framing ? shift_word(edge_index + 1) : serial_word(l, edge_index + 1);
+        if (!scan_framing) data = shift_framing ? shift_word(edge_index + 1) : serial_word(l, edge_index + 1);
         #(lane_period_ps / 2 - data_delay_ps);
         clock = 1'b0;
         edge_index++;
       end
+    end
+
+    // In scan the lane words follow clk_scan
+    always @(negedge clk_scan) begin
+      if (scan_framing) data = shift_word(scan_word_index);
     end
   end
 
@@ -764,7 +811,7 @@ module toulonet_tb;
     wait (clocks_go);
     forever begin
       #(half_ps);
-      clk_core = 1'b1;
+      clk_core = !core_stopped;
       #(period_ps - half_ps);
       clk_core = 1'b0;
     end
@@ -777,6 +824,7 @@ module toulonet_tb;
       if (lane_edge_count[lane] > latest) latest = lane_edge_count[lane];
     end
     stream_start = latest + 16;
+    place_late_lanes();
     stream_active = 1'b1;
     armed = 1'b1;
     resume_cycle = 0;
@@ -869,13 +917,14 @@ module toulonet_tb;
     end
   endtask
 
+  // The previous value is taken in every core cycle, also before the monitor starts, so that the
+  // first sample is compared with the cycle before it and not with a value set at time zero.
   task automatic check_cfg_phase();
     bit joint;
     joint = !rst_core_n && !rst_cfg_n;
-    if (!joint && cycle > joint_release_cycle + 8 && cfg_phase == previous_cfg_phase) begin
+    if (!joint && previous_cfg_phase_valid && cycle > joint_release_cycle + 8 && cfg_phase === previous_cfg_phase) begin
       fail($sformatf("cfg_phase is %b in two core cycles in a row", cfg_phase));
     end
-    previous_cfg_phase = cfg_phase;
   endtask
 
   // The two synchronizer flops and the gating flop take three edges, so the outputs
@@ -995,6 +1044,22 @@ module toulonet_tb;
     end
   endtask
 
+  // Bound the cycles from the release of trigger word number N since the core reset to the word,
+  // from the reads of RELEASED around that release
+  task automatic match_release(input int number, input longint trigger_cycle);
+    int low;
+    int high;
+    if (!release_after.exists(number)) return;
+    high = int'(trigger_cycle - (release_after[number] - 2));
+    low = int'(trigger_cycle - (release_by[number] - 2));
+    release_after.delete(number);
+    release_by.delete(number);
+    if (high > release_latency_largest) release_latency_largest = high;
+    if (low > release_latency_low) release_latency_low = low;
+    if (high < release_latency_high) release_latency_high = high;
+    release_latency_count++;
+  endtask
+
   task automatic check_trigger();
     logic [127:0] word;
     logic [131:0] expected_line;
@@ -1019,6 +1084,7 @@ module toulonet_tb;
     trigger_cycle = cycle - 1;
     if (trace) note($sformatf("trigger %032h %s", word, decode_trigger(word)));
     trigger_count++;
+    match_release(trigger_count, trigger_cycle);
     if (word[115:108] != 0) missing_crossings++;
     missing_marks += popcount8(word[115:108]);
     if (word[106] || word[105]) lost_flag_crossings++;
@@ -1450,6 +1516,8 @@ module toulonet_tb;
         monitor_accept();
       end
     end
+    previous_cfg_phase = cfg_phase;
+    previous_cfg_phase_valid = 1'b1;
   end
 
   // AXI4-Lite master on clk_cfg
@@ -1775,6 +1843,29 @@ module toulonet_tb;
     release_resets(core, cfg, lanes);
   endtask
 
+  // Release every reset together the minimum length after the last clock starts. A lane clock can
+  // start 12 words after clk_core, and a domain whose clock does not run under the reset keeps its
+  // power-up state.
+  task automatic power_up_reset();
+    longint last_start_ps;
+    longint release_ps;
+    longint offset_ps;
+    last_start_ps = half_ps;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_edge_ps(lane, 0) > last_start_ps) last_start_ps = lane_edge_ps(lane, 0);
+    end
+    release_ps = last_start_ps + 32000;
+
+    // keep the release 20 ps or more from a rising clk_core edge
+    offset_ps = (release_ps - half_ps) % period_ps;
+    if (offset_ps < 20) release_ps += 20 - offset_ps;
+    else if (offset_ps > period_ps - 20) release_ps += period_ps - offset_ps + 20;
+    #(release_ps - longint'($time));
+    release_resets(1'b1, 1'b1, 8'hFF);
+    note($sformatf("reset: every reset released at %0d ps, 32 ns after the last clock started at %0d ps", release_ps,
+                   last_start_ps));
+  endtask
+
   // LOST and ABSORBED over the whole case against the model's totals
   task automatic check_totals();
     logic [31:0] lost;
@@ -1809,6 +1900,26 @@ module toulonet_tb;
       fail($sformatf("LANE_STATUS %04h with lanes %02h silent since case index %0d", lanes[15:0], silent, index - 6));
     end else begin
       note($sformatf("status: lanes %02h silent, LANE_STATUS locked %02h joined %02h", silent, lanes[7:0], lanes[15:8]));
+    end
+  endtask
+
+  // Every crossing after the warm-up must equal the model with no lane missing, so that no lane
+  // was out of step and no buffer dropped a frame or was read before it held one
+  task automatic check_alignment();
+    int aligned;
+    int first_bad;
+    aligned = 0;
+    first_bad = -1;
+    for (int i = warmup; i < crossings; i++) begin
+      if (trusted[i] && expect_words[i][128 + CARE_WORD] && expect_words[i][115:108] == 8'h00) aligned++;
+      else if (first_bad < 0) first_bad = i;
+    end
+    if (aligned != crossings - warmup) begin
+      fail($sformatf("skew: %0d of %0d crossings after the warm-up aligned with no lane missing and equal to the model, the first other at case index %0d",
+                     aligned, crossings - warmup, first_bad));
+    end else begin
+      note($sformatf("skew: all %0d crossings after the warm-up aligned with no lane missing and equal to the model",
+                     aligned));
     end
   endtask
 
@@ -1848,6 +1959,7 @@ module toulonet_tb;
       fail($sformatf("the lanes came back at %0d of the %0d crossings that E must be loaded from after an outage",
                      reload_targets_met, reload_targets));
     end
+    if (test_name == "skew") check_alignment();
     if (status_fixed) check_totals();
     else note("status totals not compared, because a reset changed the crossings counted");
     if (sweep_on) check_sweep();
@@ -1865,9 +1977,67 @@ module toulonet_tb;
       $display("FIGURE cycles_per_crossing %0d", median);
       $display("FIGURE latency_cycles %0d", latency_largest);
     end
+    if (release_latency_count > 0) begin
+      // The specification fixes the cycles from release to trigger word, so one count must fit every
+      // crossing. The figure is the largest count that does.
+      note($sformatf("releases: %0d trigger words placed, each %0d cycles or less after its release, one count for all in %0d to %0d",
+                     release_latency_count, release_latency_largest, release_latency_low, release_latency_high));
+      if (release_latency_low > release_latency_high) fail("no single count from release to trigger word fits every crossing");
+      $display("FIGURE release_latency_cycles %0d", release_latency_high);
+    end
   endtask
 
   // runs
+
+  // Read RELEASED back to back and note, for each release, the reads just before and after it. A
+  // read taken at a clk_cfg edge returns the count held in the core cycle before that edge, and
+  // RELEASED is taken to count a release in the cycle after it or the one after that. A release
+  // therefore lies between 2 cycles before the last read that misses it and 2 cycles before the
+  // first read that counts it. A random pause of one clk_cfg cycle moves the reads against the
+  // 24-cycle schedule.
+  task automatic poll_releases(input int until_index);
+    int take_mark;
+    int response_mark;
+    longint take_cycle;
+    longint previous_cycle;
+    int previous_value;
+    int value;
+    int polls;
+    int ahead;
+    polls = 0;
+    previous_value = -1;
+    wait_cfg();
+    axi_araddr = RELEASED_ADDRESS;
+    axi_rready = 1'b1;
+    while (last_word_ps(until_index) > longint'($time)) begin
+      take_mark = ar_count;
+      response_mark = r_count;
+      axi_arvalid = 1'b1;
+      while (ar_count == take_mark) wait_cfg();
+      axi_arvalid = 1'b0;
+      take_cycle = ar_cycle;
+      ahead = int'(ar_trigger_count);
+      while (r_count == response_mark) wait_cfg();
+      value = r_data_last[15:0];
+      ahead = (value - ahead) & 16'hFFFF;
+      if (r_resp_last !== OKAY || r_data_last[31:16] != 0 || ahead > 3) begin
+        fail($sformatf("RELEASED reads %08h with %0d trigger words seen", r_data_last, ar_trigger_count));
+      end
+      if (previous_value >= 0) begin
+        for (int number = previous_value + 1; number <= previous_value + ((value - previous_value) & 16'hFFFF); number++) begin
+          release_after[number] = previous_cycle;
+          release_by[number] = take_cycle;
+        end
+      end
+      previous_value = (previous_value >= 0) ? previous_value + ((value - previous_value) & 16'hFFFF) : value;
+      previous_cycle = take_cycle;
+      polls++;
+      if ($urandom_range(3, 0) == 0) wait_cfg();
+    end
+    axi_rready = 1'b0;
+    note($sformatf("releases: %0d reads of RELEASED, %0d releases placed", polls, release_after.size() +
+                   release_latency_count));
+  endtask
 
   task automatic run_traffic(input bit lanes_up);
     int points [$];
@@ -1887,6 +2057,7 @@ module toulonet_tb;
 
     wait_stream(warmup + 10);
     check_status(lanes_up);
+    if (test_name == "workload") poll_releases(crossings - 14);
     foreach (points[k]) begin
       if (k > 0 && points[k] == points[k - 1]) continue;
       wait_stream(points[k]);
@@ -2578,6 +2749,157 @@ module toulonet_tb;
     note($sformatf("shift hold: outputs held for %0d core cycles, LANE_STATUS %04h after it", cycles, lanes[15:0]));
   endtask
 
+  // scan clock
+
+  // The register file, the tracker pipeline and every lane must run on clk_scan in test mode. The
+  // run stops clk_core and leaves the lane clocks running, so a tree left on its functional clock
+  // either stands still or samples the lane words at the wrong rate.
+  localparam int SCAN_PERIOD_PS = 10000;
+
+  logic [255:0] scan_tracker_history [0:2];
+  int scan_cycles;
+
+  // Sample just before the next clk_scan edge, give the edge, and return to the middle of the low
+  // phase, where the inputs change
+  task automatic scan_sample();
+    #(SCAN_PERIOD_PS / 4 - 50);
+  endtask
+
+  task automatic scan_edge();
+    #50;
+    clk_scan = 1'b1;
+    #(SCAN_PERIOD_PS / 2);
+    scan_word_index++;
+    clk_scan = 1'b0;
+    #(SCAN_PERIOD_PS / 4);
+    scan_cycles++;
+  endtask
+
+  // Drive a new tracker word and check the one of two edges earlier
+  task automatic scan_tracker_step();
+    logic [255:0] word;
+    for (int k = 0; k < 8; k++) word[32*k +: 32] = $urandom;
+    tracker_in = word;
+    scan_sample();
+    if (scan_cycles >= 2 && tracker_out !== scan_tracker_history[(scan_cycles + 1) % 3]) begin
+      fail($sformatf("scan clock: tracker_out is not tracker_in of two clk_scan edges earlier (cycle %0d)", scan_cycles));
+    end
+    scan_tracker_history[scan_cycles % 3] = word;
+    scan_edge();
+  endtask
+
+  // Check the outputs of the AXI4-Lite slave just before a clk_scan edge, then give the edge.
+  // arready is only judged while a read is presented.
+  task automatic scan_axi_step(input string step, input logic [4:0] wanted, input logic [31:0] data);
+    logic [4:0] seen;
+    scan_sample();
+    seen = {axi_awready, axi_wready, axi_bvalid, axi_arready & axi_arvalid, axi_rvalid};
+    if (seen !== wanted) begin
+      fail($sformatf("scan clock: %s, awready wready bvalid arready rvalid are %b, %b expected", step, seen, wanted));
+    end
+    if (axi_bvalid === 1'b1 && axi_bresp !== OKAY) fail($sformatf("scan clock: %s, write response %b", step, axi_bresp));
+    if (axi_rvalid === 1'b1 && (axi_rresp !== OKAY || axi_rdata !== data)) begin
+      fail($sformatf("scan clock: %s, read %08h with response %b, %08h expected", step, axi_rdata, axi_rresp, data));
+    end
+    scan_edge();
+  endtask
+
+  // Write a register and read it back, one clk_scan edge a step
+  task automatic scan_write_read(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] expected;
+    expected = data & register_mask(address);
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b0;
+    scan_axi_step("write presented", 5'b11000, 32'h0);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b1;
+    scan_axi_step("write taken", 5'b00100, 32'h0);
+    axi_bready = 1'b0;
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b0;
+    scan_axi_step("read presented", 5'b00010, 32'h0);
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    scan_axi_step("read taken", 5'b00001, expected);
+    axi_rready = 1'b0;
+    scan_axi_step("read answered", 5'b00000, 32'h0);
+  endtask
+
+  task automatic run_scan_clock();
+    logic [31:0] lanes;
+    logic [1:0] response;
+    logic [31:0] unpaired;
+    logic [31:0] offset;
+
+    axi_read(LANE_STATUS_ADDRESS, lanes, response);
+    if (response !== OKAY || lanes[7:0] !== 8'h00) fail($sformatf("LANE_STATUS %04h before scan, no lane locked expected", lanes[15:0]));
+
+    // enter test mode with clk_scan low and clk_core stopped in its low phase
+    monitor_on = 1'b0;
+    @(negedge clk_core);
+    #(half_ps / 2);
+    core_stopped = 1'b1;
+    test_mode = 1'b1;
+    #(SCAN_PERIOD_PS / 4);
+    scan_cycles = 0;
+    scan_word_index = 0;
+    note("scan clock: test_mode at 1, clk_core stopped, lane clocks running, clk_scan at 10 ns");
+
+    // run the tracker pipeline
+    repeat (12) scan_tracker_step();
+    note($sformatf("scan clock: tracker_out followed tracker_in over %0d clk_scan edges", scan_cycles));
+
+    // write and read back registers of the register file
+    unpaired = ~case_value(UNPAIRED_ADDRESS) & register_mask(UNPAIRED_ADDRESS);
+    offset = (case_value(LANE_OFFSET_ADDRESS) ^ 32'h2A5) & register_mask(LANE_OFFSET_ADDRESS);
+    scan_write_read(UNPAIRED_ADDRESS, unpaired);
+    scan_write_read(LANE_OFFSET_ADDRESS, offset);
+    scan_write_read(UNPAIRED_ADDRESS, unpaired ^ 32'h555);
+    scan_write_read(UNPAIRED_ADDRESS, unpaired);
+    note("scan clock: four writes and reads answered at the clk_scan edges of the interface specification");
+
+    // send frames of a header and seven idle words on clk_scan until every lane locks
+    scan_framing = 1'b1;
+    repeat (6 * 8) scan_edge();
+    axi_araddr = LANE_STATUS_ADDRESS;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b0;
+    scan_sample();
+    scan_edge();
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    scan_sample();
+    if (axi_rvalid !== 1'b1 || axi_rdata[7:0] !== 8'hFF) begin
+      fail($sformatf("scan clock: LANE_STATUS %04h (valid %b) after six frames on clk_scan, every lane locked expected",
+                     axi_rdata[15:0], axi_rvalid));
+    end
+    scan_edge();
+    axi_rready = 1'b0;
+    scan_framing = 1'b0;
+    note($sformatf("scan clock: every lane locked on frames sent with clk_scan, LANE_STATUS %04h", axi_rdata[15:0]));
+
+    // leave test mode and read the registers on the functional clock
+    test_mode = 1'b0;
+    #(half_ps / 2);
+    core_stopped = 1'b0;
+    previous_cfg_phase_valid = 1'b0;
+    previous_sample_valid = 1'b0;
+    bus_started = 1'b0;
+    wait_cycles(4);
+    monitor_on = 1'b1;
+    read_expect(UNPAIRED_ADDRESS, unpaired, OKAY);
+    read_expect(LANE_OFFSET_ADDRESS, offset, OKAY);
+    write_expect(UNPAIRED_ADDRESS, case_value(UNPAIRED_ADDRESS), 4'hF, OKAY);
+    write_expect(LANE_OFFSET_ADDRESS, case_value(LANE_OFFSET_ADDRESS), 4'hF, OKAY);
+    note("scan clock: values written on clk_scan read back on clk_cfg");
+  endtask
+
   // main
 
   task automatic initialise();
@@ -2589,6 +2911,7 @@ module toulonet_tb;
     error_limit = 10;
     finished = 1'b0;
     previous_cfg_phase = 1'b0;
+    previous_cfg_phase_valid = 1'b0;
     joint_release_cycle = 0;
     core_low_cycle = 0;
     cfg_low_cycle = 0;
@@ -2639,6 +2962,10 @@ module toulonet_tb;
     missing_marks = 0;
     lost_flag_crossings = 0;
     latency_largest = 0;
+    release_latency_largest = 0;
+    release_latency_low = 0;
+    release_latency_high = 1 << 30;
+    release_latency_count = 0;
     checking_starts = 0;
     reload_open = 1'b0;
     reload_taken = 1'b0;
@@ -2706,6 +3033,9 @@ module toulonet_tb;
     tail_spacing_largest = 0;
     tail_spacing_count = 0;
     shift_framing = 1'b0;
+    scan_framing = 1'b0;
+    core_stopped = 1'b0;
+    scan_word_index = 0;
 
     // idle the ports
     rst_core_n = 1'b0;
@@ -2765,12 +3095,9 @@ module toulonet_tb;
     watchdog_ps = 200_000_000 + 2 * longint'(crossings) * 8 * 3 * period_ps;
     clocks_go = 1'b1;
 
-    // release every reset together after power-up
-    #(40000);
-    release_resets(1'b1, 1'b1, 8'hFF);
+    power_up_reset();
     wait_cycles(20);
     monitor_on = 1'b1;
-    note("reset: every reset released after 40 ns");
 
     fork
       begin
@@ -2781,6 +3108,10 @@ module toulonet_tb;
     join_none
 
     configure_case();
+    if (test_name == "scan_clock") begin
+      run_scan_clock();
+      finish_bench();
+    end
     if (test_name == "config") run_config_checks();
     start_streams();
 
