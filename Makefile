@@ -36,7 +36,7 @@ synth: $(SYNTH_ODB)
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_3_repair_timing.odb
 scan: $(FLOW_DIR)/3_4_scan_stitch.odb
-cts: $(FLOW_DIR)/4_2_cts_repair.odb
+cts: $(FLOW_DIR)/4_3_shift_hold.odb
 route: $(FLOW_DIR)/5_3_fill.odb
 
 # Hash a stage's inputs and move its stamp only when the hash changes, so that a stage reruns
@@ -102,14 +102,14 @@ $(FLOW_DIR)/2_5_scan_swap.odb: $(STAMPS)/2_5_scan_swap.sha
 
 # placement
 $(STAMPS)/3_1_global_place.sha: $(FLOW_DIR)/2_5_scan_swap.odb $(SDC_FILE) $(COMMON) \
-    flow/scripts/global_place.tcl FORCE
+    flow/scripts/global_place.tcl flow/scripts/tracker_columns.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sha
 	$(call run_stage,global_place)
 
 $(STAMPS)/3_2_detail_place.sha: $(FLOW_DIR)/3_1_global_place.odb $(SDC_FILE) $(COMMON) \
-    flow/scripts/detail_place.tcl FORCE
+    flow/scripts/detail_place.tcl flow/scripts/clock_gates.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/3_2_detail_place.odb: $(STAMPS)/3_2_detail_place.sha
@@ -124,7 +124,7 @@ $(FLOW_DIR)/3_3_repair_timing.odb: $(STAMPS)/3_3_repair_timing.sha
 
 # scan chains
 $(STAMPS)/3_4_scan_stitch.sha: $(FLOW_DIR)/3_3_repair_timing.odb $(COMMON) \
-    flow/scripts/scan_stitch.tcl FORCE
+    flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/3_4_scan_stitch.odb: $(STAMPS)/3_4_scan_stitch.sha
@@ -134,7 +134,8 @@ $(FLOW_DIR)/3_4_scan_stitch.odb: $(STAMPS)/3_4_scan_stitch.sha
 $(FLOW_DIR)/reports/scan_chains.txt $(FLOW_DIR)/3_4_scan_stitch.v: $(FLOW_DIR)/3_4_scan_stitch.odb ;
 
 # clock trees and the repair that follows them
-$(STAMPS)/4_1_cts.sha: $(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FILE) $(COMMON) flow/scripts/cts.tcl FORCE
+$(STAMPS)/4_1_cts.sha: $(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FILE) $(COMMON) flow/scripts/cts.tcl \
+    flow/scripts/clock_gates.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.sha
@@ -147,8 +148,16 @@ $(STAMPS)/4_2_cts_repair.sha: $(FLOW_DIR)/4_1_cts.odb $(SDC_FILE) $(COMMON) \
 $(FLOW_DIR)/4_2_cts_repair.odb: $(STAMPS)/4_2_cts_repair.sha
 	$(call run_stage,cts_repair)
 
+# hold repair in scan shift
+$(STAMPS)/4_3_shift_hold.sha: $(FLOW_DIR)/4_2_cts_repair.odb constraints/shift.sdc $(COMMON) \
+    flow/scripts/shift_hold.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/4_3_shift_hold.odb: $(STAMPS)/4_3_shift_hold.sha
+	$(call run_stage,shift_hold)
+
 # routing and fill
-$(STAMPS)/5_1_global_route.sha: $(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FILE) $(COMMON) \
+$(STAMPS)/5_1_global_route.sha: $(FLOW_DIR)/4_3_shift_hold.odb $(SDC_FILE) $(COMMON) \
     flow/scripts/global_route.tcl FORCE
 	$(hash_inputs)
 
@@ -384,5 +393,28 @@ picture: $(FLOW_DIR)/5_2_detail_route.odb
 congestion: $(FLOW_DIR)/5_1_global_route.odb
 	$(if $(RUN),,$(error RUN must name the run that built $(FLOW_DIR), for example RUN=r09))
 	CONGESTION_ODB=$(FLOW_DIR)/5_1_global_route.odb CONGESTION_CSV=$(FLOW_DIR)/congestion.csv \
+	  CONGESTION_LABEL='$(notdir $(FLOW_DIR))/5_1_global_route.odb in the build folder' \
 	  openroad -no_init -exit -threads 2 scripts/congestion_map.tcl
 	python3 scripts/congestion_map.py $(FLOW_DIR)/congestion.csv runs/congestion.png --run $(RUN)
+
+# pin order of the final database, for the run named by RUN (make pin_order RUN=r10)
+# The table stays with the reports. The document is written only when every check of the table
+# passes.
+PIN_TABLE := $(REPORTS)/pin_order.tsv
+
+.PHONY: pin_order excerpts
+pin_order: $(FINAL_ODB) $(REPORT_COMMON) scripts/pin_order.tcl scripts/pin_order.py
+	$(if $(RUN),,$(error RUN must name the run that built $(FLOW_DIR), for example RUN=r10))
+	@mkdir -p $(REPORTS) $(LOGS)
+	REPORT_ODB=$(FINAL_ODB) PIN_TABLE=$(PIN_TABLE) RUN=$(RUN) \
+	  openroad -no_init -exit -threads 2 scripts/pin_order.tcl 2>&1 | tee $(LOGS)/pin_order.log
+	python3 scripts/pin_order.py $(PIN_TABLE) doc/pin_order.rst 2>&1 | tee -a $(LOGS)/pin_order.log
+
+# timing excerpts of a sign-off run, and the sign-off tables of the integration guide
+# (make excerpts RUN=r10 after make signoff)
+SIGNOFF_OUT ?= build/signoff/toulonet_pud
+excerpts: $(SIGNOFF_OUT)/report.json scripts/timing_excerpts.py
+	$(if $(RUN),,$(error RUN must name the sign-off run in $(SIGNOFF_OUT), for example RUN=r10))
+	@mkdir -p $(LOGS)
+	python3 scripts/timing_excerpts.py --signoff $(SIGNOFF_OUT) --reports $(REPORTS) --run $(RUN) \
+	  --out runs/$(RUN)_timing_excerpts.txt --doc doc/integration.rst 2>&1 | tee $(LOGS)/excerpts.log

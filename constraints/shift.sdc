@@ -46,7 +46,9 @@ set_false_path -hold -from $reset_pins
 # With scan_en at 1 every scan flop takes SI, so none captures its D. Without this, the trees of
 # the functional clocks, which start apart in shift mode, read as hold misses on paths that carry
 # nothing (clk_cfg registers into clk_core D pins, write pointers into the lane synchronizers).
-# Paths from the ports keep their hold checks. The scan shift simulation shifts every chain
-# through the routed netlist with these paths live.
+# Every SE pin is high in every shift cycle (scan shift simulation, assertion
+# shift_scan_enable_high), so no scan flop captures its D pin. Paths from the ports keep their
+# hold checks. The scan shift simulation shifts every chain through the routed netlist with these
+# paths live.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 set_false_path -hold -from $scan_flops -to [get_pins -of_objects $scan_flops -filter "name == D"]

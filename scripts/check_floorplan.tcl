@@ -295,6 +295,163 @@ for {set i 0} {$i < 256} {incr i} {
 result pins.tracker_order [expr {$order_errors == 0}] "$order_errors bits out of order or missing"
 result pins.tracker_heights [expr {$height_errors == 0}] "$height_errors bits at unequal heights"
 
+# tracker columns
+# Each bit's input buffer and stage-one flop must sit at the west core edge and its stage-two
+# flop and output buffer at the east core edge, in the row of the bit's pin, and fixed. A column
+# is 1.9 um deep (end cap, port buffer and flop), or 3.2 um where a tap cell sits in the row, so
+# 4 um leaves room for the widest scan flop. The row that holds a pin's centre lies within half a
+# row height of it.
+set tracker_edge_limit 4.0
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set tracker_height_limit [expr {$row_height / 2}]
+
+# Return 1 for a buffer or an inverter.
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  set directions {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+      lappend directions [$mterm getIoType]
+    }
+  }
+  return [expr {[lsort $directions] eq {INPUT OUTPUT}}]
+}
+
+# Return the flops whose D pin a net reaches through buffers and inverters.
+proc data_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    } elseif {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[data_flops [$output getNet]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Return the flop behind a net through buffers and inverters, or NULL.
+proc driving_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {[is_repeater $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [driving_flop [$input getNet]]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Return the faults of one column cell: too far from its core edge or its pin height, or not
+# fixed.
+proc column_faults {inst edge pin_y} {
+  global core_x0 core_x1 tracker_edge_limit tracker_height_limit tracker_depth tracker_offset
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set depth [expr {$edge eq "west" ? $x1 - $core_x0 : $core_x1 - $x0}]
+  set offset [expr {abs(($y0 + $y1) / 2 - $pin_y)}]
+  set tracker_depth($edge) [expr {max($tracker_depth($edge), $depth)}]
+  set tracker_offset($edge) [expr {max($tracker_offset($edge), $offset)}]
+  set faults {}
+  if {$depth > $tracker_edge_limit + 0.0005} {
+    lappend faults "[format %.3f $depth] um from the $edge core edge"
+  }
+  if {$offset > $tracker_height_limit + 0.0005} {
+    lappend faults "[format %.3f $offset] um from its pin height"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend faults "status [$inst getPlacementStatus]"
+  }
+  if {[llength $faults] == 0} {
+    return {}
+  }
+  return [list "[$inst getName] at ([format %.3f $x0], [format %.3f $y0]): [join $faults {, }]"]
+}
+
+set tracker_offenders(west) {}
+set tracker_offenders(east) {}
+set tracker_depth(west) 0.0
+set tracker_depth(east) 0.0
+set tracker_offset(west) 0.0
+set tracker_offset(east) 0.0
+set trace_errors {}
+for {set i 0} {$i < 256} {incr i} {
+  set in_port [$block findBTerm "tracker_in\[$i\]"]
+  set out_port [$block findBTerm "tracker_out\[$i\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL" || ![info exists pin(y,tracker_in\[$i\])]} {
+    lappend trace_errors "bit $i has no ports"
+    continue
+  }
+
+  # input buffer and stage one
+  set loads [[$in_port getNet] getITerms]
+  set in_buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$in_buffer eq "NULL" || ![is_repeater $in_buffer]} {
+    lappend trace_errors "tracker_in\[$i\] has no single port buffer"
+    continue
+  }
+  set stage_one [data_flops [[$in_buffer findITerm Y] getNet]]
+  if {[llength $stage_one] != 1} {
+    lappend trace_errors "tracker_in\[$i\] reaches [llength $stage_one] flops"
+    continue
+  }
+
+  # output buffer and stage two
+  set out_buffer NULL
+  foreach iterm [[$out_port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "NULL" || ![is_repeater $out_buffer]} {
+    lappend trace_errors "tracker_out\[$i\] has no port buffer"
+    continue
+  }
+  set stage_two [driving_flop [[$out_buffer findITerm A] getNet]]
+  if {$stage_two eq "NULL" || $stage_two ni [data_flops [[$stage_one findITerm QN] getNet]]} {
+    lappend trace_errors "tracker_out\[$i\] is not driven from stage one of tracker_in\[$i\]"
+    continue
+  }
+
+  foreach inst [list $in_buffer $stage_one] {
+    lappend tracker_offenders(west) {*}[column_faults $inst west $pin(y,tracker_in\[$i\])]
+  }
+  foreach inst [list $stage_two $out_buffer] {
+    lappend tracker_offenders(east) {*}[column_faults $inst east $pin(y,tracker_out\[$i\])]
+  }
+}
+result tracker.bits [expr {[llength $trace_errors] == 0}] \
+  "[expr {256 - [llength $trace_errors]}] of 256 bits traced from tracker_in through both\
+  stages to tracker_out[expr {[llength $trace_errors] ? ": [lrange $trace_errors 0 4]" : ""}]"
+foreach edge {west east} cells {{input buffers and stage one} {stage two and output buffers}} {
+  result tracker.$edge [expr {[llength $tracker_offenders($edge)] == 0}] \
+    "$cells up to [format %.3f $tracker_depth($edge)] um from the $edge core edge (limit\
+    $tracker_edge_limit) and [format %.3f $tracker_offset($edge)] um from their pin heights\
+    (limit [format %.3f $tracker_height_limit]), [llength $tracker_offenders($edge)] offenders"
+  foreach offender $tracker_offenders($edge) {
+    puts "  $offender"
+  }
+}
+
 # clk_core near the south centre, accept port under the store channel
 set centre [expr {($die_x0 + $die_x1) / 2}]
 set clock_offset [expr {abs($pin(x,clk_core) - $centre)}]

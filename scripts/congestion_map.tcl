@@ -6,7 +6,7 @@ proc fail {message} {
 }
 
 # read the inputs
-foreach name {CONGESTION_ODB CONGESTION_CSV} {
+foreach name {CONGESTION_ODB CONGESTION_CSV CONGESTION_LABEL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -137,8 +137,7 @@ puts "congestion_map: guides on other layers, not counted: $skipped"
 # write the header
 set stream [open $out w]
 puts $stream "# Global-route congestion map, written by scripts/congestion_map.tcl"
-puts $stream "# database: $odb"
-puts $stream "# database modified [clock format [file mtime $odb] -format {%Y-%m-%d %H:%M}]"
+puts $stream "# database: $::env(CONGESTION_LABEL)"
 puts $stream [format "# die: %.3f %.3f %.3f %.3f" [expr {[$die xMin] / $dbu}] \
   [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 puts $stream "# gcells: $columns $rows"

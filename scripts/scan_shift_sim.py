@@ -17,6 +17,8 @@ VT_FLAVOURS = ("L", "R", "SL")
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 OWN_MODELS = ("rtl/models/*.v", "tb/models/*.v")
 BENCH = "tb/scan_shift_tb.sv"
+PROBES = "scan_enable_pins.svh"
+ENABLE_MASTERS = ("SDFH", "ICG")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)")
@@ -67,8 +69,10 @@ def read_chains(path):
 
 
 def read_netlist(path):
-    """Return the master of every instance and the masters that only have unconnected instances."""
+    """Return the master and Verilog name of every instance, and the masters that only have
+    unconnected instances."""
     masters = {}
+    identifiers = {}
     connected = set()
     top_found = False
     with open(path) as handle:
@@ -83,6 +87,7 @@ def read_netlist(path):
                 continue
             master, instance, rest = match.groups()
             masters[plain_name(instance)] = master
+            identifiers[plain_name(instance)] = instance
             if not rest.strip().startswith(");"):
                 connected.add(master)
     if not top_found:
@@ -90,7 +95,27 @@ def read_netlist(path):
     if not masters:
         raise Failure(f"{path} has no instances")
     physical = {master for master in masters.values() if master not in connected}
-    return masters, physical
+    return masters, identifiers, physical
+
+
+def write_enable_probes(work, masters, identifiers):
+    """List the SE pin of every scan flop and clock gate for the bench, and return the counts."""
+    names = sorted(name for name, master in masters.items() if master.startswith(ENABLE_MASTERS))
+    with open(os.path.join(work, PROBES), "w") as handle:
+        handle.write("// SE pins of the netlist's scan flops and clock gates, written by "
+                     "scripts/scan_shift_sim.py\n\n")
+        handle.write(f"localparam int SCAN_ENABLE_PINS = {len(names)};\n\n")
+        handle.write("wire [SCAN_ENABLE_PINS-1:0] scan_enable_pins;\n")
+        for index, name in enumerate(names):
+            # An escaped identifier ends at white space.
+            identifier = identifiers[name]
+            separator = " " if identifier.startswith("\\") else ""
+            handle.write(f"assign scan_enable_pins[{index}] = dut.{identifier}{separator}.SE;\n")
+        handle.write("\nstring scan_enable_pin_names [SCAN_ENABLE_PINS] = '{\n")
+        handle.write(",\n".join(f'  "{name}/SE"' for name in names))
+        handle.write("\n};\n")
+    flops = sum(1 for name in names if masters[name].startswith("SDFH"))
+    return flops, len(names) - flops
 
 
 def module_blocks(text):
@@ -202,7 +227,7 @@ def main():
     chains = read_chains(arguments.chains)
     say(f"{arguments.chains}: " + ", ".join(
         f"{chain} {chains[chain]['domain']} {len(chains[chain]['flops'])}" for chain in range(CHAINS)))
-    masters, physical = read_netlist(arguments.netlist)
+    masters, identifiers, physical = read_netlist(arguments.netlist)
     say(f"{arguments.netlist}: {len(masters)} instances of {len(set(masters.values()))} cells")
     listed = set()
     for chain in range(CHAINS):
@@ -216,6 +241,10 @@ def main():
         raise Failure(f"{len(unlisted)} scan flops of the netlist are on no chain, "
                       f"such as {unlisted[0]}")
 
+    # SE pins for the scan enable assertion
+    flops, gates = write_enable_probes(work, masters, identifiers)
+    say(f"{PROBES}: SE pins of {flops} scan flops and {gates} clock gates")
+
     # build
     models = build_models(work, set(masters.values()), physical, platform)
     sources = models + [os.path.abspath(arguments.netlist), os.path.join(ROOT, BENCH)]
@@ -225,8 +254,9 @@ def main():
             say("building with Verilator")
             # Compile the C++ without optimization. That halves the build at 125,000 cells, and
             # the shift itself takes under a second either way.
-            run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                 "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", "-j", "2",
+            run(["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
+                 "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", "-j", "2",
+                 f"+incdir+{work}",
                  "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                  "--Mdir", os.path.join(work, "obj_dir"), "-o", "scan_shift_tb"] + sources,
                 "Verilator build", arguments.timeout, log)
@@ -234,7 +264,7 @@ def main():
         else:
             say("building with Icarus Verilog")
             image = os.path.join(work, "scan_shift_tb.vvp")
-            run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image] + sources,
+            run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-I", work, "-o", image] + sources,
                 "Icarus build", arguments.timeout, log)
             simulate = ["vvp", "-n", image] + plusargs
 
@@ -248,7 +278,10 @@ def main():
     passed = [line for line in lines if re.match(r"chain \d+: .* PASS$", line.strip())]
     if not any(line.startswith("SCAN PASS") for line in lines) or len(passed) != CHAINS:
         raise Failure(f"the bench reported {len(passed)} passing chains of {CHAINS}")
-    say(f"PASS: {CHAINS} chains shift through the netlist")
+    enable = [line for line in lines if line.startswith("shift_scan_enable_high: PASS")]
+    if len(enable) != 1 or f" {flops + gates} SE pins " not in enable[0]:
+        raise Failure(f"the bench did not pass shift_scan_enable_high on {flops + gates} SE pins")
+    say(f"PASS: {CHAINS} chains shift through the netlist, with scan_en high at every SE pin")
 
 
 if __name__ == "__main__":

@@ -94,3 +94,8 @@ output_ns = [0.0, 0.83]
 [[goal]]
 figure = "bench_cycles_per_crossing"
 max = 24
+
+# outline frozen at RTL freeze: 259.2 x 162.0 um, 1.6:1, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41991

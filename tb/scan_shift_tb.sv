@@ -9,6 +9,7 @@ module scan_shift_tb;
   localparam int HALF_PERIOD = 5;
   localparam int WINDOW = 64;
   localparam int PROGRESS_STEP = 500;
+  localparam int LOW_PIN_LIMIT = 10;
 
   logic         clk_scan;
   logic [15:0]  scan_in;
@@ -96,6 +97,9 @@ module scan_shift_tb;
     .scan_out        (scan_out)
   );
 
+  // SE pins of every scan flop and clock gate in the netlist, as the script lists them
+  `include "scan_enable_pins.svh"
+
   // Return the scan input bit of a shift cycle.
   // The stream is 0011 repeated, except for one walking one in a run of sixteen zeros, so that a
   // chain one or four flops off its listed length fails as well as one with the wrong polarity.
@@ -115,6 +119,9 @@ module scan_shift_tb;
   int cycles;
   int failed;
   logic expected;
+  int enable_cycles;
+  int enable_failures;
+  int low_pins;
 
   initial begin
     clk_scan = 1'b0;
@@ -136,8 +143,10 @@ module scan_shift_tb;
       first_mismatch[chain] = -1;
     end
     cycles = longest + WINDOW;
-    $display("scan_shift_tb: %0d chains, longest %0d flops, %0d shift cycles", CHAINS, longest,
-      cycles);
+    enable_cycles = 0;
+    enable_failures = 0;
+    $display("scan_shift_tb: %0d chains, longest %0d flops, %0d shift cycles, %0d SE pins", CHAINS,
+      longest, cycles, SCAN_ENABLE_PINS);
 
     // shift
     // Each scan output is sampled before the rising edge, together with the new scan input.
@@ -158,6 +167,28 @@ module scan_shift_tb;
       end
       scan_in = {CHAINS{stream_bit(cycle)}};
       #HALF_PERIOD;
+
+      // Check that every SE pin is high ahead of each shift edge.
+      // The hold exception of shift mode between scan flops on their D pins cites this assertion.
+      shift_scan_enable_high: assert (scan_enable_pins === '1)
+        enable_cycles++;
+      else begin
+        enable_failures++;
+        low_pins = 0;
+        for (int pin = 0; pin < SCAN_ENABLE_PINS; pin++) begin
+          if (scan_enable_pins[pin] !== 1'b1) begin
+            low_pins++;
+            if (enable_failures == 1 && low_pins <= LOW_PIN_LIMIT) begin
+              $display("shift_scan_enable_high: %s is %b in cycle %0d", scan_enable_pin_names[pin],
+                scan_enable_pins[pin], cycle);
+            end
+          end
+        end
+        if (enable_failures == 1) begin
+          $display("shift_scan_enable_high: %0d SE pins not high in cycle %0d", low_pins, cycle);
+        end
+      end
+
       clk_scan = 1'b1;
       #HALF_PERIOD;
       clk_scan = 1'b0;
@@ -179,8 +210,15 @@ module scan_shift_tb;
           compared[chain], mismatches[chain], first_mismatch[chain]);
       end
     end
-    if (failed > 0) begin
-      $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+    if (enable_failures == 0 && enable_cycles == cycles) begin
+      $display("shift_scan_enable_high: PASS, %0d SE pins high in %0d shift cycles",
+        SCAN_ENABLE_PINS, cycles);
+    end else begin
+      $display("shift_scan_enable_high: FAIL in %0d of %0d shift cycles", enable_failures, cycles);
+    end
+    if (failed > 0 || enable_failures > 0 || enable_cycles != cycles) begin
+      $display("SCAN FAIL: %0d of %0d chains, scan enable low in %0d cycles", failed, CHAINS,
+        enable_failures);
       $fatal(1);
     end
     $display("SCAN PASS: %0d chains", CHAINS);

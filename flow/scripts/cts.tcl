@@ -1,6 +1,7 @@
 # Toulonet-PUD clock trees
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 read_db $flow_dir/3_4_scan_stitch.odb
 read_timing_setup
 free_test_controls
@@ -58,8 +59,38 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
+set divider [$block findInst u_clock_reset.divider_q_reg]
+if {$divider eq "NULL"} {
+  error "no clock divider u_clock_reset.divider_q_reg"
+}
+
+# Speed up the cells ahead of the trees.
+# Every clock reaches its tree through a multiplexer, and clk_cfg also through the divider, an
+# inverter and the cfg buffer: about 250 ps at SS with the synthesized sizes, all of it in the
+# cfg insertion. Stronger SLVT cells of the same function take about a third off.
+proc swap_master {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  $inst swapMaster $master
+}
+swap_master $divider SDFHx4_ASAP7_75t_SL
+set cfg_buffer [$block findInst u_clock_reset.u_cfg_buffer.u_cell]
+swap_master $cfg_buffer BUFx12f_ASAP7_75t_SL
+set cfg_driver [[[[$cfg_buffer findITerm A] getNet] getFirstOutput] getInst]
+if {![string match INV* [[$cfg_driver getMaster] getName]]} {
+  error "the cfg buffer is driven by [$cfg_driver getName], not the divider's inverter"
+}
+swap_master $cfg_driver INVx4_ASAP7_75t_SL
+lassign [pin_centre clk_core] x y
+move_to [$cfg_driver getName] [expr {$x - 5.0}] [expr {$core_y0 + 3 * $row_height}]
+foreach mux_name $mux_names {
+  swap_master [$block findInst u_clock_reset.$mux_name.u_cell] AO22x2_ASAP7_75t_SL
+}
+
 # Drive each tree from a strong buffer beside its multiplexer.
-set root_buffer BUFx16f_ASAP7_75t_L
+set root_buffer BUFx16f_ASAP7_75t_SL
 set dbu [$block getDbUnitsPerMicron]
 set root_nets [dict create]
 foreach mux_name $mux_names {
@@ -99,12 +130,27 @@ puts "cts: [llength $macro_pins] macro clock pins held off the trees"
 # Take the clock divider off the core tree.
 # Clocked straight from the root, the divider starts clk_cfg about one core insertion earlier,
 # so that the cfg tree ends near the core registers instead of one whole tree later.
-set divider [$block findInst u_clock_reset.divider_q_reg]
-if {$divider eq "NULL"} {
-  error "no clock divider u_clock_reset.divider_q_reg"
-}
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
+
+# Stand a placeholder register in for each clock gate.
+# Left on the trees, the builder treats the gates like macros and delays every free register to
+# match them (r09: about 180 ps of clk_core insertion, with 25 delay buffers).
+# A placeholder register at the gate's place makes the tree reach it as it reaches a register,
+# and the gate takes the placeholder's pin once the trees are built.
+set placeholder_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_SL]
+set gate_pins {}
+foreach gate [clock_gates] {
+  set clock_pin [$gate findITerm CLK]
+  set placeholder [odb::dbInst_create $block $placeholder_master "[$gate getName]_placeholder"]
+  [$placeholder findITerm CLK] connect [$clock_pin getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  $placeholder setLocation $gate_x $gate_y
+  $placeholder setPlacementStatus PLACED
+  lappend gate_pins [list $gate $clock_pin $placeholder]
+  $clock_pin disconnect
+}
+puts "cts: [llength $gate_pins] clock gates held off the trees"
 
 # build the trees
 # SLVT buffers take about a tenth off the insertion delay for one point of the SLVT share.
@@ -122,53 +168,6 @@ $divider_clock connect $core_root
 # 60 ps is the limit. The pins are parted in two by nearest centre, again and again, until every
 # group spans at most 50 um. Each group gets a buffer at its centre, fed from the leaf's input, so
 # that the level count stays the same.
-proc span {loads} {
-  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
-  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
-  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-}
-
-proc part_loads {loads limit} {
-  set done {}
-  set pending [list $loads]
-  while {[llength $pending]} {
-    set group [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[llength $group] < 2 || [span $group] <= $limit} {
-      lappend done $group
-      continue
-    }
-    # Start from the two pins furthest apart on the longer side.
-    set xs [lsort -real -index 1 $group]
-    set ys [lsort -real -index 2 $group]
-    set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
-    set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
-    set ends [expr {$width >= $height ? [list [lindex $xs 0] [lindex $xs end]] : \
-      [list [lindex $ys 0] [lindex $ys end]]}]
-    set centres [lmap load $ends {lrange $load 1 2}]
-    for {set pass 0} {$pass < 10} {incr pass} {
-      set halves {{} {}}
-      foreach load $group {
-        lassign $load iterm x y
-        set distances [lmap centre $centres {
-          expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
-        }]
-        set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
-        lset halves $side [concat [lindex $halves $side] [list $load]]
-      }
-      set centres [lmap half $halves {
-        if {![llength $half]} {
-          break
-        }
-        list [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}] \
-          [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
-      }]
-    }
-    lappend pending {*}$halves
-  }
-  return $done
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set longest_leaf [expr {50 * $dbu}]
 set leaf_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_*]
@@ -180,14 +179,8 @@ foreach buffer_name $leaf_buffers {
   if {$leaf eq "NULL"} {
     continue
   }
-  set loads {}
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[span $loads] <= $longest_leaf} {
+  set loads [net_loads $leaf]
+  if {[load_span $loads] <= $longest_leaf} {
     continue
   }
   set groups [part_loads $loads $longest_leaf]
@@ -214,7 +207,7 @@ foreach buffer_name $leaf_buffers {
     incr index
   }
   puts [format "cts: split %s, %d clock pins over %.1f um, into %d groups" [$leaf getName] \
-    [llength $loads] [expr {[span $loads] / double($dbu)}] [llength $groups]]
+    [llength $loads] [expr {[load_span $loads] / double($dbu)}] [llength $groups]]
   incr split
 }
 puts "cts: $split long leaf nets split, $copies leaf buffers added"
@@ -257,26 +250,50 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
-# Hang each macro clock pin on a copy of the nearest leaf buffer of its domain.
-# The copy takes the leaf's input, so that the macro is clocked with that leaf's registers.
-set hung 0
-foreach entry $macro_pins {
-  lassign $entry inst iterm root
-  set leaves [leaf_buffers $root]
-  if {![llength $leaves]} {
-    error "no leaf buffer below [$root getName] for [$inst getName]/[[$iterm getMTerm] getName]"
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# Return the leaf buffer nearest to a point, with its distance.
+proc nearest_leaf {leaves x y} {
   set nearest {}
   set nearest_distance 0
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $distance
     }
   }
+  return [list $nearest $nearest_distance]
+}
+
+# Put each clock gate in its placeholder's place.
+# The gate drives one group of registers directly, so a gated register sees one stage more than
+# a free one: the gate, 22 to 28 ps at SS into 15 fF with a leaf's input slew.
+foreach entry $gate_pins {
+  lassign $entry gate clock_pin placeholder
+  set leaf_net [[$placeholder findITerm CLK] getNet]
+  $clock_pin connect $leaf_net
+  odb::dbInst_destroy $placeholder
+}
+puts "cts: [llength $gate_pins] clock gates in their placeholders' places"
+
+# Hang each macro clock pin on a copy of the nearest leaf buffer of its domain.
+# The copy takes the leaf's input, so that the macro is clocked with that leaf's registers. A
+# macro behind a clock gate goes back on its gate, which already sits at the leaf level.
+set hung 0
+foreach entry $macro_pins {
+  lassign $entry inst iterm root
+  set driver [$root getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    $iterm connect $root
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] back on its gate [[$driver getInst] getName]"
+    continue
+  }
+  set leaves [leaf_buffers $root]
+  if {![llength $leaves]} {
+    error "no leaf buffer below [$root getName] for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_leaf $leaves $pin_x $pin_y] nearest nearest_distance
   set name "macro_clock_[incr hung]"
   set copy [odb::dbInst_create $block [$nearest getMaster] $name]
   [$copy findITerm A] connect [[$nearest findITerm A] getNet]

@@ -15,6 +15,10 @@ free_test_controls
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_[lindex $vt_order 0]
 global_connect
 
+# fix the tracker columns
+source [file join [file dirname [info script]] tracker_columns.tcl]
+place_tracker_columns
+
 # place for wire length
 # Timing-driven placement stalled in its own repair_design for over 25 minutes at 175,000
 # cells, so timing repair follows placement instead, where it takes about 3 minutes.

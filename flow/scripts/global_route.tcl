@@ -1,7 +1,7 @@
 # Toulonet-PUD global routing
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/4_2_cts_repair.odb
+read_db $flow_dir/4_3_shift_hold.odb
 set ::clock_tree_built 1
 read_timing_setup {slow fast}
 free_test_controls

@@ -363,6 +363,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $report_file
 
+# rebuild the scan enable tree
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+build_scan_enable_tree
+
 # legalize and connect the supplies of the new buffers
 global_connect
 check_supply_pins

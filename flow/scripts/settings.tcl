@@ -41,5 +41,8 @@ set signal_routing_layers M2-M7
 set clock_routing_layers M4-M7
 
 # placement
-set place_density 0.60
+# Global placement sees 49% of the free core in cells, and the later stages add 5 points (r09).
+# The stock 0.60 packed the cells into the northern five sixths of the core and filled M2 over
+# them, leaving the south band empty. At 0.53 the cells spread over nearly the whole core.
+set place_density 0.53
 set tap_distance 25
