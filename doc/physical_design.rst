@@ -120,6 +120,324 @@ Timing repair after the trees reads the constraints as sign-off reads them (``cl
 set), so that the port budgets count from each clock's mean arrival, and repairs setup and hold
 with the slow and fast corners loaded together.
 
+Clock insertion budget
+----------------------
+
+The specification limits the insertion delay of ``clk_core`` to 350 ps and that of ``clk_cfg``,
+counted from the ``clk_core`` pin through the divider, to 420 ps, with at most 80 ps of skew in
+every domain. Because ``clk_core`` and ``clk_cfg`` are timed together, the leaves of the two
+domains must also lie within 80 ps of each other. The targets hold for late arrivals with the 5%
+derate at SS and at FF. SS binds, so the budget is given at SS.
+
+The ``clk_core`` pin sits at the centre of the south edge, and the farthest corner of the core is
+285 um from it (Manhattan distance). The tree divides the core into four by four sink regions of
+62.8 x 39.4 um, with about 740 registers each, and brings the clock to a tap at the centre of
+every region. An H from the die centre gives every tap the same trunk: 81 um from the pin to the
+centre and 153 um in four branches, 234 um in all. Below a tap, a row buffer and a leaf buffer
+cover the rest of the region (up to 51 um), and each leaf drives a cluster of about 30 registers
+within 50 um.
+
+Stage delays
+~~~~~~~~~~~~
+
+The stage delays were measured in OpenROAD with the slow Liberty, placement parasitics from
+``set_wire_rc -clock`` and the 5% late derate, on chains of SLVT buffers and on a model of the
+whole tree on this outline. Note that the estimate applies the clock wire model only to nets of
+type CLOCK. The extracted clock nets of run r09 agree with the M5 figures: 46.8 ps for an 86 um
+stage with three loads, and 25 to 28 ps for 36 um with two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffered route at SS
+     - Stage
+     - Per um
+     - Slew at the next buffer
+   * - BUFx12f, 100 um on M5, one load
+     - 43.6 ps
+     - 0.44 ps
+     - 60 ps
+   * - BUFx12f, 100 um on M5, two branches
+     - 49.6 ps
+     - 0.50 ps
+     - 67 ps
+   * - BUFx16f, 75 um on M5, two branches
+     - 40.6 ps
+     - 0.54 ps
+     - 44 ps
+   * - BUFx12f, 100 um on M7, two branches
+     - 40.7 ps
+     - 0.41 ps
+     - 49 ps
+   * - BUFx12f, 100 um on M4, two branches
+     - 53.2 ps
+     - 0.53 ps
+     - 74 ps
+
+A clock gate at the leaf level must drive its cluster as fast as a leaf buffer does. The table
+gives the delay from the driver's clock input to the last of 30 register clock pins spread over
+25 x 20 um, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf driver
+     - Delay
+     - Slew at the registers
+   * - BUFx12f (SLVT), ungated leaf
+     - 36.3 ps
+     - 46 ps
+   * - ICGx1 (RVT), the gate cell of run r09
+     - 285.5 ps
+     - 588 ps
+   * - ICGx1 (SLVT)
+     - 191.1 ps
+     - 409 ps
+   * - ICGx4 (SLVT)
+     - 67.0 ps
+     - 109 ps
+   * - ICGx5 (SLVT)
+     - 60.8 ps
+     - 90 ps
+   * - ICGx8DC (SLVT)
+     - 41.1 ps
+     - 58 ps
+
+Budget
+~~~~~~
+
+.. list-table:: ``clk_core``, from its pin
+   :header-rows: 1
+
+   * - Stage
+     - Delay at SS (ps)
+     - Reason
+   * - Port and test multiplexer (AO22x2)
+     - 28
+     - the SDC's input drive, one root buffer as load
+   * - Root buffer (BUFx16f) beside the multiplexer
+     - 22
+     - drives the trunk and the divider
+   * - Trunk from the pin to the die centre, 81 um
+     - 51
+     - one stage on M5
+   * - H from the centre to the farthest tap, 153 um
+     - 120
+     - four branching stages of 38, 30, 27 and 26 ps
+   * - Tap to row buffer
+     - 28
+     - five row buffers across the region
+   * - Leaf buffer (BUFx12f) to its registers
+     - 31
+     - a cluster of 30 registers
+   * - Clock gate in place of a leaf buffer (ICGx8DC)
+     - 5
+     - gated leaves end 5 ps after ungated ones
+   * - Reserve
+     - 65
+     - detours and extraction against the estimate, clusters up to 50 um across, macro clock pins
+   * - Total
+     - 350
+     - the specification's limit
+
+.. list-table:: ``clk_cfg``, from the ``clk_core`` pin
+   :header-rows: 1
+
+   * - Stage
+     - Delay at SS (ps)
+     - Reason
+   * - Port, test multiplexer and root buffer of ``clk_core``
+     - 50
+     - as above
+   * - Wire to the divider's clock pin
+     - 3
+     - divider beside the root buffer
+   * - Divider clock-to-output and cfg buffer (SDFHx1, BUFx4, SLVT)
+     - 79
+     - one flop and one buffer
+   * - cfg multiplexer and cfg root buffer (AO22x2, BUFx16f, SLVT)
+     - 49
+     - as for ``clk_core``
+   * - Trunk to the register file tap, 132 um
+     - 77
+     - two stages on M5
+   * - Copied clock gates (ICGx8DC) to their registers
+     - 34
+     - the tap drives the gates directly, since 219 registers need no row level
+   * - Reserve
+     - 128
+     - see below
+   * - Total
+     - 420
+     - the specification's limit
+
+The model of this tree on the r09 outline (12,000 registers, one gated leaf in 25) puts the
+``clk_core`` registers at 274 to 285 ps at SS and 188 to 197 ps at FF, with 11 ps of skew. Its
+``clk_cfg`` registers lie at 234 to 292 ps at SS. The reserve of ``clk_cfg`` cannot all be spent,
+because its leaves must end within 80 ps of the earliest ``clk_core`` leaf (about 354 ps at SS).
+In the model the AXI slave beside the root ends 51 ps before the latest core leaf, within the
+target, and a buffer on that branch brings it closer.
+
+Run r09 against the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latest sink of each clock in run r09, at SS with extracted parasitics (the paths are kept in
+``runs/r09_clock_path.txt``):
+
+.. list-table:: ``clk_core``, ``g_lane[6].u_buffer.u_macro/rclk``
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - Run r09 (ps)
+   * - Port and test multiplexer
+     - 28
+     - 25.6
+   * - Root buffer
+     - 22
+     - 21.8
+   * - Pin to the die centre
+     - 51
+     - 219.1, ten delay buffers (182.2) and two tree buffers over 75 um
+   * - H to the tap
+     - 120
+     - 115.1 in four levels, the last driving 18 loads (88.7 fF) at 72.6 ps slew
+   * - Tap to row buffer
+     - 28
+     - none
+   * - Leaf buffer or clock gate
+     - 36
+     - 88.0, a copy of a leaf buffer at the macro, reached over 46.4 ps of wire
+   * - Reserve
+     - 65
+     -
+   * - Total
+     - 350
+     - 469.6
+
+.. list-table:: ``clk_cfg``, ``u_readout.queue_q[15]_reg/CLK``
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - Run r09 (ps)
+   * - Port, test multiplexer and root buffer of ``clk_core``
+     - 50
+     - 47.4
+   * - Wire to the divider's clock pin
+     - 3
+     - 0.8
+   * - Divider and cfg buffer
+     - 79
+     - 147.1, SDFHx1 (LVT) 71.5, an INVx1 (RVT) 32.0 and BUFx4 (RVT) 43.6
+   * - cfg multiplexer and cfg root buffer
+     - 49
+     - 65.2, AO22x2 (RVT) and BUFx16f (LVT)
+   * - Delay buffers
+     - 0
+     - 256.1, fourteen delay buffers and one tree buffer after the cfg root
+   * - Trunk to the tap
+     - 77
+     - 22.0
+   * - Leaf buffer or clock gate
+     - 34
+     - 38.2
+   * - Reserve
+     - 128
+     -
+   * - Total
+     - 420
+     - 576.8
+
+In ``clk_core`` the excess over the limit is 119.6 ps, and most of it lies between the pin and
+the die centre, where ten delay buffers and two tree buffers take 219 ps against a budget of 51.
+The tree builder adds the delay buffers to hold the ungated registers level with the branches
+behind the nine clock gates of ``clk_core``. Each gate is one ICGx1 (RVT) per enable, driving a
+subtree of three or four levels, and the matcher pipeline gate alone takes 104.6 ps at 208 ps of
+output slew. The balance is coarse: the earliest leaf is a gated matcher register at 385.0 ps, the
+latest register ends at 462.8 ps and the latest lane buffer read clock at 469.6 ps, which is the
+84.6 ps of core skew. The read clocks lose another 52 ps at the leaf. Each hangs on a copy of a
+leaf buffer placed at the macro pin and fed from a level-four net with 18 loads, and the copy
+costs 88 ps against the 36 ps budgeted for a leaf.
+
+In ``clk_cfg`` the excess is 156.8 ps. Fourteen delay buffers after the cfg root hold the ungated
+cfg registers level with the register file, which lies north-west of the centre behind a single
+ICGx1 (117.2 ps at 263 ps of output slew) placed beside the AXI slave in the south. They
+overshoot: the gated registers lie at 524.5 to 527.6 ps and the ungated at 569.1 to 576.8 ps.
+The divider stage and the cfg multiplexer use RVT and LVT cells and an extra inverter, and take
+212 ps where the budget's SLVT cells take 128. The cfg leaves end 191.8 ps after the earliest core
+leaf, so the pair also misses its skew target.
+
+The budget implies this structure:
+
+- A trunk on M5 to M7 from the pin to the die centre, then an H to a tap at the centre of every
+  sink region, of equal length to every tap and with no delay buffer above the taps. On M7 the
+  trunk is about a fifth faster than on M5.
+- Clock gates copied per group of about 30 registers and placed at the leaf level in place of the
+  leaf buffer, each sized to cost what the leaf buffer costs (ICGx8DC in SLVT for 30 registers).
+  Gated and ungated leaves then balance without delay buffers. Note that the copied gates of
+  trial C in Run r06: clock tree trials came with 12,766 hold buffers against 5,643, so hold repair
+  must be watched.
+- The divider at the root, clocked from the core root buffer, with SLVT cells for the divider, the
+  cfg buffer, the cfg multiplexer and the cfg root buffer. The cfg tree has three taps (the AXI
+  slave, the readout and the register file) and no row level, so its leaves land among the core
+  leaves.
+- Each macro clock pin on a leaf buffer beside the macro, fed from a row buffer of its region, so
+  that a macro is clocked like the registers around it.
+
+When you change the trees, compare the worst clock path of each domain with these rows.
+
+Insertion and skew report
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_tree_report.tcl`` checks the targets, once per corner in ``make reports``, and
+exits with an error on any miss. It measures the skew of each domain over its leaves, which are
+the register and macro clock pins. A register in the fan-in of a generated clock's root (the
+divider ``u_clock_reset.divider_q_reg``) belongs to that clock's trunk. Its delay counts in the
+``clk_cfg`` insertion, and it is no leaf of ``clk_core``. The report also gives the delay of the
+divider stage and the skew between the leaves of ``clk_core`` and ``clk_cfg``, which is the
+largest difference between a leaf of one domain and a leaf of the other.
+
+.. list-table:: Run r09, extracted parasitics
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Target (ps)
+   * - ``clk_core`` insertion
+     - 469.6
+     - 330.7
+     - 350
+   * - ``clk_core`` skew
+     - 84.6
+     - 94.7
+     - 80
+   * - ``clk_cfg`` insertion from the ``clk_core`` pin
+     - 576.8
+     - 353.5
+     - 420
+   * - ``clk_cfg`` skew
+     - 52.3
+     - 72.6
+     - 80
+   * - Skew between ``clk_core`` and ``clk_cfg`` leaves
+     - 191.8
+     - 117.5
+     - 80
+   * - Divider stage, divider clock pin to ``clk_cfg`` root
+     - 147.1
+     - 72.1
+     -
+   * - Lane clock insertion
+     - 139.9 to 155.4
+     - 85.8 to 100.9
+     - 350
+   * - Lane clock skew
+     - 10.7 to 24.4
+     - 8.6 to 23.2
+     - 80
+
 Routing
 -------
 
