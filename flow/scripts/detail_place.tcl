@@ -5,12 +5,13 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 read_db $flow_dir/3_1_global_place.odb
 read_timing_setup
 free_test_controls
-estimate_parasitics -placement
 
 # copy the clock gates, one for each group of up to 30 registers within 50 um
 # The group matches a leaf of the clock trees. ICGx8DC at SS costs what the BUFx16f leaf buffer
 # costs (23 to 25 ps against 26 to 29 ps into 15 fF), so a gated leaf is no later than a free one.
 copy_clock_gates ICGx8DC_ASAP7_75t_SL 50 30
+
+estimate_parasitics -placement
 
 # repair slew, capacitance and fanout
 repair_design
