@@ -90,7 +90,9 @@ foreach mux_name $mux_names {
 }
 
 # Drive each tree from a strong buffer beside its multiplexer.
-set root_buffer BUFx16f_ASAP7_75t_SL
+# The tree builder takes a net already driven by its own root buffer cell (BUFx16f SLVT) as built
+# and finds no clock net, so the root buffer is the LVT one.
+set root_buffer BUFx16f_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 set root_nets [dict create]
 foreach mux_name $mux_names {
