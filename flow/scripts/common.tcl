@@ -38,14 +38,13 @@ proc read_libraries {{corners {slow}}} {
 
 # Read the constraints and the layer parasitics for timing-driven steps.
 # A constraint that matches nothing is only a warning in OpenSTA, so it is caught here.
-proc read_timing_setup {{corners {slow}} {sdc_file {}}} {
+proc read_timing_setup {{corners {slow}} {sdc_files {}}} {
   global platform_dir dont_use_cells signal_routing_layers clock_routing_layers
   read_libraries $corners
-  if {$sdc_file eq ""} {
-    set sdc_file $::env(SDC_FILE)
-  }
   # The scan ports' functional budgets stand in a file of their own beside the mode's SDC.
-  set sdc_files [list $sdc_file [file join [file dirname $sdc_file] scan_ports.sdc]]
+  if {![llength $sdc_files]} {
+    set sdc_files [list $::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] scan_ports.sdc]]
+  }
   foreach sdc_file $sdc_files {
     utl::teeStringBegin
     read_sdc $sdc_file
