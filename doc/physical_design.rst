@@ -49,6 +49,17 @@ The floorplan follows the data flow from the north to the south-east.
 Every macro has a 2.16 um keep-out. The scripts find macros and pins by query, and
 ``scripts/check_floorplan.tcl`` holds the placed design to these rules in CI.
 
+The tracker pipeline's two stages are fixed before global placement. Each bit's input buffer and
+first-stage flop stand in a column 1.9 um deep at the west edge, and its second-stage flop and
+output buffer in a column at the east edge (3.2 um deep in the rows where a tap cell stands at
+the edge), each in the row that holds its pins. The pins are 0.336 um apart and the rows 0.27 um,
+so every bit has a row of its own, within half a row of its pins. The check fails on any of these
+cells more than 4 um from its edge, more than half a row off its pins' height, or not fixed.
+
+Global placement spreads the cells at a density of 0.53. It sees 49% of the free core in cells,
+and the later stages add about 5 points. The stock 0.60 left the south band of the core empty and
+filled M2 over the rest (run r09).
+
 Power grid
 ----------
 
@@ -80,6 +91,15 @@ swaps the flops before placement, so that placement and repair see the scan flop
      - ``clk_core``, seven strips of equal count from west to east
      - 1,686 or 1,687
 
+After stitching, the scan enable is built again as a tree of its own. The buffers that
+repair put on ``scan_en`` are removed. Each chain's SE pins, with the clock gates of its flops,
+are parted into clusters of at most 30 pins within 40 um, each driven by a BUFx8 at its centre,
+and BUFx12 trunk buffers join up to eight nodes within 80 um up to the port buffer. The tree's nets
+are dont_touch, so that no later repair rebuilds them. At SS a cluster carries about 60 fF, into
+which a BUFx8 rises in about 100 ps, which leaves most of the 320 ps slew limit for routing. In
+r09 the lane 2 enable had 83 pins on one net, 14 buffers from the port, and reached 348 ps at FF
+after routing.
+
 Each chain is ordered as a U, north along the west half of its area and back along the east
 half, so that both ends come out near the scan pins in the south. No chain crosses between clock
 trees. A synchronizer's first stage is followed directly by its own second stage, whose scan input
@@ -109,8 +129,16 @@ M5, where they are routed.
   would give the ten macros a tree of their own, clocked well ahead of the registers. Each pin is
   then hung on a copy of the nearest leaf buffer of its domain, which takes that leaf's input. A
   lane buffer's write clock is on its lane's tree and its read clock on the core tree.
-- Clock gates are ICG cells behind the ``clock_gate`` wrapper. The tree builder balances the
-  gated branches against the ungated registers by adding delay buffers to the latter.
+- Clock gates are ICG cells behind the ``clock_gate`` wrapper. At detailed placement each gate
+  is copied once for each group of up to 30 of its registers within 50 um, a leaf's worth, and
+  placed at its group. The copies are ICGx8DC, which costs what a BUFx16f leaf buffer costs.
+  Before the trees are built each gate is taken off its clock net and a placeholder register
+  stands at its place, so that the tree builder sees registers only and adds no delay buffers
+  (it treats a gate like a macro and delays every free register to match its branch). The gate
+  then takes its placeholder's pin, one stage below a leaf buffer (runs/r10_clock_tree_structure.rst).
+- The divider, its inverter, the cfg buffer and every test multiplexer are SLVT cells of the
+  larger sizes, since they stand ahead of the trees. The root buffer stays LVT: the tree builder
+  takes a net already driven by its own root cell as built.
 - The tree builder's leaf clusters can outgrow their diameter. Every leaf net whose pins span
   more than 50 um (half perimeter) is parted by nearest centre into groups of at most 50 um, and
   each group gets a copy of the leaf buffer at its centre, fed from the leaf's input. The level
@@ -118,7 +146,10 @@ M5, where they are routed.
 
 Timing repair after the trees reads the constraints as sign-off reads them (``clock_tree_built``
 set), so that the port budgets count from each clock's mean arrival, and repairs setup and hold
-with the slow and fast corners loaded together.
+with the slow and fast corners loaded together. A second stage then repairs hold in scan shift
+at both corners, with ``constraints/shift.sdc`` alone, where the ports are timed against
+``clk_scan``. Most hold buffers go on scan links between flops on different leaves, not on the
+divided clock (runs/r10_clock_tree_structure.rst).
 
 Clock insertion budget
 ----------------------
@@ -452,7 +483,9 @@ as sign-off does, and only swaps cells to faster threshold voltages: first on th
 setup (10 ps margin), then on the drivers of nets over the slew limit. Every flavour of a cell has
 the same outline and pins, so no wire changes, and the stage stops on any other change. Hold
 misses and the slew misses whose drivers are SLVT already need buffers, and so a reroute, which
-the ECO does not do. The empty sites are filled with filler cells after the ECO.
+the ECO does not do. A trial that routed 402 hold buffers in the same session reran the whole
+die's first iteration at a full route's memory (41 GB) and did not converge in an hour
+(runs/r10_hold_eco_trial.rst). The empty sites are filled with filler cells after the ECO.
 
 Hand-off views
 --------------

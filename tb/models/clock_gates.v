@@ -1,4 +1,4 @@
-// Clock gate cell model
+// Clock gate cell models
 
 module ICGx1_ASAP7_75t_R (
   GCLK,
@@ -22,5 +22,27 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latch;
+
+endmodule
+
+// The copies that the flow makes at the leaves of the trees have the same function.
+module ICGx8DC_ASAP7_75t_SL (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .GCLK(GCLK),
+    .ENA(ENA),
+    .SE(SE),
+    .CLK(CLK)
+  );
 
 endmodule
