@@ -110,10 +110,22 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 116,886
      - 259.2 x 162.0
 
+   * - r10
+     - 0b46b87 (stages from 387d637, the same flow files)
+     - routed GDS, timing ECO and a whole sign-off from an empty build folder beside the locked
+       limits (runs/r10_closure.rst)
+     - -1.9 (sign-off, SS); -12.5 at global route
+     - 0
+     - met in both modes (sign-off)
+     - 0
+     - 0 router, 2 deck (V1.S.2)
+     - 118,295
+     - 259.2 x 162.0
+
 From r06 on, slack is read with propagated clocks after the trees.
 
-The picture layout.png is r09's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
+The picture layout.png is r10's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
 (red-orange), the stores (dark) in the east column with the readout and the configuration
-(blue) in the channel between them, and the tracker pipeline (pink). Pins are drawn in red.
+(blue) in the channel between them, and the tracker pipeline (pink), fixed in its columns at the west and east edges. Pins are drawn in red.

@@ -10,48 +10,47 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Placed layout](runs/layout.png)
 
-The picture is run r09's routed design before fill, cells coloured by unit: lane buffers along the north
+The picture is run r10's routed design before fill, cells coloured by unit: lane buffers along the north
 edge, lane receivers in their slots below them, the candidate builders, sort, clusterers and
 matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
 colours.
 
-**Status: not signed off.** The RTL is frozen, and the flow runs from it to a routed, filled GDS
-with 16 scan chains, ten clock trees and a timing ECO. The latest whole sign-off (run r09) ends in
-SIGNOFF FAIL: setup is met in both modes at every corner, and every layout, deck, logic and
-function check passes. The misses are hold on two input ports (-23 ps at worst), clock pin slew on
-the cfg tree, signal slew on a few long nets, and the clock insertion and skew targets of clk_core
-and clk_cfg. signoff/pending lists each with its figure.
+**Status: not signed off.** Release 1.0 is not marked: the latest whole sign-off (run r10) has
+not reached SIGNOFF PASS, and its open items follow at the end. The RTL is frozen, and the flow runs
+from it to a routed, filled GDS with 16 scan chains, ten clock trees with their clock gates copied
+to the leaves, a designed scan enable tree, the tracker columns fixed at their edges and a timing
+ECO. signoff/pending lists each miss with its figure.
 
 ## Targets and results
 
-Bench figures come from `make ci`. Layout figures come from run r09: `make signoff` in a fresh
-clone of commit 990f9be with an empty build folder, resumed at the ECO stage with commit 3d201ec
-(runs/r09_clean_pass.rst, with excerpts in runs/r09_signoff_excerpts.txt and the figures in
-runs/signoff.csv), and the project's reports on it.
+Bench figures come from the function checks (`make ci`). Layout figures come from run r10:
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 0b46b87 beside the locked limits,
+with an empty build folder (runs/r10_closure.rst), and the project's reports on it. Every flow
+stage of that run ran on the flow files of commit 0b46b87.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
-| Release to trigger word | 48 cycles or fewer | 39 by the latency budget at 6 slots; the RTL assertion held in every bench run | bench |
-| Setup, every clock and corner | 0 ps | +10.1 ps in `func` at SS, +151.8 at TT, +215.5 at FF; +297.7 ps in `shift` at SS | r09, sign-off |
-| Hold, every corner | 0 ps | **-4.9 ps** in `func` at SS, **-12.1 ps** at FF (143 endpoints); **-23.2 ps** in `shift` at SS, **-23.4 ps** at FF; all from `scan_in[9]` or `readout_ready` | r09, sign-off |
-| Clock pin slew | 60 ps at TT | **81.6 ps**, 15 pins of the cfg tree | r09, sign-off |
-| Signal slew | 320 ps | **8 pins over at SS**, 24 at TT, 94 at FF | r09, sign-off |
-| Clock skew | 80 ps | lane clocks 10.7 to 24.4 ps; **clk_core 421.4 ps** counting the divider flop; clk_cfg 52.3 ps | r09, `make reports` at SS |
-| Insertion delay | 350 ps core and lanes, 420 ps cfg | lanes 139.9 to 155.4 ps; **clk_core 469.6 ps**; **clk_cfg 576.8 ps** from the clk_core pin (330.7 and 353.5 ps at FF) | r09, `make reports` at SS |
-| Gray bus bit delay | 600 ps | at most 93.6 ps | r09, `make reports` |
-| Gray bus spread | 150 ps | at most 10.1 ps | r09, `make reports` |
-| SLVT share | 32% of cells or less | 20.59% of 134,942 placed cells | r09, `make reports` |
-| Static IR drop | 3% per rail | within the limit at 81.4 mW; macro power is the specification's estimate | r09, sign-off |
-| DRC, LVS, routing | no violation | none | r09, sign-off |
-| Placed cells | about 50,000 (estimate) | 134,942 placed, 116,886 synthesized | r09 |
-| Outline | 1.6:1, 46% starting utilization | 259.2 x 162.0 um, 46.0%, 53.7% after routing | r09, frozen |
+| Release to trigger word | 48 cycles or fewer | 42 (`release_latency_cycles`, workload run); the latency budget gives 39 | bench |
+| Setup, every clock and corner | 0 ps | **-1.9 ps** in `func` at SS (1 endpoint, a builder path); TT, FF and `shift` met | r10, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner (r09: -23.4 ps on two input ports) | r10, sign-off |
+| Signal slew, capacitance | 320 ps | met (r09: 8 pins over at SS, 94 at FF) | r10, sign-off |
+| DRC | no class beyond a stock block's | **2 markers of V1.S.2** (V1 corner spacing), in 89 of 442 windows; LVS clean, router 0 | r10, sign-off |
+| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r10, sign-off |
+| Clock insertion, clk_core | 350 ps | 331.6 ps at SS, 241.4 at FF (r09: 469.6 and 330.7) | r10, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 338.3 ps at SS, 237.7 at FF (r09: 576.8 and 353.5) | r10, `make reports` |
+| Clock skew | 80 ps | lanes 12.8 to 24.6 ps at SS; **clk_core 101.6 ps** at SS, **84.3** at FF; **clk_cfg 87.8 ps** at SS, 79.9 at FF; **between clk_core and clk_cfg leaves 108.2 ps** at SS, **83.6** at FF | r10, `make reports` |
+| Gray bus bit delay | 600 ps | at most 102.5 ps at SS, 52.0 at FF | r10, `make reports` |
+| Gray bus spread | 150 ps | at most 14.7 ps at SS, 7.2 at FF | r10, `make reports` |
+| SLVT share | 32% of cells or less | 21.17% of 134,272 cells | r10, `make reports` |
+| Placed cells | about 50,000 (estimate) | 134,272 in the final database, 118,295 synthesized | r10 |
+| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 53.97% after routing | r10, `make reports` |
 
 The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
-repair added about 6,000 buffers. The two candidate builders hold about half of it: their
-28-entry tables, with 112 window compares a cycle, do not shrink with `CANDIDATES`, which is
-therefore set to 6, its lowest allowed value. runs/r01_first_synthesis.rst and
-runs/r03_timing_repair.rst give the counts and what was cut.
+repair added about 6,500 buffers (4,165 after the trees, 2,190 in shift, 178 at global route). The
+two candidate builders hold about half of the logic: their 28-entry tables, with 112 window
+compares a cycle, do not shrink with `CANDIDATES`, which is therefore set to 6, its lowest allowed
+value. runs/r01_first_synthesis.rst and runs/r03_timing_repair.rst give the counts and what was cut.
 
 ## RTL freeze
 
@@ -87,6 +86,8 @@ from a report, a review or a failing test, named in its commit.
 | `make scan_shift` | shifts a pattern through every chain of a netlist (`SCAN_NETLIST=`) |
 | `make picture` | draws runs/layout.png |
 | `make congestion RUN=name` | draws runs/congestion.png, the congestion map at global route |
+| `make pin_order RUN=name` | writes doc/pin_order.rst from the final database, checking that the tracker bits match on the west and east edges |
+| `make excerpts RUN=name` | cuts the worst paths, clock tree and Gray bus summaries of a sign-off run into runs/NAME_timing_excerpts.txt and refreshes the tables of doc/integration.rst |
 | `make check_floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `python3 model/check_matcher.py` | checks the matcher against a brute-force search |
 | `python3 model/make_cases.py` | regenerates the bench's cases under tests/cases/ |
@@ -99,7 +100,7 @@ whole run to GDS takes about three hours, most of it in hold repair and detailed
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, physical design, design review table |
+| doc/ | specification, interface, physical design, integration guide, pin order, design review table |
 | rtl/ | SystemVerilog, one module per file; rtl/models/ holds the macros' simulation models |
 | tb/ | top-level testbench, the four-state and scan shift benches, and their guide |
 | model/ | reference model and case generator |
@@ -113,30 +114,29 @@ whole run to GDS takes about three hours, most of it in hold repair and detailed
 ## Closed and open
 
 Closed: the specification, interface and review table, the reference model and its cases, the
-RTL of every unit at full size (frozen), the top-level bench (twelve runs, all passing, also on
-both netlists), coverage (99.8% of lines, 99.7% of branches) and mutants in CI, the constraints of
-both modes, the four-state simulation, the scan shift simulation of the routed netlist, and the
-flow from RTL to a routed GDS with no router violation, no DRC or LVS error, equivalence proved,
-IR drop within its limit and the Gray buses within their bounds.
+RTL of every unit at full size (frozen; only assertion blocks changed since), the top-level bench
+(twelve runs and seven extra runs from random register starts and with clk_scan running, all
+passing, also on both netlists), coverage and mutants in CI, the constraints of both modes with
+every exception's reason, the four-state simulation, the scan shift simulation of the routed
+netlist with the `shift_scan_enable_high` assertion behind the shift-mode exception, and the flow
+from RTL to a routed GDS with hold met in both modes, slew met, LVS clean, equivalence proved, IR
+drop within its limit, the Gray buses within their bounds, and both clock insertion targets met.
 
 Open, each with its figure in signoff/pending:
 
-- hold on `scan_in[9]` and `readout_ready` in both modes (at most -23.4 ps). The ECO swaps
-  threshold voltages only, so a hold buffer after routing, which needs its nets rerouted, is not
-  in the flow yet. A detailed route in a fresh session reroutes every net (r08), so the buffers
-  must come before detailed routing or with a reroute in the same session;
-- clk_core misses its insertion target at SS and its skew target, and clk_cfg its insertion target.
-  The tree builder delays the ungated core registers to match the gated branches, and the trials
-  in runs/r06_clock_tree_trials.rst did not remove that;
-- clock pin slew at TT on the cfg tree (81.6 ps against 60);
-- signal slew on 8 pins at SS and 94 at FF, on long nets and the scan enable of lane 2;
-- the shift-mode false path between scan flops (constraints/shift.sdc) has no proof or bench
-  assertion of its own yet; the sign-off's exceptions check notes that it needs one;
-- r09 ran from a clone outside the project's usual parent folder, so its `lock` check read N/A;
-  `make ci` runs `lock` from the checkout;
-- with both corners loaded, the flow's hold repair sees the divided clock's slow latency at the
-  fast corner and adds hold buffers that sign-off does not need (5,537 after the trees);
-- the placer leaves the south band of the core nearly empty and fills M2 over the placed area
-  (runs/congestion.png);
-- the cell count is 2.3 times the estimate, and the tracker pipeline's flops are not held in
-  their west and east columns.
+- setup at SS misses by 1.9 ps on one builder path after the threshold-voltage ECO, which has no
+  faster flavour left for it;
+- two V1 corner-spacing markers (V1.S.2) that the detailed router does not model;
+- clock skew: clk_core 101.6 ps and clk_cfg 87.8 ps at SS, and 108.2 ps between their leaves,
+  against 80. The gate copies at the leaves removed the delay buffers (insertion 469.6 to 331.6 ps),
+  but a gated register still sees the gate as one more stage, and the trunk of equal length to
+  taps that the budget in doc/physical_design.rst asks for is not built;
+- clock pin slew at TT on the cfg tree (r09: 81.6 ps against 60); r10's figure follows its
+  sign-off;
+- hold buffers: most go on scan links between flops on different leaves (runs/r10_clock_tree_structure.rst);
+  ordering the chains by leaf after the trees is not done. Hold buffers after routing were tried
+  and not kept, because the incremental detailed route runs at a full route's memory
+  (runs/r10_hold_eco_trial.rst);
+- the functional Liberty views carry no timing for the ports on clk_cfg, which OpenROAD's timing
+  model drops for a clock generated inside the block (doc/integration.rst);
+- the cell count is 2.7 times the estimate after routing.
