@@ -23,9 +23,11 @@ ECO. signoff/pending lists each miss with its figure.
 
 ## Targets and results
 
-Bench figures come from the function checks (`make ci`). Layout figures come from run r10:
+Bench figures come from the function checks (`make ci`). Layout figures come from run r10 (verdict SIGNOFF FAIL: drc and slack failed, clocks open, and electrical
+failed only on a pending row that nothing failed under, since removed):
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 0b46b87 beside the locked limits,
-with an empty build folder (runs/r10_closure.rst), and the project's reports on it. Every flow
+with an empty build folder (runs/r10_closure.rst, excerpts in runs/r10_timing_excerpts.txt,
+figures in runs/signoff.csv), and the project's reports on it. Every flow
 stage of that run ran on the flow files of commit 0b46b87.
 
 | Target | Limit | Measured | Source |
@@ -35,6 +37,8 @@ stage of that run ran on the flow files of commit 0b46b87.
 | Setup, every clock and corner | 0 ps | **-1.9 ps** in `func` at SS (1 endpoint, a builder path); TT, FF and `shift` met | r10, sign-off |
 | Hold, every corner | 0 ps | met in `func` and `shift` at every corner (r09: -23.4 ps on two input ports) | r10, sign-off |
 | Signal slew, capacitance | 320 ps | met (r09: 8 pins over at SS, 94 at FF) | r10, sign-off |
+| Clock pin slew | 60 ps at TT | **97.3 ps**, 29 pins (r09: 81.6 ps, 15 pins) | r10, sign-off |
+| Static IR drop | 3% per rail | within the limit at 83.2 mW; macro power is the specification's estimate | r10, sign-off |
 | DRC | no class beyond a stock block's | **2 markers of V1.S.2** (V1 corner spacing), in 89 of 442 windows; LVS clean, router 0 | r10, sign-off |
 | Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r10, sign-off |
 | Clock insertion, clk_core | 350 ps | 331.6 ps at SS, 241.4 at FF (r09: 469.6 and 330.7) | r10, `make reports` |
@@ -131,8 +135,8 @@ Open, each with its figure in signoff/pending:
   against 80. The gate copies at the leaves removed the delay buffers (insertion 469.6 to 331.6 ps),
   but a gated register still sees the gate as one more stage, and the trunk of equal length to
   taps that the budget in doc/physical_design.rst asks for is not built;
-- clock pin slew at TT on the cfg tree (r09: 81.6 ps against 60); r10's figure follows its
-  sign-off;
+- clock pin slew at TT, 97.3 ps on 29 pins against 60 (r09: 81.6 ps on 15): the leaf split does
+  not yet cover the nets that the gate copies drive;
 - hold buffers: most go on scan links between flops on different leaves (runs/r10_clock_tree_structure.rst);
   ordering the chains by leaf after the trees is not done. Hold buffers after routing were tried
   and not kept, because the incremental detailed route runs at a full route's memory
