@@ -129,3 +129,16 @@ blocks that synthesis leaves out; the cause of the 1.2% is not established.
 The Gray buses stay within their bounds (at most 102.5 ps a bit and 14.7 ps of spread at SS, 52.0
 and 7.2 at FF). SLVT is 21.17% of 134,272 cells. The outline is the frozen 259.2 x 162.0 um
 (41,990.4 um2) at 53.97% utilization.
+
+Sign-off
+--------
+
+The verdict reads::
+
+   SIGNOFF FAIL toulonet_pud (not signed off): 24 passed; failed: drc, slack, electrical; open: clocks
+
+Hold is met in both modes at every corner (+0.3 ps at worst), and so is signal slew; the
+electrical and slack checks also failed on the r09 rows of signoff/pending that nothing failed
+under, which are removed. What stays open: setup at SS (-1.9 ps, one endpoint), two V1.S.2 markers
+in the deck's windows, and clock pin slew at TT (97.3 ps at ``g_arm[0].u_cluster.out_tag[10]_reg``,
+29 pins, against 60). Lock is compared and passes. Power is 83.2 mW.
