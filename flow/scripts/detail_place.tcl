@@ -6,10 +6,12 @@ read_db $flow_dir/3_1_global_place.odb
 read_timing_setup
 free_test_controls
 
-# copy the clock gates, one for each group of up to 30 registers within 50 um
-# The group matches a leaf of the clock trees. ICGx8DC at SS costs what the BUFx16f leaf buffer
-# costs (23 to 25 ps against 26 to 29 ps into 15 fF), so a gated leaf is no later than a free one.
-copy_clock_gates ICGx8DC_ASAP7_75t_SL 50 30
+# copy the clock gates, one for each group of up to 16 registers within 30 um
+# ICGx8DC at SS costs about what the BUFx16f leaf buffer costs (23 to 25 ps against 26 to 29 ps
+# into 15 fF). Groups of up to 30 registers within 50 um gave r10 97.3 ps of clock pin slew at TT
+# on 29 gated pins, against the 60 ps limit: the gate is weaker than the leaf buffer and its net
+# is not split like the tree's own leaves. Halving the span quarters the wire's RC.
+copy_clock_gates ICGx8DC_ASAP7_75t_SL 30 16
 
 estimate_parasitics -placement
 
