@@ -135,7 +135,7 @@ $(FLOW_DIR)/reports/scan_chains.txt $(FLOW_DIR)/3_4_scan_stitch.v: $(FLOW_DIR)/3
 
 # clock trees and the repair that follows them
 $(STAMPS)/4_1_cts.sha: $(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FILE) $(COMMON) flow/scripts/cts.tcl \
-    flow/scripts/clock_gates.tcl FORCE
+    flow/scripts/clock_gates.tcl flow/scripts/clock_balance.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.sha

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 read_db $flow_dir/3_4_scan_stitch.odb
 read_timing_setup
 free_test_controls
@@ -310,6 +311,15 @@ foreach entry $macro_pins {
 }
 
 # legalize the tree buffers
+global_connect
+check_supply_pins
+detailed_placement
+check_placement -verbose
+
+# Balance the leaves of clk_core and clk_cfg into one window below the latest.
+# The window leaves room for the step from estimated to routed wires under the 80 ps target.
+set_propagated_clock [all_clocks]
+balance_leaves {clk_core clk_cfg} [list [$divider getName]/CLK] 40e-12 6
 global_connect
 check_supply_pins
 detailed_placement

@@ -42,8 +42,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -max_utilization 64
+# r10 came out of this stage at -12.5 ps of setup and lost 5.6 ps more to detailed routing, so
+# setup keeps 10 ps here, and a second setup pass takes back what the hold buffers cost.
+repair_timing -setup -setup_margin 10 -max_utilization 64
 repair_timing -hold -hold_margin 10 -max_utilization 64
+report_worst_slack -max
+repair_timing -setup -setup_margin 10 -max_utilization 64
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
