@@ -130,8 +130,10 @@ M5, where they are routed.
   then hung on a copy of the nearest leaf buffer of its domain, which takes that leaf's input. A
   lane buffer's write clock is on its lane's tree and its read clock on the core tree.
 - Clock gates are ICG cells behind the ``clock_gate`` wrapper. At detailed placement each gate
-  is copied once for each group of up to 30 of its registers within 50 um, a leaf's worth, and
-  placed at its group. The copies are ICGx8DC, which costs what a BUFx16f leaf buffer costs.
+  is copied once for each group of up to 16 of its registers within 30 um, and placed at its
+  group (511 gates in r11). The copies are ICGx8DC, which costs about what a BUFx16f leaf buffer
+  costs into the same load. Groups of 30 within 50 um (r10) gave 97.3 ps of clock pin slew at TT
+  on 29 gated pins: the gate is weaker than the leaf buffer, and its net is not split.
   Before the trees are built each gate is taken off its clock net and a placeholder register
   stands at its place, so that the tree builder sees registers only and adds no delay buffers
   (it treats a gate like a macro and delays every free register to match its branch). The gate
@@ -143,6 +145,20 @@ M5, where they are routed.
   more than 50 um (half perimeter) is parted by nearest centre into groups of at most 50 um, and
   each group gets a copy of the leaf buffer at its centre, fed from the leaf's input. The level
   count stays the same, and the clock pin slew stays within 60 ps at TT.
+
+The leaves of ``clk_core`` and ``clk_cfg``, which are timed together, are then balanced into one
+window of 40 ps below the latest leaf (``flow/scripts/clock_balance.tcl``), at SS on estimated
+wires with propagated clocks. The tree builder ends its leaves at different delays, and a gated
+register sees the gate as one stage more than a free one. Each round times the trees and gives
+every early leaf driver (a leaf buffer or a gate copy) a delay buffer ahead of its clock input:
+BUFx2 of the slowest flavour whose delay fits the room under the latest leaf, up to three in a
+row when the leaf lies far below. Where a gate copy on the leaf net keeps the subtree late, the
+free registers of that leaf get a BUFx12f of their own instead. A pad's delay is first taken
+high and then measured from how far the pads of the round before moved their leaves. No pad may
+take a leaf past the latest leaf of the first timing, so the insertion does not grow. In r11 the
+spread went from 124.6 to 77.8 ps in six rounds, with 1,149 buffers; what is left is one leaf
+whose gate copy and free registers lie 78 ps apart, and 29 leaves a few picoseconds below the
+window (runs/r11_clock_balance.rst).
 
 Timing repair after the trees reads the constraints as sign-off reads them (``clock_tree_built``
 set), so that the port budgets count from each clock's mean arrival, and repairs setup and hold
