@@ -171,15 +171,18 @@ $(STAMPS)/5_2_detail_route.sha: $(FLOW_DIR)/5_1_global_route.odb $(COMMON) \
 $(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
 	$(call run_stage,detail_route)
 
-# timing ECO on the extracted wires, threshold voltage swaps alone
+# timing ECO on the extracted wires, threshold voltage swaps alone: faster ones for setup, then
+# slower ones for hold
 $(STAMPS)/5_2_eco.sha: $(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILE) $(COMMON) \
-    flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_apply.tcl FORCE
+    flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/hold_vt.tcl \
+    flow/scripts/eco_hold_vt.tcl flow/scripts/eco_apply.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/5_2_eco_extract.log
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+	$(OPENROAD) flow/scripts/eco_hold_vt.tcl 2>&1 | tee $(LOGS)/5_2_eco_hold_vt.log
 	$(OPENROAD) flow/scripts/eco_apply.tcl 2>&1 | tee $(LOGS)/5_2_eco_apply.log
 
 $(STAMPS)/5_3_fill.sha: $(FLOW_DIR)/5_2_eco.odb $(COMMON) flow/scripts/fill.tcl FORCE

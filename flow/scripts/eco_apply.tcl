@@ -4,27 +4,29 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $flow_dir/5_2_detail_route.odb
 set block [ord::get_db_block]
 
-# apply the swaps
-set swaps [open $flow_dir/5_2_eco_swaps.txt]
+# apply the setup swaps, then the hold swaps
 set count 0
-while {[gets $swaps line] >= 0} {
-  if {[llength $line] != 2} {
-    error "cannot read the swap line: $line"
+foreach swap_file [list $flow_dir/5_2_eco_swaps.txt $flow_dir/5_2_eco_hold_swaps.txt] {
+  set swaps [open $swap_file]
+  while {[gets $swaps line] >= 0} {
+    if {[llength $line] != 2} {
+      error "cannot read the swap line: $line"
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "no cell $name or no master $master_name"
+    }
+    set before [$inst getMaster]
+    if {[$before getWidth] != [$master getWidth] || [$before getHeight] != [$master getHeight]} {
+      error "$master_name does not fit in place of [$before getName] at $name"
+    }
+    $inst swapMaster $master
+    incr count
   }
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    error "no cell $name or no master $master_name"
-  }
-  set before [$inst getMaster]
-  if {[$before getWidth] != [$master getWidth] || [$before getHeight] != [$master getHeight]} {
-    error "$master_name does not fit in place of [$before getName] at $name"
-  }
-  $inst swapMaster $master
-  incr count
+  close $swaps
 }
-close $swaps
 puts "eco: $count cells swapped"
 
 # Stop on a signal net without wires.
