@@ -155,10 +155,15 @@ BUFx2 of the slowest flavour whose delay fits the room under the latest leaf, up
 row when the leaf lies far below. Where a gate copy on the leaf net keeps the subtree late, the
 free registers of that leaf get a BUFx12f of their own instead. A pad's delay is first taken
 high and then measured from how far the pads of the round before moved their leaves. No pad may
-take a leaf past the latest leaf of the first timing, so the insertion does not grow. In r11 the
-spread went from 124.6 to 77.8 ps in six rounds, with 1,149 buffers; what is left is one leaf
-whose gate copy and free registers lie 78 ps apart, and 29 leaves a few picoseconds below the
-window (runs/r11_clock_balance.rst).
+take a leaf past the latest leaf of the first timing. In r11 the spread on estimated wires went
+from 124.6 to 77.8 ps in six rounds, with 1,149 buffers; what is left is one leaf whose gate copy
+and free registers lie 78 ps apart, and 29 leaves a few picoseconds below the window
+(runs/r11_clock_balance.rst). After routing the window did not hold: at SS the ``clk_cfg`` skew
+(31.3 ps) and the skew between the two domains (73.5 ps) are met, but the ``clk_core`` leaves
+spread over 100.5 ps and end at 384.5 ps, over the 350 ps insertion limit, since the pads that
+lifted the early leaves lifted the latest routed ones too (runs/r11_closure.rst). A balancing
+that is to hold after routing needs the routed clock wires' delay, or a window drawn under the
+insertion limit with the estimate's error taken off.
 
 Timing repair after the trees reads the constraints as sign-off reads them (``clock_tree_built``
 set), so that the port budgets count from each clock's mean arrival, and repairs setup and hold
@@ -492,14 +497,22 @@ Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins and 
 routing keeps 45% of the M2 tracks, 35% of M3 and 25% of the layers above for the detailed router.
 After global routing the flow repairs slew, setup and hold on the global-route parasitics, with a
 fifth of the slew and load limits kept in hand for the detours of detailed routing, and reroutes
-what moved.
+what moved. Setup keeps 10 ps there, and a second setup pass follows the hold repair; in r11 it
+found 13 endpoints and added 4 buffers, and the stage ended at -10.6 ps of setup and -3.5 ps of
+hold after the incremental reroute.
 
 After detailed routing a timing ECO works on the extracted wires. It times the slow corner alone,
-as sign-off does, and only swaps cells to faster threshold voltages: first on the paths that miss
-setup (10 ps margin), then on the drivers of nets over the slew limit. Every flavour of a cell has
-the same outline and pins, so no wire changes, and the stage stops on any other change. Hold
-misses and the slew misses whose drivers are SLVT already need buffers, and so a reroute, which
-the ECO does not do. A trial that routed 402 hold buffers in the same session reran the whole
+as sign-off does, and swaps cells to faster threshold voltages: first on the paths that miss
+setup (10 ps margin), then on the drivers of nets over the slew limit. A second session then
+loads both corners and swaps cells on the paths under 2 ps of hold at FF to slower flavours
+(SLVT to LVT, LVT to RVT), the cell with the most setup slack on each path, if it keeps 20 ps
+(``flow/scripts/hold_vt.tcl``). Its swaps are kept only if the worst hold slack improves and setup
+gets no worse. With both corners loaded the divided clock takes the slow latency at FF too, so its
+hold figure is not sign-off's. Every flavour of a cell has the same outline and pins, so no wire
+changes, and the stages stop on any other change. In r11 the setup swaps took -15.2 to +10.5 ps
+(57 cells); the hold session found no cell to slow on its 12 paths, which hold only RVT cells,
+registers and clock cells, and kept nothing. Hold misses that need buffers, and slew misses whose
+drivers are SLVT already, need a reroute, which the ECO does not do. A trial that routed 402 hold buffers in the same session reran the whole
 die's first iteration at a full route's memory (41 GB) and did not converge in an hour
 (runs/r10_hold_eco_trial.rst). The empty sites are filled with filler cells after the ECO.
 

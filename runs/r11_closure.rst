@@ -1,0 +1,155 @@
+Run r11: smaller gate groups, leaf balancing and hold swaps after routing
+========================================================================
+
+Run r11 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the project beside the
+locked limits, with an empty build folder, at 8 threads. The stages ran on the flow files of these
+commits, each change landing before the first stage that reads it:
+
+- synthesis to scan stitching: 71e6520 (clock gates copied per group of up to 16 registers within
+  30 um);
+- clock trees to detailed routing: f63787e (leaf balancing, ``flow/scripts/clock_balance.tcl``;
+  global route keeps 10 ps of setup and repairs setup a second time after hold);
+- timing ECO to sign-off: f72d5e4 (hold swaps to slower flavours after the setup swaps).
+
+Between them only documents changed, so every stage's inputs at its own commit equal those at
+f72d5e4. The make process was stopped once while detailed routing ran, so that the ECO stage
+would start from the new Makefile; the router's own process ran on and wrote its database, and
+the next ``make signoff`` took it as up to date by the content of its inputs.
+
+Stages
+------
+
+.. list-table:: Worst slack at the end of each stage, ps (SS for setup, both corners for hold)
+   :header-rows: 1
+
+   * - Stage
+     - setup
+     - hold
+     - elapsed
+     - note
+   * - timing repair after placement
+     - -5.9
+     - not timed
+     - about 5 min
+     - r10: -13.5; 511 clock gates (501 copies)
+   * - clock trees
+     - -313.2
+     - -331.1
+     - 436 s
+     - 1,149 balancing buffers; leaf spread 124.6 -> 77.8 ps (runs/r11_clock_balance.rst)
+   * - repair after the trees
+     - -12.2
+     - +10.6
+     - 2,277 s
+     - 6,818 hold buffers (r10: 4,165); 492 setup buffers, 612 cells resized
+   * - hold repair in shift
+     - +267.7 (shift)
+     - +14.7 (shift)
+     - 167 s
+     - 328 endpoints, 1,033 buffers (r10: 564 endpoints, 2,190 buffers)
+   * - global route and its repair
+     - -10.6
+     - -3.5
+     - 3,965 s
+     - overflow 0; -119.5 before repair; 364 slew buffers, 443 setup buffers, 302 hold
+       buffers; the second setup pass found 13 endpoints and added 4 buffers
+   * - detailed route
+     - not timed
+     - not timed
+     - 6,371 s
+     - 0 violations after 8 iterations (33,617 after the first), 42.0 GB peak
+   * - timing ECO
+     - +10.5
+     - +11.0 at SS; -3.0 at FF with both corners loaded
+     - about 2 min
+     - 57 threshold-voltage swaps from -15.2 ps; the hold swaps found no cell to slow on the
+       12 paths under 2 ps (6 endpoints), so none were kept
+
+The setup ECO now leaves the 10 ps margin that it aims at (r10: -1.9 ps, no faster flavour left
+on the last path). The hold swaps run with both corners loaded, where the divided clock takes
+the slow corner's latency at the fast one too, so their six endpoints are not sign-off's figure;
+the paths on them hold only RVT cells, registers or clock cells, which the stage leaves alone.
+
+Global routing took 66 minutes against r10's 27, most of it in setup repair from -119.5 ps
+(688 endpoints, ``u_matcher.out_tag[19]_reg`` to ``u_matcher.weighted_q[64]_reg``). The same path
+reads +10.3 ps on placement parasitics with clock wires on M5. The hold slack at the end of the
+stage, -3.5 ps, comes after the incremental reroute that follows the repairs; the second setup
+pass itself added 4 buffers.
+
+Clock trees
+-----------
+
+.. list-table:: Clock tree report on the final database, ps
+   :header-rows: 1
+
+   * - Figure
+     - r10 SS
+     - r11 SS
+     - r10 FF
+     - r11 FF
+     - limit
+   * - clk_core insertion
+     - 331.6
+     - **384.5**
+     - 241.4
+     - 266.3
+     - 350
+   * - clk_core skew
+     - 101.6
+     - **100.5**
+     - 84.3
+     - 66.2
+     - 80
+   * - clk_cfg insertion from the clk_core pin
+     - 338.3
+     - 342.3
+     - 237.7
+     - 216.8
+     - 420
+   * - clk_cfg skew
+     - 87.8
+     - 31.3
+     - 79.9
+     - 26.1
+     - 80
+   * - skew between clk_core and clk_cfg leaves
+     - 108.2
+     - 73.5
+     - 83.6
+     - 75.6
+     - 80
+   * - lane insertion
+     - 127.8 to 150.3
+     - 127.1 to 149.1
+     - 81 to 101
+     - 82.7 to 99.7
+     - 350
+   * - lane skew
+     - 12.8 to 24.6
+     - 11.1 to 24.2
+     - not in r10's record
+     - 8.7 to 25.7
+     - 80
+
+The balancing met the cfg skew and the skew between the two domains at both corners, and the
+core skew at FF. At SS the core leaves spread from 284.0 ps (``u_readout.readout_data[0]_reg``)
+to 384.5 ps (``u_matcher.out_clusters_a[98]_reg``), 2,042 of the 11,815 over 350 ps. On the
+estimated wires the balancing had put every leaf under 373.5 ps with a spread of 77.8 ps: the
+routed clock wires move the leaves by different amounts, so a window drawn on the estimate does
+not hold after routing, and the pads that lifted the early leaves to the latest one also lifted
+the insertion. The balancing is the third structure after D1 and D2 (runs/r10_clock_tree_structure.rst,
+runs/r11_clock_balance.rst); the core insertion and skew at SS stand in signoff/pending.
+
+Reports
+-------
+
+Synthesis gave 118,295 cells, as in r10. The Gray buses stay within their bounds (at most 91.2 ps
+a bit and 12.5 ps of spread at SS, 46.2 and 6.0 at FF). SLVT is 21.05% of 135,871 cells. The
+outline is the frozen 259.2 x 162.0 um (41,990.4 um2) at 54.70% utilization. The four-state
+simulation passes.
+
+Sign-off
+--------
+
+The sign-off stage was still running when this record was first written; its verdict follows in
+the next version of this record.
