@@ -121,10 +121,21 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 0 router, 2 deck (V1.S.2)
      - 118,295
      - 259.2 x 162.0
+   * - r11
+     - e751e3e (stages from 71e6520, f63787e and f72d5e4, the same flow files)
+     - routed GDS, timing ECO with hold swaps and a whole sign-off from an empty build folder
+       beside the locked limits (runs/r11_closure.rst, trials in runs/r11_clock_balance.rst)
+     - +10.5 (sign-off, SS); -10.6 at global route
+     - 0
+     - -3.0 in func and -1.6 in shift at FF (sign-off)
+     - 0
+     - 0 router, 2 deck (V1.S.2)
+     - 118,295
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees.
 
-The picture layout.png is r10's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
+The picture layout.png is r11's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
 (red-orange), the stores (dark) in the east column with the readout and the configuration

@@ -151,5 +151,28 @@ simulation passes.
 Sign-off
 --------
 
-The sign-off stage was still running when this record was first written; its verdict follows in
-the next version of this record.
+The sign-off command reported, in the order of its checks::
+
+   PASS lock, size, design, structure, bench, coverage, placement, equiv, crossings, grid, lvs,
+        gatesim, power, mutants, macros, electrical, parasitics, corners, ir, rtl, exceptions,
+        constrained, sdc
+   OPEN drc (V1.S.2), clocks (slew at TT)
+   FAIL slack (hold at FF in func and shift)
+
+Its routing check was still running when this record was written, so the verdict line and
+runs/signoff.csv of r11 are not in this record; with slack failed, the verdict cannot be
+SIGNOFF PASS. runs/signoff.csv still holds r10's figures.
+
+Setup is met in both modes at every corner (+10.5 ps at SS in ``func``), where r10 missed by
+1.9 ps. Hold misses at FF only: -3.0 ps in ``func`` on 6 endpoints (7.5 ps in all) and -1.6 ps in
+``shift`` on 1, all into ``u_matcher.held_hypotheses_q`` from
+``u_vertex_tap.entry_hypotheses[592]_reg``; these are the six endpoints that the hold swaps saw
+with both corners loaded, so that session's figure was sign-off's here. Signal slew, IR drop,
+LVS, equivalence, crossings, the bench on both netlists and mutants pass. DRC has two V1.S.2
+markers again, at (215.67, 17.11) and (233.34, 93.25), other places than r10's, in the 89 of 442
+windows that the deck ran. Clock pin slew at TT is 155.2 ps at
+``u_readout.beat_q[0]_reg/CLK`` on 89 pins (r10: 97.3 ps on 29). The gate copies' own nets no
+longer miss; the worst leaf is now the tree builder's ``clkbuf_leaf_141_core_clock``, a BUFx16f
+driving 31 pins and 79 fF with gate copies among them, under the 50 um span at which the flow
+splits a leaf. It is the same leaf whose gate copy and free registers lay 78 ps apart in the
+balancing.

@@ -10,51 +10,53 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Placed layout](runs/layout.png)
 
-The picture is run r10's routed design before fill, cells coloured by unit: lane buffers along the north
+The picture is run r11's routed design before fill, cells coloured by unit: lane buffers along the north
 edge, lane receivers in their slots below them, the candidate builders, sort, clusterers and
 matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
 colours.
 
-**Status: not signed off.** Release 1.0 is not marked: the latest whole sign-off (run r10) has
-not reached SIGNOFF PASS, and its open items follow at the end. The RTL is frozen, and the flow runs
-from it to a routed, filled GDS with 16 scan chains, ten clock trees with their clock gates copied
-to the leaves, a designed scan enable tree, the tracker columns fixed at their edges and a timing
-ECO. signoff/pending lists each miss with its figure.
+**Status: not signed off.** Release 1.0 is not marked: the latest whole sign-off (run r11) has
+not reached SIGNOFF PASS. Setup is now met in both modes at every corner; hold misses by 3.0 ps
+at FF on six endpoints, two V1.S.2 markers remain, and the clk_core insertion and skew at SS and
+the clock pin slew are open, each with its figure at the end and in signoff/pending. The RTL is
+frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock trees
+with their clock gates copied to the leaves and their leaves balanced, a designed scan enable
+tree, the tracker columns fixed at their edges and a timing ECO by threshold voltage.
 
 ## Targets and results
 
-Bench figures come from the function checks (`make ci`). Layout figures come from run r10 (verdict SIGNOFF FAIL: drc and slack failed, clocks open, and electrical
-failed only on a pending row that nothing failed under, since removed):
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 0b46b87 beside the locked limits,
-with an empty build folder (runs/r10_closure.rst, excerpts in runs/r10_timing_excerpts.txt,
-figures in runs/signoff.csv), and the project's reports on it. Every flow
-stage of that run ran on the flow files of commit 0b46b87.
+Bench figures come from the function checks (`make ci`). Layout figures come from run r11 (not signed off: slack failed on hold at FF, drc and clocks open; the routing check had not reported when these figures were written):
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked limits, with an empty
+build folder, recorded at commit e751e3e; its stages ran on the flow files of 71e6520, f63787e and
+f72d5e4, which equal those of e751e3e (runs/r11_closure.rst; runs/signoff.csv still holds r10's
+recorded figures, since r11's sign-off had not finished), and the project's reports on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 42 (`release_latency_cycles`, workload run); the latency budget gives 39 | bench |
-| Setup, every clock and corner | 0 ps | **-1.9 ps** in `func` at SS (1 endpoint, a builder path); TT, FF and `shift` met | r10, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner (r09: -23.4 ps on two input ports) | r10, sign-off |
-| Signal slew, capacitance | 320 ps | met (r09: 8 pins over at SS, 94 at FF) | r10, sign-off |
-| Clock pin slew | 60 ps at TT | **97.3 ps**, 29 pins (r09: 81.6 ps, 15 pins) | r10, sign-off |
-| Static IR drop | 3% per rail | within the limit at 83.2 mW; macro power is the specification's estimate | r10, sign-off |
-| DRC | no class beyond a stock block's | **2 markers of V1.S.2** (V1 corner spacing), in 89 of 442 windows; LVS clean, router 0 | r10, sign-off |
-| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r10, sign-off |
-| Clock insertion, clk_core | 350 ps | 331.6 ps at SS, 241.4 at FF (r09: 469.6 and 330.7) | r10, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 338.3 ps at SS, 237.7 at FF (r09: 576.8 and 353.5) | r10, `make reports` |
-| Clock skew | 80 ps | lanes 12.8 to 24.6 ps at SS; **clk_core 101.6 ps** at SS, **84.3** at FF; **clk_cfg 87.8 ps** at SS, 79.9 at FF; **between clk_core and clk_cfg leaves 108.2 ps** at SS, **83.6** at FF | r10, `make reports` |
-| Gray bus bit delay | 600 ps | at most 102.5 ps at SS, 52.0 at FF | r10, `make reports` |
-| Gray bus spread | 150 ps | at most 14.7 ps at SS, 7.2 at FF | r10, `make reports` |
-| SLVT share | 32% of cells or less | 21.17% of 134,272 cells | r10, `make reports` |
-| Placed cells | about 50,000 (estimate) | 134,272 in the final database, 118,295 synthesized | r10 |
-| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 53.97% after routing | r10, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner; the ECO took SS from -15.2 to +10.5 ps on the extracted wires with 57 swaps (r10: -1.9 ps at SS) | r11, sign-off |
+| Hold, every corner | 0 ps | **-3.0 ps** in `func` at FF (6 endpoints, `u_vertex_tap.entry_hypotheses[592]_reg` to `u_matcher.held_hypotheses_q[82]_reg/D`) and **-1.6 ps** in `shift` at FF (1 endpoint); met at SS and TT (r10: met everywhere) | r11, sign-off |
+| Signal slew, capacitance | 320 ps | met | r11, sign-off |
+| Clock pin slew | 60 ps at TT | **155.2 ps**, 89 pins, on leaves of the tree builder with gate copies among their loads (r10: 97.3 ps, 29 pins on gate copies' nets) | r11, sign-off |
+| Static IR drop | 3% per rail | within the limit; macro power is the specification's estimate | r11, sign-off |
+| DRC | no class beyond a stock block's | **2 markers of V1.S.2** (V1 corner spacing), in 89 of 442 windows, at other places than r10's; LVS clean, router 0 | r11, sign-off |
+| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r11, sign-off |
+| Clock insertion, clk_core | 350 ps | **384.5 ps** at SS, 266.3 at FF (r10: 331.6 and 241.4) | r11, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 342.3 ps at SS, 216.8 at FF (r10: 338.3 and 237.7) | r11, `make reports` |
+| Clock skew | 80 ps | lanes 11.1 to 24.2 ps at SS; **clk_core 100.5 ps** at SS, 66.2 at FF; clk_cfg 31.3 ps at SS, 26.1 at FF; between clk_core and clk_cfg leaves 73.5 ps at SS, 75.6 at FF (r10: 101.6, 87.8 and 108.2 at SS) | r11, `make reports` |
+| Gray bus bit delay | 600 ps | at most 91.2 ps at SS, 46.2 at FF | r11, `make reports` |
+| Gray bus spread | 150 ps | at most 12.5 ps at SS, 6.0 at FF | r11, `make reports` |
+| SLVT share | 32% of cells or less | 21.05% of 135,871 cells | r11, `make reports` |
+| Placed cells | about 50,000 (estimate) | 135,871 in the final database, 118,295 synthesized | r11 |
+| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.70% after routing | r11, `make reports` |
 
 The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
-repair added about 6,500 buffers (4,165 after the trees, 2,190 in shift, 178 at global route). The
-two candidate builders hold about half of the logic: their 28-entry tables, with 112 window
-compares a cycle, do not shrink with `CANDIDATES`, which is therefore set to 6, its lowest allowed
-value. runs/r01_first_synthesis.rst and runs/r03_timing_repair.rst give the counts and what was cut.
+repair added about 8,150 buffers (6,818 after the trees, 1,033 in shift, 302 at global route) and
+the leaf balancing 1,149. The two candidate builders hold about half of the logic: their 28-entry
+tables, with 112 window compares a cycle, do not shrink with `CANDIDATES`, which is therefore set
+to 6, its lowest allowed value. runs/r01_first_synthesis.rst and runs/r03_timing_repair.rst give
+the counts and what was cut.
 
 ## RTL freeze
 
@@ -98,7 +100,8 @@ from a report, a review or a failing test, named in its commit.
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files. A
 stage reruns when the content of one of its inputs changes. The flow runs at 8 threads, and a
-whole run to GDS takes about three hours, most of it in hold repair and detailed routing.
+whole run to GDS took about four and a half hours in r11, most of it in hold repair, global route
+repair and detailed routing.
 
 ## Layout of the repository
 
@@ -123,24 +126,33 @@ RTL of every unit at full size (frozen; only assertion blocks changed since), th
 passing, also on both netlists), coverage and mutants in CI, the constraints of both modes with
 every exception's reason, the four-state simulation, the scan shift simulation of the routed
 netlist with the `shift_scan_enable_high` assertion behind the shift-mode exception, and the flow
-from RTL to a routed GDS with hold met in both modes, slew met, LVS clean, equivalence proved, IR
-drop within its limit, the Gray buses within their bounds, and both clock insertion targets met.
+from RTL to a routed GDS with setup met in both modes at every corner, signal slew met, LVS
+clean, equivalence proved, IR drop within its limit, the Gray buses within their bounds, the
+clk_cfg insertion and skew met, and the skew between the clk_core and clk_cfg leaves met.
 
 Open, each with its figure in signoff/pending:
 
-- setup at SS misses by 1.9 ps on one builder path after the threshold-voltage ECO, which has no
-  faster flavour left for it;
-- two V1 corner-spacing markers (V1.S.2) that the detailed router does not model;
-- clock skew: clk_core 101.6 ps and clk_cfg 87.8 ps at SS, and 108.2 ps between their leaves,
-  against 80. The gate copies at the leaves removed the delay buffers (insertion 469.6 to 331.6 ps),
-  but a gated register still sees the gate as one more stage, and the trunk of equal length to
-  taps that the budget in doc/physical_design.rst asks for is not built;
-- clock pin slew at TT, 97.3 ps on 29 pins against 60 (r09: 81.6 ps on 15): the leaf split does
-  not yet cover the nets that the gate copies drive;
+- hold at FF: -3.0 ps in `func` on 6 endpoints and -1.6 ps in `shift` on 1, all into
+  `u_matcher.held_hypotheses_q` from `u_vertex_tap.entry_hypotheses[592]_reg`. Global route ended
+  at -3.5 ps after its incremental reroute, and the hold swaps after routing found no cell to
+  slow on these paths;
+- two V1 corner-spacing markers (V1.S.2) that the detailed router does not model (r10 had two
+  elsewhere); no fix has been tried;
+- clock pin slew at TT, 155.2 ps on 89 pins against 60 (r10: 97.3 ps on 29). The smaller gate
+  groups cleared the gate copies' own nets, but the tree builder's leaves now carry more gate
+  clock pins: the worst, `clkbuf_leaf_141_core_clock`, drives 31 pins and 79 fF, under the 50 um
+  span at which the flow splits a leaf, so it is not split;
+- clk_core at SS: insertion 384.5 ps against 350 and skew 100.5 ps against 80. Three structures
+  are recorded: gates hung at the leaf inputs (D1) and in their placeholders' places (D2) in r10,
+  and the leaf balancing of r11 (D3), which met the clk_cfg skew and the skew between the two
+  domains but drew its window on estimated wires, which the routed wires did not keep, and lifted
+  the insertion with the early leaves (runs/r11_closure.rst). The trunk of equal length to taps
+  that the budget in doc/physical_design.rst asks for is not built;
 - hold buffers: most go on scan links between flops on different leaves (runs/r10_clock_tree_structure.rst);
   ordering the chains by leaf after the trees is not done. Hold buffers after routing were tried
   and not kept, because the incremental detailed route runs at a full route's memory
-  (runs/r10_hold_eco_trial.rst);
+  (runs/r10_hold_eco_trial.rst); the hold swaps to slower flavours after routing found no cell to
+  swap in r11;
 - the functional Liberty views carry no timing for the ports on clk_cfg, which OpenROAD's timing
   model drops for a clock generated inside the block (doc/integration.rst);
 - the cell count is 2.7 times the estimate after routing.
