@@ -151,17 +151,16 @@ simulation passes.
 Sign-off
 --------
 
-The sign-off command reported, in the order of its checks::
+The verdict reads::
 
-   PASS lock, size, design, structure, bench, coverage, placement, equiv, crossings, grid, lvs,
-        gatesim, power, mutants, macros, electrical, parasitics, corners, ir, rtl, exceptions,
-        constrained, sdc
-   OPEN drc (V1.S.2), clocks (slew at TT)
-   FAIL slack (hold at FF in func and shift)
+   SIGNOFF FAIL toulonet_pud (not signed off): 25 passed; failed: slack; open: drc, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its routing check was still running when this record was written, so the verdict line and
-runs/signoff.csv of r11 are not in this record; with slack failed, the verdict cannot be
-SIGNOFF PASS. runs/signoff.csv still holds r10's figures.
+Slack fails on hold at FF alone; drc and clocks are open, each on its pending row. The recorded
+figures are in runs/signoff.csv (power 85.9 mW, wire length 1.012 m, 57,050 timed endpoints);
+the worst paths, clock tree and Gray bus summaries are cut into runs/r11_timing_excerpts.txt by
+``make excerpts RUN=r11``, which also refreshed the sign-off tables of doc/integration.rst. The
+whole sign-off stage took 146 minutes, 94 of them in the sign-off command.
 
 Setup is met in both modes at every corner (+10.5 ps at SS in ``func``), where r10 missed by
 1.9 ps. Hold misses at FF only: -3.0 ps in ``func`` on 6 endpoints (7.5 ps in all) and -1.6 ps in

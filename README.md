@@ -25,11 +25,11 @@ tree, the tracker columns fixed at their edges and a timing ECO by threshold vol
 
 ## Targets and results
 
-Bench figures come from the function checks (`make ci`). Layout figures come from run r11 (not signed off: slack failed on hold at FF, drc and clocks open; the routing check had not reported when these figures were written):
+Bench figures come from the function checks (`make ci`). Layout figures come from run r11 (verdict SIGNOFF FAIL: 25 passed; slack failed on hold at FF; drc and clocks open):
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked limits, with an empty
 build folder, recorded at commit e751e3e; its stages ran on the flow files of 71e6520, f63787e and
-f72d5e4, which equal those of e751e3e (runs/r11_closure.rst; runs/signoff.csv still holds r10's
-recorded figures, since r11's sign-off had not finished), and the project's reports on it.
+f72d5e4, which equal those of e751e3e (runs/r11_closure.rst, excerpts in
+runs/r11_timing_excerpts.txt, figures in runs/signoff.csv), and the project's reports on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,7 +39,7 @@ recorded figures, since r11's sign-off had not finished), and the project's repo
 | Hold, every corner | 0 ps | **-3.0 ps** in `func` at FF (6 endpoints, `u_vertex_tap.entry_hypotheses[592]_reg` to `u_matcher.held_hypotheses_q[82]_reg/D`) and **-1.6 ps** in `shift` at FF (1 endpoint); met at SS and TT (r10: met everywhere) | r11, sign-off |
 | Signal slew, capacitance | 320 ps | met | r11, sign-off |
 | Clock pin slew | 60 ps at TT | **155.2 ps**, 89 pins, on leaves of the tree builder with gate copies among their loads (r10: 97.3 ps, 29 pins on gate copies' nets) | r11, sign-off |
-| Static IR drop | 3% per rail | within the limit; macro power is the specification's estimate | r11, sign-off |
+| Static IR drop | 3% per rail | within the limit at 85.9 mW; macro power is the specification's estimate | r11, sign-off |
 | DRC | no class beyond a stock block's | **2 markers of V1.S.2** (V1 corner spacing), in 89 of 442 windows, at other places than r10's; LVS clean, router 0 | r11, sign-off |
 | Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r11, sign-off |
 | Clock insertion, clk_core | 350 ps | **384.5 ps** at SS, 266.3 at FF (r10: 331.6 and 241.4) | r11, `make reports` |
