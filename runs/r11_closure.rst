@@ -160,7 +160,7 @@ Slack fails on hold at FF alone; drc and clocks are open, each on its pending ro
 figures are in runs/signoff.csv (power 85.9 mW, wire length 1.012 m, 57,050 timed endpoints);
 the worst paths, clock tree and Gray bus summaries are cut into runs/r11_timing_excerpts.txt by
 ``make excerpts RUN=r11``, which also refreshed the sign-off tables of doc/integration.rst. The
-whole sign-off stage took 146 minutes, 94 of them in the sign-off command.
+stages from the timing ECO to the verdict took 154 minutes, 94 of them in the sign-off command.
 
 Setup is met in both modes at every corner (+10.5 ps at SS in ``func``), where r10 missed by
 1.9 ps. Hold misses at FF only: -3.0 ps in ``func`` on 6 endpoints (7.5 ps in all) and -1.6 ps in
