@@ -158,21 +158,58 @@ puts "cts: [llength $gate_pins] clock gates held off the trees"
 # build the trees
 # SLVT buffers take about a tenth off the insertion delay for one point of the SLVT share.
 set cts_buffers [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+# Clusters of 16 pins within 20 um keep the leaf nets short (see the leaf split below).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -repair_clock_nets
 
 # hang the divider on the core root
 $divider_clock connect $core_root
 
-# Split every long leaf net among its buffer and copies of it.
+# Split every long or heavy leaf net among its buffer and copies of it.
 # The clusters can outgrow their diameter: a leaf of 31 clock pins over 82 um at the east edge,
 # ten of them at one spot and the rest strewn up to 60 um west, gave 110 ps of slew at TT, where
 # 60 ps is the limit. The pins are parted in two by nearest centre, again and again, until every
-# group spans at most 50 um. Each group gets a buffer at its centre, fed from the leaf's input, so
-# that the level count stays the same.
+# group spans at most 25 um, holds at most 20 clock pins and weighs at most 40 register pins. Each
+# group gets a buffer at its centre, fed from the leaf's input, so that the level count stays the
+# same.
+# Leaf nets are routed on M2 and M3, at about 46 ohm/um on r11's extracted wires: the global
+# router holds only the nets between tree buffers to the clock layers. r11's leaves of up to 31
+# pins over up to 35 um gave up to 155 ps of clock pin slew at TT. A gate copy's CLK pin
+# (ICGx8DC) loads its leaf with up to 6.4 fF, thirteen register pins' worth: on a trial of 16 pins
+# and 25 um, one leaf with eleven gate copies and five registers still gave 90 ps on the global
+# route's wires. The gate copies stand as placeholder registers here, so they are weighed by name.
+set leaf_pin_limit 20
+set leaf_weight_limit 40
+set gate_weight 13
+proc leaf_load_weight {load} {
+  global gate_weight
+  if {[string match *_placeholder [[[lindex $load 0] getInst] getName]]} {
+    return $gate_weight
+  }
+  return 1
+}
+proc leaf_weight {loads} {
+  return [tcl::mathop::+ 0 {*}[lmap load $loads {leaf_load_weight $load}]]
+}
+# Part by span and pin count, then part each group that is still too heavy in two until none is.
+proc part_leaf_loads {loads span_limit} {
+  global leaf_pin_limit leaf_weight_limit
+  set done {}
+  set pending [part_loads $loads $span_limit $leaf_pin_limit]
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $group] < 2 || [leaf_weight $group] <= $leaf_weight_limit} {
+      lappend done $group
+      continue
+    }
+    lappend pending {*}[part_loads $group $span_limit [expr {[llength $group] - 1}]]
+  }
+  return $done
+}
 set dbu [$block getDbUnitsPerMicron]
-set longest_leaf [expr {50 * $dbu}]
+set longest_leaf [expr {25 * $dbu}]
 set leaf_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_*]
 set split 0
 set copies 0
@@ -183,10 +220,11 @@ foreach buffer_name $leaf_buffers {
     continue
   }
   set loads [net_loads $leaf]
-  if {[load_span $loads] <= $longest_leaf} {
+  if {[load_span $loads] <= $longest_leaf && [llength $loads] <= $leaf_pin_limit &&
+      [leaf_weight $loads] <= $leaf_weight_limit} {
     continue
   }
-  set groups [part_loads $loads $longest_leaf]
+  set groups [part_leaf_loads $loads $longest_leaf]
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -209,8 +247,9 @@ foreach buffer_name $leaf_buffers {
     $inst setPlacementStatus PLACED
     incr index
   }
-  puts [format "cts: split %s, %d clock pins over %.1f um, into %d groups" [$leaf getName] \
-    [llength $loads] [expr {[load_span $loads] / double($dbu)}] [llength $groups]]
+  puts [format "cts: split %s, %d clock pins of weight %d over %.1f um, into %d groups" \
+    [$leaf getName] [llength $loads] [leaf_weight $loads] \
+    [expr {[load_span $loads] / double($dbu)}] [llength $groups]]
   incr split
 }
 puts "cts: $split long leaf nets split, $copies leaf buffers added"

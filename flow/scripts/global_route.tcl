@@ -44,10 +44,14 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/congesti
 estimate_parasitics -global_routing
 # r10 came out of this stage at -12.5 ps of setup and lost 5.6 ps more to detailed routing, so
 # setup keeps 10 ps here, and a second setup pass takes back what the hold buffers cost.
+# r11 ended the stage at -3.5 ps of hold after that second setup pass, and signed off at -3.0 ps
+# at FF on the same paths: a last hold pass follows it, which may not take setup below zero.
 repair_timing -setup -setup_margin 10 -max_utilization 64
 repair_timing -hold -hold_margin 10 -max_utilization 64
 report_worst_slack -max
 repair_timing -setup -setup_margin 10 -max_utilization 64
+report_worst_slack -min
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_utilization 64
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt

@@ -3,7 +3,10 @@
 # A cell of a slower flavour has the same outline and pins, so a swap needs no routing. On each
 # path that misses hold at the fast corner, the combinational cell with the most setup slack at the
 # slow corner becomes one flavour slower (SLVT to LVT, LVT to RVT), if that slack exceeds a guard.
-# Registers, clock gates and the clock trees are left alone.
+# Where every combinational cell of the path is RVT already, the register that launches the path
+# becomes one flavour slower instead, if the setup slack at its output and at its data inputs
+# exceeds the guard: its clock-to-output grows on the paths that it launches, and its setup time
+# on the paths that it captures. Clock gates and the clock trees are left alone.
 
 # Return the slower flavour of a master name, or an empty string. SLVT is the fastest flavour,
 # then LVT, then RVT.
@@ -38,6 +41,39 @@ proc hold_vt_candidate {inst} {
   return [expr {$slower ne "" && [[ord::get_db] findMaster $slower] ne "NULL"}]
 }
 
+# Return 1 if an instance is a launching register with a slower flavour in the libraries.
+proc hold_vt_register {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $name]} {
+    return 0
+  }
+  set slower [hold_vt_slower $name]
+  return [expr {$slower ne "" && [[ord::get_db] findMaster $slower] ne "NULL"}]
+}
+
+# Return the worst setup slack of a register: at its outputs and at its data inputs, in ps.
+proc hold_vt_register_setup {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || [get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || ![string is double $slack]} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Print and return the worst hold slack at the fast corner and setup slack at the slow one, in ps.
 proc hold_vt_slack {label fast slow} {
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $fast] min]]
@@ -70,10 +106,16 @@ proc hold_vt_repair {fast slow target guard passes} {
     unset ends path_end
     set chosen [dict create]
     set stuck 0
+    set registers 0
     foreach pins $paths {
       set best ""
       set best_slack 0
+      set launch ""
       foreach pin $pins {
+        if {$launch eq "" && [get_property $pin direction] eq "output" && \
+            ![$pin is_top_level_port]} {
+          set launch [sta::sta_to_db_inst [$pin instance]]
+        }
         if {[get_property $pin direction] ne "output" || [$pin is_top_level_port] || \
             [get_property $pin is_clock]} {
           continue
@@ -88,6 +130,13 @@ proc hold_vt_repair {fast slow target guard passes} {
           set best_slack $setup
         }
       }
+      if {$best eq "" && $launch ne "" && [hold_vt_register $launch]} {
+        set setup [hold_vt_register_setup $launch]
+        if {$setup ne "" && $setup > $guard} {
+          set best $launch
+          incr registers
+        }
+      }
       if {$best eq ""} {
         incr stuck
       } else {
@@ -100,7 +149,8 @@ proc hold_vt_repair {fast slow target guard passes} {
       dict set swapped $name $slower
     }
     set slack [hold_vt_slack "pass $pass, $path_count paths, [dict size $chosen] cells\
-      swapped, $stuck paths with no cell to swap" $fast $slow]
+      swapped ($registers paths by their launching register), $stuck paths with no cell to\
+      swap" $fast $slow]
     if {![dict size $chosen]} {
       break
     }
