@@ -158,14 +158,14 @@ $(FLOW_DIR)/4_3_shift_hold.odb: $(STAMPS)/4_3_shift_hold.sha
 
 # routing and fill
 $(STAMPS)/5_1_global_route.sha: $(FLOW_DIR)/4_3_shift_hold.odb $(SDC_FILE) $(COMMON) \
-    flow/scripts/global_route.tcl FORCE
+    flow/scripts/global_route.tcl flow/scripts/cut_keepout.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sha
 	$(call run_stage,global_route)
 
 $(STAMPS)/5_2_detail_route.sha: $(FLOW_DIR)/5_1_global_route.odb $(COMMON) \
-    flow/scripts/detail_route.tcl FORCE
+    flow/scripts/detail_route.tcl flow/scripts/cut_keepout.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha

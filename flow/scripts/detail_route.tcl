@@ -1,7 +1,10 @@
 # Toulonet-PUD detailed routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cut_keepout.tcl]
 read_db $flow_dir/5_1_global_route.odb
+# The global route stage has added the keep-outs to the masters of its database already.
+keep_out_gate_cuts
 read_libraries
 
 # route

@@ -1,7 +1,9 @@
 # Toulonet-PUD global routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cut_keepout.tcl]
 read_db $flow_dir/4_3_shift_hold.odb
+keep_out_gate_cuts
 set ::clock_tree_built 1
 read_timing_setup {slow fast}
 free_test_controls
