@@ -120,7 +120,7 @@ Clock trees
 Each of the ten functional clocks has its own tree. Before the trees are built, the flow sets
 each test clock multiplexer beside its clock pin and puts a BUFx16f after it, so that the
 multiplexer never drives a long wire. The trees use SLVT buffers, with clock wires estimated on
-M5, where they are routed.
+M5, where the nets between tree buffers are routed (the leaf nets are not: see below).
 
 - The divider flop of ``clk_cfg`` is clocked from the core root buffer, ahead of the core tree.
   Clocked from a leaf, it would start ``clk_cfg`` one whole core insertion later, on top of the
@@ -141,10 +141,18 @@ M5, where they are routed.
 - The divider, its inverter, the cfg buffer and every test multiplexer are SLVT cells of the
   larger sizes, since they stand ahead of the trees. The root buffer stays LVT: the tree builder
   takes a net already driven by its own root cell as built.
-- The tree builder's leaf clusters can outgrow their diameter. Every leaf net whose pins span
-  more than 50 um (half perimeter) is parted by nearest centre into groups of at most 50 um, and
-  each group gets a copy of the leaf buffer at its centre, fed from the leaf's input. The level
-  count stays the same, and the clock pin slew stays within 60 ps at TT.
+- Leaves are short and light. The global router holds only the nets between tree buffers to the
+  clock layers; a leaf net, which reaches register clock pins, routes on the signal layers and
+  mostly on M2 and M3, at about 46 ohm/um on r11's extracted wires against M5's 19 that the tree
+  stage estimates. r11's leaves of up to 31 pins over up to 35 um gave up to 155 ps of clock pin
+  slew at TT (limit 60). The tree builder therefore clusters 16 pins within 20 um, and every leaf
+  net is then parted by nearest centre until each group spans at most 25 um (half perimeter),
+  holds at most 20 pins and weighs at most 40, a register pin weighing 1 and a gate copy's CLK
+  pin 13 (6.4 fF against 0.49 fF). Each group gets a copy of the leaf buffer at its centre, fed
+  from the leaf's input, so the level count stays the same. On the global route's parasitics,
+  which read r11's sign-off slew within a few picoseconds, the short leaves alone took the pins
+  over 60 ps at TT from 116 to 4, all on one leaf with eleven gate copies, which the weight now
+  parts (runs/r12_clock_leaves.rst).
 
 The leaves of ``clk_core`` and ``clk_cfg``, which are timed together, are then balanced into one
 window of 40 ps below the latest leaf (``flow/scripts/clock_balance.tcl``), at SS on estimated
@@ -163,7 +171,10 @@ and free registers lie 78 ps apart, and 29 leaves a few picoseconds below the wi
 spread over 100.5 ps and end at 384.5 ps, over the 350 ps insertion limit, since the pads that
 lifted the early leaves lifted the latest routed ones too (runs/r11_closure.rst). A balancing
 that is to hold after routing needs the routed clock wires' delay, or a window drawn under the
-insertion limit with the estimate's error taken off.
+insertion limit with the estimate's error taken off. Most of that error was the leaf wires, which
+the estimate puts on M5 and the router on M2 and M3; with the short leaves of r12 the balancing
+brought the leaves to 298.4 to 338.8 ps (40.4 ps) on its estimate in four rounds with 1,005
+buffers, and hold repair after the trees needed 382 buffers, against r11's 6,818.
 
 Timing repair after the trees reads the constraints as sign-off reads them (``clock_tree_built``
 set), so that the port budgets count from each clock's mean arrival, and repairs setup and hold
@@ -499,19 +510,30 @@ After global routing the flow repairs slew, setup and hold on the global-route p
 fifth of the slew and load limits kept in hand for the detours of detailed routing, and reroutes
 what moved. Setup keeps 10 ps there, and a second setup pass follows the hold repair; in r11 it
 found 13 endpoints and added 4 buffers, and the stage ended at -10.6 ps of setup and -3.5 ps of
-hold after the incremental reroute.
+hold after the incremental reroute. A last hold pass, which may not take setup below zero, now
+follows the second setup pass.
+
+Both V1.S.2 markers of r11 were the router's own V1 on the M1 tail of an ICGx8DC CLK pin, 10 nm
+corner to corner from the V1 that the cell's layout has under the pin's M2 strap: the technology
+LEF gives the router 18 nm between cuts, the deck wants 23 nm corner to corner, and the router
+takes a cut inside its own net's pin as no neighbour. The global and detailed route stages put a
+V1 obstruction, 5 nm wider on every side, around each V1 of a clock gate's pins in the
+database's masters (``flow/scripts/cut_keepout.tcl``); the kit's files are not changed.
 
 After detailed routing a timing ECO works on the extracted wires. It times the slow corner alone,
 as sign-off does, and swaps cells to faster threshold voltages: first on the paths that miss
 setup (10 ps margin), then on the drivers of nets over the slew limit. A second session then
 loads both corners and swaps cells on the paths under 2 ps of hold at FF to slower flavours
 (SLVT to LVT, LVT to RVT), the cell with the most setup slack on each path, if it keeps 20 ps
-(``flow/scripts/hold_vt.tcl``). Its swaps are kept only if the worst hold slack improves and setup
+(``flow/scripts/hold_vt.tcl``). Where a path has no combinational cell left to slow, its
+launching register becomes one flavour slower, if the setup slack at its output and at its data
+inputs keeps 20 ps; on r11's routed database this took hold at FF from -3.0 to +2.1 ps with 14
+register swaps, setup unchanged (runs/r12_clock_leaves.rst). Its swaps are kept only if the worst hold slack improves and setup
 gets no worse. With both corners loaded the divided clock takes the slow latency at FF too, so its
 hold figure is not sign-off's. Every flavour of a cell has the same outline and pins, so no wire
 changes, and the stages stop on any other change. In r11 the setup swaps took -15.2 to +10.5 ps
-(57 cells); the hold session found no cell to slow on its 12 paths, which hold only RVT cells,
-registers and clock cells, and kept nothing. Hold misses that need buffers, and slew misses whose
+(57 cells); the hold session, which then took no registers, found no cell to slow on its 12
+paths, which hold only RVT cells, registers and clock cells, and kept nothing. Hold misses that need buffers, and slew misses whose
 drivers are SLVT already, need a reroute, which the ECO does not do. A trial that routed 402 hold buffers in the same session reran the whole
 die's first iteration at a full route's memory (41 GB) and did not converge in an hour
 (runs/r10_hold_eco_trial.rst). The empty sites are filled with filler cells after the ECO.
