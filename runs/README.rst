@@ -132,6 +132,17 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 0 router, 2 deck (V1.S.2)
      - 118,295
      - 259.2 x 162.0
+   * - r12
+     - 9edfe16 (clock trees from b0d1b18, the stages before them r11's)
+     - routed GDS and timing ECO; the sign-off command had not finished when the session ended
+       (runs/r12_closure.rst, trials in runs/r12_clock_leaves.rst)
+     - +10.0 (flow, SS, after the ECO); -6.0 at global route
+     - 0
+     - not signed off; +10.0 at global route (flow)
+     - 0
+     - 0 router; deck not run
+     - 118,295
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees.
 

@@ -16,7 +16,10 @@ matcher in the middle, and the two cluster stores in the east column. runs/READM
 colours.
 
 **Status: not signed off.** Release 1.0 is not marked: the latest whole sign-off (run r11) has
-not reached SIGNOFF PASS. Setup is now met in both modes at every corner; hold misses by 3.0 ps
+not reached SIGNOFF PASS. Run r12 (commit 9edfe16: short clock leaves weighed by their gate
+copies, a last hold pass at global route, hold swaps of launching registers and V1 keep-outs
+around the clock gates' pin cuts) is routed with 0 router violations, but its sign-off had not
+finished when its session ended, so every figure below is still r11's (runs/r12_closure.rst). Setup is now met in both modes at every corner; hold misses by 3.0 ps
 at FF on six endpoints, two V1.S.2 markers remain, and the clk_core insertion and skew at SS and
 the clock pin slew are open, each with its figure at the end and in signoff/pending. The RTL is
 frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock trees
