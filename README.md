@@ -140,7 +140,8 @@ Open, each with its figure in signoff/pending:
   at -3.5 ps after its incremental reroute, and the hold swaps after routing found no cell to
   slow on these paths;
 - two V1 corner-spacing markers (V1.S.2) that the detailed router does not model (r10 had two
-  elsewhere); no fix has been tried;
+  elsewhere). Both are the router's own V1 on an ICGx8DC CLK pin next to the cell's own V1; the
+  flow puts V1 keep-outs around the gates' pin cuts from r12 on, not yet judged by the deck;
 - clock pin slew at TT, 155.2 ps on 89 pins against 60 (r10: 97.3 ps on 29). The smaller gate
   groups cleared the gate copies' own nets, but the tree builder's leaves now carry more gate
   clock pins: the worst, `clkbuf_leaf_141_core_clock`, drives 31 pins and 79 fF, under the 50 um
