@@ -64,5 +64,5 @@ port budgets and the divided clock take the slow latencies at FF too. The one en
 the scan input buffers; the slow-corner session alone read -0.56 ps of hold after the setup swaps.
 
 Sign-off groups that had finished when the session ended (from the sign-off command's log): lock,
-size, design, structure, bench, coverage, placement, equiv, crossings and lvs passed. The rest
+size, design, structure, bench, coverage, placement, equiv, crossings, lvs and gatesim passed. The rest
 had not run.
