@@ -171,16 +171,28 @@ $(STAMPS)/5_2_detail_route.sha: $(FLOW_DIR)/5_1_global_route.odb $(COMMON) \
 $(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
 	$(call run_stage,detail_route)
 
-# timing ECO on the extracted wires, threshold voltage swaps alone: faster ones for setup, then
-# slower ones for hold
-$(STAMPS)/5_2_eco.sha: $(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILE) $(COMMON) \
-    flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/hold_vt.tcl \
-    flow/scripts/eco_hold_vt.tcl flow/scripts/eco_apply.tcl FORCE
+# timing ECO on the extracted wires: the clock trim takes delay pads off late clock leaves, pads
+# the hold misses at FF that remain, and routes the changed nets again; then threshold voltage
+# swaps alone follow, faster ones for setup, then slower ones for hold
+$(STAMPS)/5_2_eco.sha: $(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILE) $(COMMON) constraints/shift.sdc \
+    flow/scripts/eco_extract.tcl flow/scripts/eco_clock_select.tcl flow/scripts/eco_clock_hold.tcl \
+    flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl flow/scripts/cut_keepout.tcl \
+    flow/scripts/eco.tcl flow/scripts/hold_vt.tcl flow/scripts/eco_hold_vt.tcl \
+    flow/scripts/eco_apply.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/5_2_eco_extract.log
+	ECO_ODB=5_2_detail_route.odb ECO_SPEF=5_2_eco_clock_input.spef \
+	  $(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/5_2_eco_clock_extract.log
+	$(OPENROAD) flow/scripts/eco_clock_select.tcl 2>&1 | tee $(LOGS)/5_2_eco_clock_select.log
+	ECO_MODE=func $(OPENROAD) flow/scripts/eco_clock_hold.tcl 2>&1 | \
+	  tee $(LOGS)/5_2_eco_clock_hold_func.log
+	ECO_MODE=shift $(OPENROAD) flow/scripts/eco_clock_hold.tcl 2>&1 | \
+	  tee $(LOGS)/5_2_eco_clock_hold_shift.log
+	$(OPENROAD) flow/scripts/eco_clock.tcl 2>&1 | tee $(LOGS)/5_2_eco_clock.log
+	ECO_ODB=5_2_eco_clock.odb ECO_SPEF=5_2_eco_input.spef \
+	  $(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/5_2_eco_extract.log
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 	$(OPENROAD) flow/scripts/eco_hold_vt.tcl 2>&1 | tee $(LOGS)/5_2_eco_hold_vt.log
 	$(OPENROAD) flow/scripts/eco_apply.tcl 2>&1 | tee $(LOGS)/5_2_eco_apply.log

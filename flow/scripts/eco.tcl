@@ -1,7 +1,7 @@
 # Toulonet-PUD timing ECO by threshold voltage
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/5_2_detail_route.odb
+read_db $flow_dir/5_2_eco_clock.odb
 set block [ord::get_db_block]
 
 # Time the slow corner alone on the extracted wires, as sign-off does. With both corners in one

@@ -1,7 +1,7 @@
 # Toulonet-PUD threshold voltage swaps of the timing ECO
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/5_2_detail_route.odb
+read_db $flow_dir/5_2_eco_clock.odb
 set block [ord::get_db_block]
 
 # apply the setup swaps, then the hold swaps

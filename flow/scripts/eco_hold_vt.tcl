@@ -8,7 +8,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] hold_vt.tcl]
-read_db $flow_dir/5_2_detail_route.odb
+read_db $flow_dir/5_2_eco_clock.odb
 set block [ord::get_db_block]
 
 # apply the setup ECO's swaps
