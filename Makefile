@@ -177,8 +177,8 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
 $(STAMPS)/5_2_eco.sha: $(FLOW_DIR)/5_2_detail_route.odb $(SDC_FILE) $(COMMON) constraints/shift.sdc \
     flow/scripts/eco_extract.tcl flow/scripts/eco_clock_select.tcl flow/scripts/eco_clock_hold.tcl \
     flow/scripts/eco_clock.tcl flow/scripts/clock_balance.tcl flow/scripts/cut_keepout.tcl \
-    flow/scripts/eco.tcl flow/scripts/hold_vt.tcl flow/scripts/eco_hold_vt.tcl \
-    flow/scripts/eco_apply.tcl FORCE
+    flow/scripts/eco_common.tcl flow/scripts/eco.tcl flow/scripts/hold_vt.tcl \
+    flow/scripts/eco_hold_vt.tcl flow/scripts/eco_apply.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha

@@ -1,6 +1,7 @@
 # Toulonet-PUD timing ECO by threshold voltage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $flow_dir/5_2_eco_clock.odb
 set block [ord::get_db_block]
 
@@ -31,21 +32,6 @@ repair_timing -setup -sequence vt_swap -setup_margin 10 -skip_pin_swap -skip_gat
 # Swap the drivers of nets over the slew limit to SLVT.
 # The misses after routing lie within a few percent of the limit, on long nets whose driver a
 # faster flavour mends without a buffer.
-proc slew_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set report [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
-      lappend pins $pin
-    } elseif {[string match "*VIOLATED*" $line]} {
-      error "cannot read the slew report line: $line"
-    }
-  }
-  return $pins
-}
-
 set faster 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set drivers [dict create]

@@ -5,10 +5,15 @@
 # target at FF, in either mode, gets delay buffers ahead of its pin, if its setup slack at SS
 # covers them. Only the new cells are legalized, and the changed nets are routed again
 # incrementally. The stage stops on an unrouted net or on a routing violation.
+# The drivers of nets over the slew limit at SS that are SLVT already, which the threshold voltage
+# swaps after this stage cannot speed up, take the next stronger size of their cell here: r12
+# signed off with g_arm[1].u_builder.slot_reference_q[83]_reg/D at 338.8 ps (at most 320),
+# behind an OR5x1 SLVT.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] cut_keepout.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $flow_dir/5_2_detail_route.odb
 keep_out_gate_cuts
 set block [ord::get_db_block]
@@ -85,7 +90,40 @@ dict for {pin_name need} $needs {
     $pin_name $need $setup]
 }
 
-# Every cell placed now keeps its place; only the hold pads are legalized.
+# Return the next stronger size of a cell in the same flavour, or an empty string.
+proc stronger_master {master_name} {
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master_name -> base size fast vt]} {
+    return ""
+  }
+  for {set next [expr {$size + 1}]} {$next <= 4 * $size} {incr next} {
+    foreach suffix [list $fast {} f] {
+      set master [[ord::get_db] findMaster ${base}x${next}${suffix}_ASAP7_75t_$vt]
+      if {$master ne "NULL"} {
+        return [$master getName]
+      }
+    }
+  }
+  return ""
+}
+
+# choose the stronger drivers of the nets over the slew limit whose driver is SLVT
+set resize [dict create]
+dict for {name inst} [slew_drivers [slew_violators]] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match *_SL $master_name]} {
+    puts "clock trim: slew left to the swaps at $name ($master_name)"
+    continue
+  }
+  set stronger [stronger_master $master_name]
+  if {$stronger eq ""} {
+    puts "clock trim: no stronger size of $master_name for $name"
+    continue
+  }
+  dict set resize $name $stronger
+  puts "clock trim: $name from $master_name to $stronger for slew"
+}
+
+# Every cell placed now keeps its place; only the hold pads and the resized cells are legalized.
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getPlacementStatus]
@@ -142,9 +180,23 @@ foreach entry $hold_plan {
   }
 }
 puts "clock trim: $added hold pads inserted"
-if {$added} {
+
+# resize the slew drivers; every net on their pins is routed again
+dict for {name master_name} $resize {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+if {$added || [dict size $resize]} {
   foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+    if {[dict exists $placed [$inst getName]] && ![dict exists $resize [$inst getName]] && \
+        [$inst getPlacementStatus] ne "LOCKED"} {
       $inst setPlacementStatus LOCKED
     }
   }
