@@ -134,13 +134,14 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 259.2 x 162.0
    * - r12
      - 9edfe16 (clock trees from b0d1b18, the stages before them r11's)
-     - routed GDS and timing ECO; the sign-off command had not finished when the session ended
-       (runs/r12_closure.rst, trials in runs/r12_clock_leaves.rst)
-     - +10.0 (flow, SS, after the ECO); -6.0 at global route
+     - routed GDS, timing ECO and a whole sign-off, the sign-off command run again in the next
+       session on the same databases (runs/r12_closure.rst, trials in
+       runs/r12_clock_leaves.rst)
+     - +10.0 (sign-off, SS); -6.0 at global route
      - 0
-     - not signed off; +10.0 at global route (flow)
+     - -6.4 in func and -12.2 in shift at FF on one port path (sign-off)
      - 0
-     - 0 router; deck not run
+     - 0 router, 0 deck
      - 118,295
      - 259.2 x 162.0
 

@@ -15,44 +15,48 @@ edge, lane receivers in their slots below them, the candidate builders, sort, cl
 matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
 colours.
 
-**Status: not signed off.** Release 1.0 is not marked: the latest whole sign-off (run r11) has
-not reached SIGNOFF PASS. Run r12 (commit 9edfe16: short clock leaves weighed by their gate
-copies, a last hold pass at global route, hold swaps of launching registers and V1 keep-outs
-around the clock gates' pin cuts) is routed with 0 router violations, but its sign-off had not
-finished when its session ended, so every figure below is still r11's (runs/r12_closure.rst). Setup is now met in both modes at every corner; hold misses by 3.0 ps
-at FF on six endpoints, two V1.S.2 markers remain, and the clk_core insertion and skew at SS and
-the clock pin slew are open, each with its figure at the end and in signoff/pending. The RTL is
+**Status: not signed off.** Release 1.0 is not marked: the latest whole sign-off, run r12 (commit
+9edfe16: short clock leaves weighed by their gate copies, a last hold pass at global route, hold
+swaps of launching registers and V1 keep-outs around the clock gates' pin cuts), gave SIGNOFF
+FAIL with 24 groups passed (runs/r12_closure.rst). DRC is clean (no V1.S.2 marker left), clock pin
+slew is met, and setup is met in both modes at every corner. Open: hold on one port path at FF
+and TT, one pin over the slew limit at SS, and, in the project's clock tree report, the clk_core
+insertion at SS (359.9 ps against 350) and the skew between the clk_core and clk_cfg leaves at FF
+(86.4 ps against 80). Each stands with its figure at the end and in signoff/pending. The RTL is
 frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock trees
 with their clock gates copied to the leaves and their leaves balanced, a designed scan enable
-tree, the tracker columns fixed at their edges and a timing ECO by threshold voltage.
+tree, the tracker columns fixed at their edges and a timing ECO. From commit 80d221c the ECO also
+takes delay pads off late clock leaves, pads the hold misses at FF and upsizes slew drivers, with
+an incremental route; its run r13 is not yet recorded here.
 
 ## Targets and results
 
-Bench figures come from the function checks (`make ci`). Layout figures come from run r11 (verdict SIGNOFF FAIL: 25 passed; slack failed on hold at FF; drc and clocks open):
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked limits, with an empty
-build folder, recorded at commit e751e3e; its stages ran on the flow files of 71e6520, f63787e and
-f72d5e4, which equal those of e751e3e (runs/r11_closure.rst, excerpts in
-runs/r11_timing_excerpts.txt, figures in runs/signoff.csv), and the project's reports on it.
+Bench figures come from the function checks (`make ci`). Layout figures come from run r12 (verdict SIGNOFF FAIL: 24 passed; failed: slack on hold at FF and TT, electrical on one slew pin, and drc and clocks only on their pending rows, which had nothing left under them):
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked limits at commit
+9edfe16, its stages before the clock trees reused from r11 (equal inputs), its sign-off command
+run again in the next session on the same databases (runs/r12_closure.rst, figures in
+runs/signoff.csv), and the project's reports on it. The timing excerpts in
+runs/r11_timing_excerpts.txt are still r11's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 42 (`release_latency_cycles`, workload run); the latency budget gives 39 | bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner; the ECO took SS from -15.2 to +10.5 ps on the extracted wires with 57 swaps (r10: -1.9 ps at SS) | r11, sign-off |
-| Hold, every corner | 0 ps | **-3.0 ps** in `func` at FF (6 endpoints, `u_vertex_tap.entry_hypotheses[592]_reg` to `u_matcher.held_hypotheses_q[82]_reg/D`) and **-1.6 ps** in `shift` at FF (1 endpoint); met at SS and TT (r10: met everywhere) | r11, sign-off |
-| Signal slew, capacitance | 320 ps | met | r11, sign-off |
-| Clock pin slew | 60 ps at TT | **155.2 ps**, 89 pins, on leaves of the tree builder with gate copies among their loads (r10: 97.3 ps, 29 pins on gate copies' nets) | r11, sign-off |
-| Static IR drop | 3% per rail | within the limit at 85.9 mW; macro power is the specification's estimate | r11, sign-off |
-| DRC | no class beyond a stock block's | **2 markers of V1.S.2** (V1 corner spacing), in 89 of 442 windows, at other places than r10's; LVS clean, router 0 | r11, sign-off |
-| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r11, sign-off |
-| Clock insertion, clk_core | 350 ps | **384.5 ps** at SS, 266.3 at FF (r10: 331.6 and 241.4) | r11, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 342.3 ps at SS, 216.8 at FF (r10: 338.3 and 237.7) | r11, `make reports` |
-| Clock skew | 80 ps | lanes 11.1 to 24.2 ps at SS; **clk_core 100.5 ps** at SS, 66.2 at FF; clk_cfg 31.3 ps at SS, 26.1 at FF; between clk_core and clk_cfg leaves 73.5 ps at SS, 75.6 at FF (r10: 101.6, 87.8 and 108.2 at SS) | r11, `make reports` |
-| Gray bus bit delay | 600 ps | at most 91.2 ps at SS, 46.2 at FF | r11, `make reports` |
-| Gray bus spread | 150 ps | at most 12.5 ps at SS, 6.0 at FF | r11, `make reports` |
-| SLVT share | 32% of cells or less | 21.05% of 135,871 cells | r11, `make reports` |
-| Placed cells | about 50,000 (estimate) | 135,871 in the final database, 118,295 synthesized | r11 |
-| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.70% after routing | r11, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.0 ps at SS after the ECO's 40 swaps (r11: +10.5) | r12, sign-off |
+| Hold, every corner | 0 ps | **-6.4 ps** in `func` at FF, **-12.2 ps** in `shift` at FF and **-3.0 ps** in `shift` at TT, each on one endpoint, `scan_in[15]` to `u_readout.readout_data[6]_reg/SI`; met elsewhere (r11: -3.0 ps func FF on 6 endpoints) | r12, sign-off |
+| Signal slew, capacitance | 320 ps | **338.8 ps** at SS on one pin, `g_arm[1].u_builder.slot_reference_q[83]_reg/D`, in both modes; capacitance met | r12, sign-off |
+| Clock pin slew | 60 ps at TT | met (r11: 155.2 ps on 89 pins) | r12, sign-off |
+| Static IR drop | 3% per rail | within the limit at 90.4 mW; macro power is the specification's estimate | r12, sign-off |
+| DRC | no class beyond a stock block's | no marker in 89 of 442 windows (r11: 2 of V1.S.2); LVS clean, router 0 | r12, sign-off |
+| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r12, sign-off |
+| Clock insertion, clk_core | 350 ps | **359.9 ps** at SS, 259.1 at FF (r11: 384.5 and 266.3) | r12, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 314.3 ps at SS, 214.2 at FF (r11: 342.3 and 216.8) | r12, `make reports` |
+| Clock skew | 80 ps | lanes 12.8 to 30.8 ps at SS; clk_core 75.4 ps at SS, 67.7 at FF; clk_cfg 32.8 ps at SS, 41.5 at FF; between clk_core and clk_cfg leaves 78.4 ps at SS, **86.4 ps at FF** (r11: clk_core 100.5 at SS) | r12, `make reports` |
+| Gray bus bit delay | 600 ps | at most 92.6 ps at SS, 46.6 at FF | r12, `make reports` |
+| Gray bus spread | 150 ps | at most 12.4 ps at SS, 5.9 at FF | r12, `make reports` |
+| SLVT share | 32% of cells or less | 21.60% of 134,991 cells | r12, `make reports` |
+| Placed cells | about 50,000 (estimate) | 134,991 in the final database, 118,285 synthesized | r12 |
+| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.82% after routing | r12, `make reports` |
 
 The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
 repair added about 8,150 buffers (6,818 after the trees, 1,033 in shift, 302 at global route) and
@@ -129,29 +133,26 @@ RTL of every unit at full size (frozen; only assertion blocks changed since), th
 passing, also on both netlists), coverage and mutants in CI, the constraints of both modes with
 every exception's reason, the four-state simulation, the scan shift simulation of the routed
 netlist with the `shift_scan_enable_high` assertion behind the shift-mode exception, and the flow
-from RTL to a routed GDS with setup met in both modes at every corner, signal slew met, LVS
-clean, equivalence proved, IR drop within its limit, the Gray buses within their bounds, the
+from RTL to a routed GDS with setup met in both modes at every corner, DRC clean in the deck's
+windows, clock pin slew met, LVS clean, equivalence proved, IR drop within its limit, the Gray buses within their bounds, the
 clk_cfg insertion and skew met, and the skew between the clk_core and clk_cfg leaves met.
 
 Open, each with its figure in signoff/pending:
 
-- hold at FF: -3.0 ps in `func` on 6 endpoints and -1.6 ps in `shift` on 1, all into
-  `u_matcher.held_hypotheses_q` from `u_vertex_tap.entry_hypotheses[592]_reg`. Global route ended
-  at -3.5 ps after its incremental reroute, and the hold swaps after routing found no cell to
-  slow on these paths;
-- two V1 corner-spacing markers (V1.S.2) that the detailed router does not model (r10 had two
-  elsewhere). Both are the router's own V1 on an ICGx8DC CLK pin next to the cell's own V1; the
-  flow puts V1 keep-outs around the gates' pin cuts from r12 on, not yet judged by the deck;
-- clock pin slew at TT, 155.2 ps on 89 pins against 60 (r10: 97.3 ps on 29). The smaller gate
-  groups cleared the gate copies' own nets, but the tree builder's leaves now carry more gate
-  clock pins: the worst, `clkbuf_leaf_141_core_clock`, drives 31 pins and 79 fF, under the 50 um
-  span at which the flow splits a leaf, so it is not split;
-- clk_core at SS: insertion 384.5 ps against 350 and skew 100.5 ps against 80. Three structures
-  are recorded: gates hung at the leaf inputs (D1) and in their placeholders' places (D2) in r10,
-  and the leaf balancing of r11 (D3), which met the clk_cfg skew and the skew between the two
-  domains but drew its window on estimated wires, which the routed wires did not keep, and lifted
-  the insertion with the early leaves (runs/r11_closure.rst). The trunk of equal length to taps
-  that the budget in doc/physical_design.rst asks for is not built;
+- hold on one port path, `scan_in[15]` to `u_readout.readout_data[6]_reg/SI`: -6.4 ps in `func`
+  at FF, -12.2 ps in `shift` at FF and -3.0 ps in `shift` at TT. The port's budget counts from a
+  clock pin near the mean of the clk_core leaves, and the chain's first register is clocked 56 ps
+  later at FF, behind two balancing pads; the hold swaps after routing had already slowed both
+  scan input buffers on it;
+- one pin over the slew limit at SS, `g_arm[1].u_builder.slot_reference_q[83]_reg/D` at 338.8 ps,
+  behind an OR5x1 SLVT that no threshold voltage swap speeds up;
+- clk_core insertion at SS, 359.9 ps against 350, and the skew between the clk_core and clk_cfg
+  leaves at FF, 86.4 ps against 80, both set by the same registers: every clk_core sink over
+  340 ps lies below one level-3 tree buffer whose routed trunk runs east to its level-5 and
+  level-6 buffers and back west to its leaves, behind delay pads that the leaf balancing added on
+  placement parasitics. Three structures before this one are recorded (gates at the leaf inputs
+  and in their placeholders' places in r10, leaf balancing in r11); the trunk of equal length to
+  taps that the budget in doc/physical_design.rst asks for is not built;
 - hold buffers: most go on scan links between flops on different leaves (runs/r10_clock_tree_structure.rst);
   ordering the chains by leaf after the trees is not done. Hold buffers after routing were tried
   and not kept, because the incremental detailed route runs at a full route's memory
