@@ -45,7 +45,7 @@ Sign-off
 
 Setup is met in both modes at every corner. What fails is hold on input ports, clock pin slew
 on the cfg tree and signal slew on a few long nets. Its excerpts of the verdict lines and the
-worst paths were replaced by run r10's, and those by run r11's (runs/r11_timing_excerpts.txt).
+worst paths were replaced by run r10's, and those by run r11's, then run r12's (runs/r12_timing_excerpts.txt).
 
 .. list-table::
    :header-rows: 1

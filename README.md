@@ -35,8 +35,7 @@ Bench figures come from the function checks (`make ci`). Layout figures come fro
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked limits at commit
 9edfe16, its stages before the clock trees reused from r11 (equal inputs), its sign-off command
 run again in the next session on the same databases (runs/r12_closure.rst, figures in
-runs/signoff.csv), and the project's reports on it. The timing excerpts in
-runs/r11_timing_excerpts.txt are still r11's.
+runs/signoff.csv, excerpts in runs/r12_timing_excerpts.txt), and the project's reports on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
