@@ -520,23 +520,48 @@ takes a cut inside its own net's pin as no neighbour. The global and detailed ro
 V1 obstruction, 5 nm wider on every side, around each V1 of a clock gate's pins in the
 database's masters (``flow/scripts/cut_keepout.tcl``); the kit's files are not changed.
 
-After detailed routing a timing ECO works on the extracted wires. It times the slow corner alone,
-as sign-off does, and swaps cells to faster threshold voltages: first on the paths that miss
-setup (10 ps margin), then on the drivers of nets over the slew limit. A second session then
+After detailed routing a timing ECO works on the extracted wires, in sessions that each load one
+corner and one mode as sign-off does, unless said otherwise.
+
+The clock trim comes first (``flow/scripts/eco_clock_select.tcl``, ``eco_clock_hold.tcl`` and
+``eco_clock.tcl``). The leaf balancing pads early leaves on placement parasitics, and after routing
+some padded leaves come out late instead: in r12 every ``clk_core`` sink over 340 ps at SS lay
+below one level-3 tree buffer whose level-5 and level-6 buffers stand at the east edge of their
+octant while most of their leaves lie 25 to 40 um west, and the latest sink (359.9 ps against the
+350 ps target) sat behind two pads of about 21 ps each (runs/r12_closure.rst). At SS the first
+session takes pads off the late leaves: the latest sink first, the pad nearest to it on its clock
+path, as long as no sink below the pad would end before 280 ps (about the earliest leaf of both
+domains), until no sink is over 338 ps. Each pad's shift is read as the arrival at its loads less
+the arrival at its input, less a tenth for the wire that its loads then hang on. On r12's routed
+database this chose 32 pads and predicted 281.5 to 338.0 ps. The second session, one per mode at
+FF, gives those pads no delay (``set_assigned_delay``), which stands for their removal, and lists
+every data endpoint under 2 ps of hold. The third session removes the pads (each pad's loads move
+to its input net) and puts RVT BUFx2 hold pads ahead of each listed endpoint, taken at 10 ps each
+at FF and 32 ps at SS, up to three and only where the endpoint's setup slack at SS covers them,
+aiming at 5 ps of hold. It also gives the driver of each net over the slew limit that is SLVT
+already the next stronger size of its cell. Only the new and resized cells are legalized, every
+other cell being locked, and the changed nets are routed again incrementally; the session stops
+on an unrouted net or on any routing violation. On r12's database the hold session found one
+port path (``scan_in[15]`` to ``u_readout.readout_data[6]_reg/SI``, -16.7 ps in func and -17.2 ps
+in shift, where sign-off had read -6.4 and -12.2 ps) and two scan links that the trim takes under
+2 ps, and the slew check one OR5x1 SLVT (338.8 ps at SS against 320). The incremental detailed
+route runs over the whole die in each of its first iterations, at a full route's memory (42 GB at
+8 threads), so nothing else may run beside it.
+
+On the trimmed database the ECO then swaps cells to faster threshold voltages: first on the paths
+that miss setup (10 ps margin), then on the drivers of nets over the slew limit. A further session
 loads both corners and swaps cells on the paths under 2 ps of hold at FF to slower flavours
 (SLVT to LVT, LVT to RVT), the cell with the most setup slack on each path, if it keeps 20 ps
 (``flow/scripts/hold_vt.tcl``). Where a path has no combinational cell left to slow, its
 launching register becomes one flavour slower, if the setup slack at its output and at its data
 inputs keeps 20 ps; on r11's routed database this took hold at FF from -3.0 to +2.1 ps with 14
-register swaps, setup unchanged (runs/r12_clock_leaves.rst). Its swaps are kept only if the worst hold slack improves and setup
-gets no worse. With both corners loaded the divided clock takes the slow latency at FF too, so its
-hold figure is not sign-off's. Every flavour of a cell has the same outline and pins, so no wire
-changes, and the stages stop on any other change. In r11 the setup swaps took -15.2 to +10.5 ps
-(57 cells); the hold session, which then took no registers, found no cell to slow on its 12
-paths, which hold only RVT cells, registers and clock cells, and kept nothing. Hold misses that need buffers, and slew misses whose
-drivers are SLVT already, need a reroute, which the ECO does not do. A trial that routed 402 hold buffers in the same session reran the whole
-die's first iteration at a full route's memory (41 GB) and did not converge in an hour
-(runs/r10_hold_eco_trial.rst). The empty sites are filled with filler cells after the ECO.
+register swaps, setup unchanged (runs/r12_clock_leaves.rst). Its swaps are kept only if the worst
+hold slack improves and setup gets no worse. With both corners loaded the divided clock takes the
+slow latency at FF too, so its hold figure is not sign-off's. Every flavour of a cell has the same
+outline and pins, so no wire changes, and these sessions stop on any other change. In r11 the
+setup swaps took -15.2 to +10.5 ps (57 cells). An earlier trial that routed 402 hold buffers in one
+session did not converge in an hour (runs/r10_hold_eco_trial.rst); the clock trim routes a few
+dozen nets. The empty sites are filled with filler cells after the ECO.
 
 Hand-off views
 --------------
