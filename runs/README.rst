@@ -144,10 +144,21 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 0 router, 0 deck
      - 118,295
      - 259.2 x 162.0
+   * - r13
+     - 26c61df (flow files of 80d221c; stages to detailed routing r12's, before the trees r11's)
+     - timing ECO with clock trim, hold pads and slew upsizing on r12's routed database, GDS and a
+       whole sign-off: SIGNOFF PASS (runs/r13_closure.rst)
+     - +10.1 (sign-off, SS)
+     - 0
+     - met in both modes, +2.7 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 118,285
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees.
 
-The picture layout.png is r11's routed design before fill, drawn by ``make picture``: lane buffers (dark) along
+The picture layout.png is the routed design before the timing ECO and fill (r12's detailed route, from which r13's ECO started), drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
 (red-orange), the stores (dark) in the east column with the readout and the configuration

@@ -45,7 +45,7 @@ Sign-off
 
 Setup is met in both modes at every corner. What fails is hold on input ports, clock pin slew
 on the cfg tree and signal slew on a few long nets. Its excerpts of the verdict lines and the
-worst paths were replaced by run r10's, and those by run r11's, then run r12's (runs/r12_timing_excerpts.txt).
+worst paths were replaced by run r10's, and those by run r11's, then run r12's and run r13's (runs/r13_timing_excerpts.txt).
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ Project reports
    * - utilization
      - 53.66% of the core (pass)
 
-The congestion map of this run's global routing is runs/congestion.png (``make congestion``),
+The congestion map of this run's global routing is runs/congestion_r09.png (``make congestion``; runs/congestion.png is now r12's),
 with no gcell over its capacity and M2 the fullest layer at 52.6%. Cells fill the middle of the
 core and leave its south band nearly empty, so M2 is full over the placed area. The layout
 picture runs/layout.png is this run's routed database.

@@ -158,7 +158,7 @@ The verdict reads::
 
 Slack fails on hold at FF alone; drc and clocks are open, each on its pending row. The recorded
 figures are in runs/signoff.csv (power 85.9 mW, wire length 1.012 m, 57,050 timed endpoints);
-the worst paths, clock tree and Gray bus summaries are cut into runs/r11_timing_excerpts.txt (replaced by run r12's, runs/r12_timing_excerpts.txt) by
+the worst paths, clock tree and Gray bus summaries are cut into runs/r11_timing_excerpts.txt (replaced by run r12's, then run r13's, runs/r13_timing_excerpts.txt) by
 ``make excerpts RUN=r11``, which also refreshed the sign-off tables of doc/integration.rst. The
 stages from the timing ECO to the verdict took 154 minutes, 94 of them in the sign-off command.
 

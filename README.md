@@ -10,52 +10,60 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Placed layout](runs/layout.png)
 
-The picture is run r11's routed design before fill, cells coloured by unit: lane buffers along the north
+The picture is the routed design before the timing ECO and fill (r12's detailed route, from which
+the release run r13 started its ECO), cells coloured by unit: lane buffers along the north
 edge, lane receivers in their slots below them, the candidate builders, sort, clusterers and
 matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
 colours.
 
-**Status: not signed off.** Release 1.0 is not marked: the latest whole sign-off, run r12 (commit
-9edfe16: short clock leaves weighed by their gate copies, a last hold pass at global route, hold
-swaps of launching registers and V1 keep-outs around the clock gates' pin cuts), gave SIGNOFF
-FAIL with 24 groups passed (runs/r12_closure.rst). DRC is clean (no V1.S.2 marker left), clock pin
-slew is met, and setup is met in both modes at every corner. Open: hold on one port path at FF
-and TT, one pin over the slew limit at SS, and, in the project's clock tree report, the clk_core
-insertion at SS (359.9 ps against 350) and the skew between the clk_core and clk_cfg leaves at FF
-(86.4 ps against 80). Each stands with its figure at the end and in signoff/pending. The RTL is
-frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock trees
-with their clock gates copied to the leaves and their leaves balanced, a designed scan enable
-tree, the tracker columns fixed at their edges and a timing ECO. From commit 80d221c the ECO also
-takes delay pads off late clock leaves, pads the hold misses at FF and upsizes slew drivers, with
-an incremental route; its run r13 is not yet recorded here.
+**Status: signed off.** Run r13 reached SIGNOFF PASS (28 groups passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable) on commit 26c61df, and the project's reports pass on it:
+the clock tree report at SS and FF, the Gray bus reports, the SLVT share, the utilization, and
+the four-state and scan shift simulations. signoff/pending is empty.
+
+**Release 1.0** is commit 26c61df, tagged `v1.0`. Its records (this README's figures,
+runs/r13_closure.rst, runs/signoff.csv, runs/r13_timing_excerpts.txt, doc/pin_order.rst and the
+pictures) landed in the commits after it, which change no RTL, constraint or flow file. How r13
+was built: a fresh clone of that commit beside the locked limits took a copy of r12's build
+folder, and `make` reran every stage from the timing ECO on; the stages before reused r12's
+databases (clock trees to detailed routing) and r11's (up to scan stitching), whose inputs hash
+equal. The sign-off command and the project's reports were started side by side by hand with the
+`make signoff` recipe's own commands. One `make signoff` of this commit from an empty build folder
+has not been run: it takes about eight hours at 8 threads, and is what remains to
+confirm that a clean build gives the same figures.
+
+The RTL is frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock
+trees with their clock gates copied to the leaves and their leaves balanced, a designed scan
+enable tree, the tracker columns fixed at their edges, and a timing ECO on the routed database
+that takes delay pads off late clock leaves, pads the hold misses at FF, upsizes slew drivers and
+swaps threshold voltages.
 
 ## Targets and results
 
-Bench figures come from the function checks (`make ci`). Layout figures come from run r12 (verdict SIGNOFF FAIL: 24 passed; failed: slack on hold at FF and TT, electrical on one slew pin, and drc and clocks only on their pending rows, which had nothing left under them):
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone beside the locked limits at commit
-9edfe16, its stages before the clock trees reused from r11 (equal inputs), its sign-off command
-run again in the next session on the same databases (runs/r12_closure.rst, figures in
-runs/signoff.csv, excerpts in runs/r12_timing_excerpts.txt), and the project's reports on it.
+Bench figures come from the function checks (`make ci`). Layout figures come from the release run
+r13 (verdict SIGNOFF PASS, 28 passed) on commit 26c61df, as described above (runs/r13_closure.rst,
+figures in runs/signoff.csv, excerpts in runs/r13_timing_excerpts.txt), and the project's reports
+on its final database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 42 (`release_latency_cycles`, workload run); the latency budget gives 39 | bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.0 ps at SS after the ECO's 40 swaps (r11: +10.5) | r12, sign-off |
-| Hold, every corner | 0 ps | **-6.4 ps** in `func` at FF, **-12.2 ps** in `shift` at FF and **-3.0 ps** in `shift` at TT, each on one endpoint, `scan_in[15]` to `u_readout.readout_data[6]_reg/SI`; met elsewhere (r11: -3.0 ps func FF on 6 endpoints) | r12, sign-off |
-| Signal slew, capacitance | 320 ps | **338.8 ps** at SS on one pin, `g_arm[1].u_builder.slot_reference_q[83]_reg/D`, in both modes; capacitance met | r12, sign-off |
-| Clock pin slew | 60 ps at TT | met (r11: 155.2 ps on 89 pins) | r12, sign-off |
-| Static IR drop | 3% per rail | within the limit at 90.4 mW; macro power is the specification's estimate | r12, sign-off |
-| DRC | no class beyond a stock block's | no marker in 89 of 442 windows (r11: 2 of V1.S.2); LVS clean, router 0 | r12, sign-off |
-| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r12, sign-off |
-| Clock insertion, clk_core | 350 ps | **359.9 ps** at SS, 259.1 at FF (r11: 384.5 and 266.3) | r12, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 314.3 ps at SS, 214.2 at FF (r11: 342.3 and 216.8) | r12, `make reports` |
-| Clock skew | 80 ps | lanes 12.8 to 30.8 ps at SS; clk_core 75.4 ps at SS, 67.7 at FF; clk_cfg 32.8 ps at SS, 41.5 at FF; between clk_core and clk_cfg leaves 78.4 ps at SS, **86.4 ps at FF** (r11: clk_core 100.5 at SS) | r12, `make reports` |
-| Gray bus bit delay | 600 ps | at most 92.6 ps at SS, 46.6 at FF | r12, `make reports` |
-| Gray bus spread | 150 ps | at most 12.4 ps at SS, 5.9 at FF | r12, `make reports` |
-| SLVT share | 32% of cells or less | 21.60% of 134,991 cells | r12, `make reports` |
-| Placed cells | about 50,000 (estimate) | 134,991 in the final database, 118,285 synthesized | r12 |
-| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.82% after routing | r12, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS after the ECO's 52 swaps (r12: +10.0) | r13, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF (r12: -12.2 ps in `shift` at FF on one port path) | r13, sign-off |
+| Signal slew, capacitance | 320 ps | met (r12: 338.8 ps on one pin) | r13, sign-off |
+| Clock pin slew | 60 ps at TT | met (r11: 155.2 ps on 89 pins) | r13, sign-off |
+| Static IR drop | 3% per rail | within the limit at 90.3 mW; macro power is the specification's estimate | r13, sign-off |
+| DRC | no class beyond a stock block's | no marker in 89 of 442 windows (r11: 2 of V1.S.2); LVS clean, router 0 | r13, sign-off |
+| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r13, sign-off |
+| Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF (r12: 359.9 and 259.1) | r13, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 316.2 ps at SS, 215.5 at FF | r13, `make reports` |
+| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 32.8 ps at SS, 41.6 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF (r12: 78.4 and 86.4) | r13, `make reports` |
+| Gray bus bit delay | 600 ps | at most 92.6 ps at SS, 46.6 at FF | r13, `make reports` |
+| Gray bus spread | 150 ps | at most 12.4 ps at SS, 5.9 at FF | r13, `make reports` |
+| SLVT share | 32% of cells or less | 21.61% of 134,964 cells | r13, `make reports` |
+| Placed cells | about 50,000 (estimate) | 134,964 in the final database, 118,285 synthesized | r13 |
+| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.81% after routing | r13, `make reports` |
 
 The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
 repair added about 8,150 buffers (6,818 after the trees, 1,033 in shift, 302 at global route) and
@@ -107,7 +115,9 @@ from a report, a review or a failing test, named in its commit.
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files. A
 stage reruns when the content of one of its inputs changes. The flow runs at 8 threads, and a
 whole run to GDS took about four and a half hours in r11, most of it in hold repair, global route
-repair and detailed routing.
+repair and detailed routing; r13's timing ECO adds about 100 minutes, 82 of them in its
+incremental detailed route, and the sign-off command takes about 100 more. Run one `make` at a
+time in a build folder: two side by side race on the stage stamps.
 
 ## Layout of the repository
 
@@ -132,31 +142,27 @@ RTL of every unit at full size (frozen; only assertion blocks changed since), th
 passing, also on both netlists), coverage and mutants in CI, the constraints of both modes with
 every exception's reason, the four-state simulation, the scan shift simulation of the routed
 netlist with the `shift_scan_enable_high` assertion behind the shift-mode exception, and the flow
-from RTL to a routed GDS with setup met in both modes at every corner, DRC clean in the deck's
-windows, clock pin slew met, LVS clean, equivalence proved, IR drop within its limit, the Gray buses within their bounds, the
-clk_cfg insertion and skew met, and the skew between the clk_core and clk_cfg leaves met.
+from RTL to a routed GDS signed off by the sign-off command (run r13): setup and hold met in both
+modes at every corner, slew and clock pin slew met, DRC clean in the deck's windows, LVS clean,
+equivalence proved, IR drop within its limit, and, in the project's reports, every clock's
+insertion and skew, the skew between the clk_core and clk_cfg leaves, the Gray buses, the SLVT
+share and the utilization within their targets.
 
-Open, each with its figure in signoff/pending:
+Open and known weaknesses (none of them a sign-off miss; signoff/pending is empty):
 
-- hold on one port path, `scan_in[15]` to `u_readout.readout_data[6]_reg/SI`: -6.4 ps in `func`
-  at FF, -12.2 ps in `shift` at FF and -3.0 ps in `shift` at TT. The port's budget counts from a
-  clock pin near the mean of the clk_core leaves, and the chain's first register is clocked 56 ps
-  later at FF, behind two balancing pads; the hold swaps after routing had already slowed both
-  scan input buffers on it;
-- one pin over the slew limit at SS, `g_arm[1].u_builder.slot_reference_q[83]_reg/D` at 338.8 ps,
-  behind an OR5x1 SLVT that no threshold voltage swap speeds up;
-- clk_core insertion at SS, 359.9 ps against 350, and the skew between the clk_core and clk_cfg
-  leaves at FF, 86.4 ps against 80, both set by the same registers: every clk_core sink over
-  340 ps lies below one level-3 tree buffer whose routed trunk runs east to its level-5 and
-  level-6 buffers and back west to its leaves, behind delay pads that the leaf balancing added on
-  placement parasitics. Three structures before this one are recorded (gates at the leaf inputs
-  and in their placeholders' places in r10, leaf balancing in r11); the trunk of equal length to
-  taps that the budget in doc/physical_design.rst asks for is not built;
+- the release run's databases before the timing ECO come from r12 and r11; one `make signoff`
+  of the release commit from an empty build folder is still to be run;
+- the clk_core insertion target is met only after the ECO takes 32 delay pads off late leaves on
+  the routed wires: the tree stage's leaf balancing reads placement parasitics, and one level-3
+  branch of the tree builder runs east to its level-5 and level-6 buffers and back west to its
+  leaves (runs/r12_closure.rst). The trunk of equal length to taps that the budget in
+  doc/physical_design.rst asks for is not built, and r13's margin is 15.2 ps at SS;
+- hold at FF is met by 2.7 ps, on paths where the ECO's two-corner session reads the divided
+  clock's slow latency at FF too; the ECO's incremental detailed route peaks at 47 GB, the
+  machine's memory, so nothing may run beside it;
 - hold buffers: most go on scan links between flops on different leaves (runs/r10_clock_tree_structure.rst);
-  ordering the chains by leaf after the trees is not done. Hold buffers after routing were tried
-  and not kept, because the incremental detailed route runs at a full route's memory
-  (runs/r10_hold_eco_trial.rst); the hold swaps to slower flavours after routing found no cell to
-  swap in r11;
+  ordering the chains by leaf after the trees is not done. The ECO routes only a few hold pads
+  (five in r13); a trial with 402 did not converge (runs/r10_hold_eco_trial.rst);
 - the functional Liberty views carry no timing for the ports on clk_cfg, which OpenROAD's timing
   model drops for a clock generated inside the block (doc/integration.rst);
 - the cell count is 2.7 times the estimate after routing.
