@@ -273,7 +273,7 @@ Scan
 Every flop is a scan flop in one of 16 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. No
 chain crosses between clock trees. The flow writes every flop with its chain and position to
 ``build/flow/reports/scan_chains.txt``, which is the list to hand to your pattern tool. The
-counts below are those of run r09.
+counts below are those of run r09 and, unchanged, of the release run r13.
 
 .. list-table::
    :header-rows: 1
