@@ -383,7 +383,19 @@ signoff_early: $(FLOW_DIR)/3_4_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_scan_stitch.odb -j $(THREADS) \
 	  --out build/signoff/ci_early
 
-ci: signoff_function model_check signoff_early check_floorplan
+# The function checks run beside the flow, with their output kept until both halves end.
+CI_FUNCTION_LOG := build/ci_function.log
+
+ci:
+	@mkdir -p $(dir $(CI_FUNCTION_LOG))
+	$(MAKE) --no-print-directory signoff_function model_check > $(CI_FUNCTION_LOG) 2>&1 & \
+	function_pid=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory signoff_early check_floorplan || status=1; \
+	wait $$function_pid || status=1; \
+	echo "function checks ($(CI_FUNCTION_LOG)):"; \
+	cat $(CI_FUNCTION_LOG); \
+	exit $$status
 
 # sign-off of the routed level
 # Every project check runs, whatever the others give, and then the sign-off command. Each miss
