@@ -153,10 +153,23 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - met in both modes, +2.7 at FF (sign-off)
      - 0
      - 0 router, 0 deck
-     - 118,285
+     - 118,295
+     - 259.2 x 162.0
+   * - r14
+     - dec256b (the flow files of 26c61df)
+     - one ``make signoff`` from an empty build folder; detailed route reached with databases
+       identical to r11's and r12's, timing ECO running at this record (runs/r14_clean_build.rst)
+     - not yet measured
+     - 0
+     - not yet measured
+     - 0
+     - 0 router
+     - 118,295
      - 259.2 x 162.0
 
-From r06 on, slack is read with propagated clocks after the trees.
+From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
+Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten
+lower (118,285), which matches the ten macros.
 
 The picture layout.png is the routed design before the timing ECO and fill (r12's detailed route, from which r13's ECO started), drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below

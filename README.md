@@ -28,9 +28,10 @@ was built: a fresh clone of that commit beside the locked limits took a copy of 
 folder, and `make` reran every stage from the timing ECO on; the stages before reused r12's
 databases (clock trees to detailed routing) and r11's (up to scan stitching), whose inputs hash
 equal. The sign-off command and the project's reports were started side by side by hand with the
-`make signoff` recipe's own commands. One `make signoff` of this commit from an empty build folder
-has not been run: it takes about eight hours at 8 threads, and is what remains to
-confirm that a clean build gives the same figures.
+`make signoff` recipe's own commands. Run r14 is one `make signoff` from an empty build folder of
+dec256b, whose flow files equal the release's: it rebuilt every stage from synthesis to detailed
+routing with databases identical to r11's and r12's, byte for byte, and its timing ECO and
+sign-off were still running at the last commit (runs/r14_clean_build.rst).
 
 The RTL is frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock
 trees with their clock gates copied to the leaves and their leaves balanced, a designed scan
@@ -62,7 +63,7 @@ on its final database.
 | Gray bus bit delay | 600 ps | at most 92.6 ps at SS, 46.6 at FF | r13, `make reports` |
 | Gray bus spread | 150 ps | at most 12.4 ps at SS, 5.9 at FF | r13, `make reports` |
 | SLVT share | 32% of cells or less | 21.61% of 134,964 cells | r13, `make reports` |
-| Placed cells | about 50,000 (estimate) | 134,964 in the final database, 118,285 synthesized | r13 |
+| Placed cells | about 50,000 (estimate) | 134,964 in the final database, 118,295 synthesized with the ten macros | r13 |
 | Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.81% after routing | r13, `make reports` |
 
 The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
@@ -150,8 +151,8 @@ share and the utilization within their targets.
 
 Open and known weaknesses (none of them a sign-off miss; signoff/pending is empty):
 
-- the release run's databases before the timing ECO come from r12 and r11; one `make signoff`
-  of the release commit from an empty build folder is still to be run;
+- the release run's databases before the timing ECO come from r12 and r11; the clean build r14
+  has reproduced them up to detailed routing, and its ECO and sign-off have not ended yet;
 - the clk_core insertion target is met only after the ECO takes 32 delay pads off late leaves on
   the routed wires: the tree stage's leaf balancing reads placement parasitics, and one level-3
   branch of the tree builder runs east to its level-5 and level-6 buffers and back west to its
