@@ -158,7 +158,7 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
    * - r14
      - dec256b (the flow files of 26c61df)
      - one ``make signoff`` from an empty build folder; detailed route reached with databases
-       identical to r11's and r12's, timing ECO running at this record (runs/r14_clean_build.rst)
+       identical to r11's and r12's, stopped in the timing ECO (runs/r14_clean_build.rst)
      - not yet measured
      - 0
      - not yet measured

@@ -7,8 +7,9 @@ folder, and one command::
 
     make signoff SIGNOFF_FLAGS=--record
 
-The command started at 22:31 UTC and was still running when this record was written. The record
-is completed when the run ends.
+The command started at 22:31 UTC and was stopped during the timing ECO, after about six hours. Its build
+folder keeps the stage stamps, so the same command in a clone at the same path reruns the ECO and
+what follows it, and this record is completed then.
 
 Stages rebuilt
 --------------
@@ -67,6 +68,7 @@ with the same database as the release run.
 Not yet run
 -----------
 
-At the time of this record the timing ECO was running (its clock trim steps had ended with the
-same logs as r13's), and the fill, final database, GDS, project reports, simulations, views and the
-sign-off command had not started.
+The timing ECO's first steps (extraction, choice of pads, hold at FF in both modes) ended with
+logs equal to r13's, and its incremental detailed route was running when the run stopped. The
+fill, final database, GDS, project reports, simulations, views and the sign-off command have not
+run.

@@ -30,8 +30,10 @@ databases (clock trees to detailed routing) and r11's (up to scan stitching), wh
 equal. The sign-off command and the project's reports were started side by side by hand with the
 `make signoff` recipe's own commands. Run r14 is one `make signoff` from an empty build folder of
 dec256b, whose flow files equal the release's: it rebuilt every stage from synthesis to detailed
-routing with databases identical to r11's and r12's, byte for byte, and its timing ECO and
-sign-off were still running at the last commit (runs/r14_clean_build.rst).
+routing, and its netlist, its routed database and every database before global routing are
+identical to r11's and r12's, byte for byte. Its timing ECO had started and was stopped with the
+run; the ECO, the stages after it and the sign-off command are still to run
+(runs/r14_clean_build.rst).
 
 The RTL is frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock
 trees with their clock gates copied to the leaves and their leaves balanced, a designed scan
@@ -152,7 +154,7 @@ share and the utilization within their targets.
 Open and known weaknesses (none of them a sign-off miss; signoff/pending is empty):
 
 - the release run's databases before the timing ECO come from r12 and r11; the clean build r14
-  has reproduced them up to detailed routing, and its ECO and sign-off have not ended yet;
+  has reproduced them up to detailed routing, and its ECO and sign-off are still to run;
 - the clk_core insertion target is met only after the ECO takes 32 delay pads off late leaves on
   the routed wires: the tree stage's leaf balancing reads placement parasitics, and one level-3
   branch of the tree builder runs east to its level-5 and level-6 buffers and back west to its
