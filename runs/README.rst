@@ -157,13 +157,14 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 259.2 x 162.0
    * - r14
      - dec256b (the flow files of 26c61df)
-     - one ``make signoff`` from an empty build folder; detailed route reached with databases
-       identical to r11's and r12's, stopped in the timing ECO (runs/r14_clean_build.rst)
-     - not yet measured
+     - one ``make signoff`` from an empty build folder, stopped once in the timing ECO and run
+       again from its stage stamps: every database identical to r11's, r12's and r13's, SIGNOFF
+       PASS (runs/r14_clean_build.rst)
+     - +10.1 (sign-off, SS)
      - 0
-     - not yet measured
+     - met in both modes, +2.7 at FF (sign-off)
      - 0
-     - 0 router
+     - 0 router, 0 deck
      - 118,295
      - 259.2 x 162.0
 
@@ -171,7 +172,7 @@ From r06 on, slack is read with propagated clocks after the trees. The synthesiz
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten
 lower (118,285), which matches the ten macros.
 
-The picture layout.png is the routed design before the timing ECO and fill (r12's detailed route, from which r13's ECO started), drawn by ``make picture``: lane buffers (dark) along
+The picture layout.png is the routed design before the timing ECO and fill (r12's detailed route, from which r13's ECO started; r14's, drawn again, is the same picture byte for byte), drawn by ``make picture``: lane buffers (dark) along
 the north edge with the lane receivers (orange) in their slots, the deskew (light blue) below
 them, the candidate builders (green), the sort and clusterers (yellow), the matcher and tap
 (red-orange), the stores (dark) in the east column with the readout and the configuration

@@ -110,7 +110,7 @@ Project reports
    * - utilization
      - 53.66% of the core (pass)
 
-The congestion map of this run's global routing is runs/congestion_r09.png (``make congestion``; runs/congestion.png is now r12's),
+The congestion map of this run's global routing is runs/congestion_r09.png (``make congestion``; runs/congestion.png is now r14's, whose table equals r12's),
 with no gcell over its capacity and M2 the fullest layer at 52.6%. Cells fill the middle of the
 core and leave its south band nearly empty, so M2 is full over the placed area. The layout
 picture runs/layout.png is this run's routed database.

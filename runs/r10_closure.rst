@@ -68,7 +68,7 @@ Stages
        ``g_arm[1].u_builder.slot_difference_q[71]_reg/D``) has no faster flavour left
 
 Placement at a density of 0.53 spreads the cells over the south band (r10's map against
-runs/congestion_r09.png; runs/congestion.png was then r11's, at the same density, with M2 at 58.0%, and is now r12's, the global route of the release run, with M2 at 57.8%). The average M2 demand rose from 52.6% to 58.1% of its capacity, since the
+runs/congestion_r09.png; runs/congestion.png was then r11's, at the same density, with M2 at 58.0%, and is now r14's, whose table equals that of r12's global route, the release run's, with M2 at 57.8%). The average M2 demand rose from 52.6% to 58.1% of its capacity, since the
 wire length grew by 7.6% at detailed placement, and no layer overflows.
 
 Clock trees

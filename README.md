@@ -11,13 +11,16 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 ![Placed layout](runs/layout.png)
 
 The picture is the routed design before the timing ECO and fill (r12's detailed route, from which
-the release run r13 started its ECO), cells coloured by unit: lane buffers along the north
+the release run r13 started its ECO; the clean build r14 routed the same database and draws the
+same picture), cells coloured by unit: lane buffers along the north
 edge, lane receivers in their slots below them, the candidate builders, sort, clusterers and
 matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
 colours.
 
 **Status: signed off.** Run r13 reached SIGNOFF PASS (28 groups passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable) on commit 26c61df, and the project's reports pass on it:
+levels, faults and record not applicable) on commit 26c61df, and the clean build r14, one `make
+signoff` of the same flow files from an empty build folder, reached it again with every database
+identical. The project's reports pass on both:
 the clock tree report at SS and FF, the Gray bus reports, the SLVT share, the utilization, and
 the four-state and scan shift simulations. signoff/pending is empty.
 
@@ -28,12 +31,14 @@ was built: a fresh clone of that commit beside the locked limits took a copy of 
 folder, and `make` reran every stage from the timing ECO on; the stages before reused r12's
 databases (clock trees to detailed routing) and r11's (up to scan stitching), whose inputs hash
 equal. The sign-off command and the project's reports were started side by side by hand with the
-`make signoff` recipe's own commands. Run r14 is one `make signoff` from an empty build folder of
-dec256b, whose flow files equal the release's: it rebuilt every stage from synthesis to detailed
-routing, and its netlist, its routed database and every database before global routing are
-identical to r11's and r12's, byte for byte. Its timing ECO had started and was stopped with the
-run; the ECO, the stages after it and the sign-off command are still to run
-(runs/r14_clean_build.rst).
+`make signoff` recipe's own commands. Run r14 is one `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder of dec256b, whose RTL, constraint, flow and sign-off files equal the release's.
+Stopped once in the timing ECO, it was started again in the same clone and build folder, whose
+stage stamps skipped the finished stages. It rebuilt every stage from synthesis to the views and
+ended in SIGNOFF PASS (28 passed) with the figures of r13, digit for digit: its netlist and every
+database from the floorplan to `final.odb` but one are identical to r11's, r12's and r13's; the
+global route database differs in a few stored bytes, with the same routed database after it,
+and the GDS only in its header dates (runs/r14_clean_build.rst).
 
 The RTL is frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock
 trees with their clock gates copied to the leaves and their leaves balanced, a designed scan
@@ -44,29 +49,30 @@ swaps threshold voltages.
 ## Targets and results
 
 Bench figures come from the function checks (`make ci`). Layout figures come from the release run
-r13 (verdict SIGNOFF PASS, 28 passed) on commit 26c61df, as described above (runs/r13_closure.rst,
-figures in runs/signoff.csv, excerpts in runs/r13_timing_excerpts.txt), and the project's reports
-on its final database.
+r13 (verdict SIGNOFF PASS, 28 passed) on commit 26c61df, as described above (runs/r13_closure.rst),
+and from the clean build r14 of dec256b (SIGNOFF PASS, 28 passed, runs/r14_clean_build.rst), which
+gave the same figures (runs/signoff.csv, excerpts in runs/r14_timing_excerpts.txt and
+runs/r13_timing_excerpts.txt), and the project's reports on their final database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 42 (`release_latency_cycles`, workload run); the latency budget gives 39 | bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS after the ECO's 52 swaps (r12: +10.0) | r13, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF (r12: -12.2 ps in `shift` at FF on one port path) | r13, sign-off |
-| Signal slew, capacitance | 320 ps | met (r12: 338.8 ps on one pin) | r13, sign-off |
-| Clock pin slew | 60 ps at TT | met (r11: 155.2 ps on 89 pins) | r13, sign-off |
-| Static IR drop | 3% per rail | within the limit at 90.3 mW; macro power is the specification's estimate | r13, sign-off |
-| DRC | no class beyond a stock block's | no marker in 89 of 442 windows (r11: 2 of V1.S.2); LVS clean, router 0 | r13, sign-off |
-| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r13, sign-off |
-| Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF (r12: 359.9 and 259.1) | r13, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 316.2 ps at SS, 215.5 at FF | r13, `make reports` |
-| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 32.8 ps at SS, 41.6 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF (r12: 78.4 and 86.4) | r13, `make reports` |
-| Gray bus bit delay | 600 ps | at most 92.6 ps at SS, 46.6 at FF | r13, `make reports` |
-| Gray bus spread | 150 ps | at most 12.4 ps at SS, 5.9 at FF | r13, `make reports` |
-| SLVT share | 32% of cells or less | 21.61% of 134,964 cells | r13, `make reports` |
-| Placed cells | about 50,000 (estimate) | 134,964 in the final database, 118,295 synthesized with the ten macros | r13 |
-| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.81% after routing | r13, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS after the ECO's 52 swaps (r12: +10.0) | r13, r14, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF (r12: -12.2 ps in `shift` at FF on one port path) | r13, r14, sign-off |
+| Signal slew, capacitance | 320 ps | met (r12: 338.8 ps on one pin) | r13, r14, sign-off |
+| Clock pin slew | 60 ps at TT | met (r11: 155.2 ps on 89 pins) | r13, r14, sign-off |
+| Static IR drop | 3% per rail | within the limit at 90.3 mW; macro power is the specification's estimate | r13, r14, sign-off |
+| DRC | no class beyond a stock block's | no marker in 89 of 442 windows (r11: 2 of V1.S.2); LVS clean, router 0 | r13, r14, sign-off |
+| Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r13, r14, sign-off |
+| Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF (r12: 359.9 and 259.1) | r13, r14, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 316.2 ps at SS, 215.5 at FF | r13, r14, `make reports` |
+| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 32.8 ps at SS, 41.6 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF (r12: 78.4 and 86.4) | r13, r14, `make reports` |
+| Gray bus bit delay | 600 ps | at most 92.6 ps at SS, 46.6 at FF | r13, r14, `make reports` |
+| Gray bus spread | 150 ps | at most 12.4 ps at SS, 5.9 at FF | r13, r14, `make reports` |
+| SLVT share | 32% of cells or less | 21.61% of 134,964 cells | r13, r14, `make reports` |
+| Placed cells | about 50,000 (estimate) | 134,964 in the final database, 118,295 synthesized with the ten macros | r13, r14 |
+| Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.81% after routing | r13, r14, `make reports` |
 
 The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
 repair added about 8,150 buffers (6,818 after the trees, 1,033 in shift, 302 at global route) and
@@ -116,10 +122,11 @@ from a report, a review or a failing test, named in its commit.
 | `python3 model/make_cases.py` | regenerates the bench's cases under tests/cases/ |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files. A
-stage reruns when the content of one of its inputs changes. The flow runs at 8 threads, and a
-whole run to GDS took about four and a half hours in r11, most of it in hold repair, global route
-repair and detailed routing; r13's timing ECO adds about 100 minutes, 82 of them in its
-incremental detailed route, and the sign-off command takes about 100 more. Run one `make` at a
+stage reruns when the content of one of its inputs changes. The flow runs at 8 threads. The clean
+build r14 took about 8 h 30 min from an empty build folder: 4 h 41 min from synthesis to detailed
+routing, most of it in hold repair, global route repair and detailed routing, 104 min of timing
+ECO (79.5 of them in its incremental detailed route, at a peak of 46.0 GB), 41 min for the final
+database, GDS, reports, simulations and views, and 82 min for the sign-off command. Run one `make` at a
 time in a build folder: two side by side race on the stage stamps.
 
 ## Layout of the repository
@@ -145,7 +152,8 @@ RTL of every unit at full size (frozen; only assertion blocks changed since), th
 passing, also on both netlists), coverage and mutants in CI, the constraints of both modes with
 every exception's reason, the four-state simulation, the scan shift simulation of the routed
 netlist with the `shift_scan_enable_high` assertion behind the shift-mode exception, and the flow
-from RTL to a routed GDS signed off by the sign-off command (run r13): setup and hold met in both
+from RTL to a routed GDS signed off by the sign-off command (run r13, and its clean build r14 from
+an empty build folder): setup and hold met in both
 modes at every corner, slew and clock pin slew met, DRC clean in the deck's windows, LVS clean,
 equivalence proved, IR drop within its limit, and, in the project's reports, every clock's
 insertion and skew, the skew between the clk_core and clk_cfg leaves, the Gray buses, the SLVT
@@ -153,15 +161,17 @@ share and the utilization within their targets.
 
 Open and known weaknesses (none of them a sign-off miss; signoff/pending is empty):
 
-- the release run's databases before the timing ECO come from r12 and r11; the clean build r14
-  has reproduced them up to detailed routing, and its ECO and sign-off are still to run;
+- the flow's repeatability is shown at 8 threads on this machine only (r14 against r11 to r13);
+  the global route database is not byte-stable between runs, although its log, its congestion
+  table and the routed database after it are, and the functional Liberty views' writer lists
+  some arcs of `rst_core_n` in another order from run to run;
 - the clk_core insertion target is met only after the ECO takes 32 delay pads off late leaves on
   the routed wires: the tree stage's leaf balancing reads placement parasitics, and one level-3
   branch of the tree builder runs east to its level-5 and level-6 buffers and back west to its
   leaves (runs/r12_closure.rst). The trunk of equal length to taps that the budget in
   doc/physical_design.rst asks for is not built, and r13's margin is 15.2 ps at SS;
 - hold at FF is met by 2.7 ps, on paths where the ECO's two-corner session reads the divided
-  clock's slow latency at FF too; the ECO's incremental detailed route peaks at 47 GB, the
+  clock's slow latency at FF too; the ECO's incremental detailed route peaks at 46 to 47 GB (r14, r13), the
   machine's memory, so nothing may run beside it;
 - hold buffers: most go on scan links between flops on different leaves (runs/r10_clock_tree_structure.rst);
   ordering the chains by leaf after the trees is not done. The ECO routes only a few hold pads
