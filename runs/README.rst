@@ -159,7 +159,7 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - dec256b (the flow files of 26c61df)
      - one ``make signoff`` from an empty build folder, stopped once in the timing ECO and run
        again from its stage stamps: every database identical to r11's, r12's and r13's, SIGNOFF
-       PASS (runs/r14_clean_build.rst)
+       PASS, and SIGNOFF PASS with the release bars (29 passed) (runs/r14_clean_build.rst)
      - +10.1 (sign-off, SS)
      - 0
      - met in both modes, +2.7 at FF (sign-off)

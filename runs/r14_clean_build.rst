@@ -126,6 +126,14 @@ timed endpoints. The timing excerpts (runs/r14_timing_excerpts.txt, ``make excer
 equal r13's but for the run's name: the worst setup path, at SS in ``func``, runs from
 ``g_arm[1].u_builder.added_time_q[3]_reg`` to ``g_arm[1].u_builder.entry_sum_q[179]_reg``.
 
+The sign-off command was then run once more on the same build folder with the release bars
+(``signoff run signoff/toulonet_pud.toml -j 8 --release --out build/signoff_release``, 08:04 to
+09:25 UTC, started by hand from the clone's root): ``SIGNOFF PASS toulonet_pud: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. Under the release bars the ``record``
+group compares the run's figures with runs/signoff.csv and passed 18 of 18 items; the mutants
+group passed on the design's own bench alone (93.3% of all mutants, 90.0% of the control
+mutants), with the survivors that tb/README.rst lists as port-invisible.
+
 The project's reports on the final database give the figures of runs/r13_closure.rst:
 ``clk_core`` insertion 334.8 ps at SS and 232.1 at FF, skew 57.4 and 45.7 ps, ``clk_cfg``
 insertion 316.2 and 215.5 ps from the ``clk_core`` pin, skew between the ``clk_core`` and

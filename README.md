@@ -20,7 +20,8 @@ colours.
 **Status: signed off.** Run r13 reached SIGNOFF PASS (28 groups passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable) on commit 26c61df, and the clean build r14, one `make
 signoff` of the same flow files from an empty build folder, reached it again with every database
-identical. The project's reports pass on both:
+identical, and once more with the release bars (`signoff run ... --release`: SIGNOFF PASS, 29
+passed, the recorded figures compared). The project's reports pass on both:
 the clock tree report at SS and FF, the Gray bus reports, the SLVT share, the utilization, and
 the four-state and scan shift simulations. signoff/pending is empty.
 
