@@ -131,8 +131,11 @@ The sign-off command was then run once more on the same build folder with the re
 09:25 UTC, started by hand from the clone's root): ``SIGNOFF PASS toulonet_pud: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults``. Under the release bars the ``record``
 group compares the run's figures with runs/signoff.csv and passed 18 of 18 items; the mutants
-group passed on the design's own bench alone (93.3% of all mutants, 90.0% of the control
-mutants), with the survivors that tb/README.rst lists as port-invisible.
+group passed on the design's own bench alone: all mutants 93.3% (28 of 30 caught, at least 85),
+control mutants 85% (17 of 20, at least 70). Its survivors are the ones that tb/README.rst
+lists: ``lane_reader.sv`` lines 109 and 139, ``readout.sv`` line 140, and ``candidate_builder.sv``
+line 534, whose equivalence proof finished in the first sign-off of this run (control 90.0%
+there) and ran out of time in this one.
 
 The project's reports on the final database give the figures of runs/r13_closure.rst:
 ``clk_core`` insertion 334.8 ps at SS and 232.1 at FF, skew 57.4 and 45.7 ps, ``clk_cfg``
