@@ -163,3 +163,38 @@ and the test or run that covers it. Bench runs are named as in the testbench gui
      - Every cluster is reported with the crossing in which it opened. The carried cluster only
        absorbs the next crossing's candidates within its window.
      - ``protons``: clusters at the end of a crossing in both arms, and split across arms
+   * - E1
+     - Release 1.1 plan. The lane enable gates only the deskew's view of the lock. With every lane
+       disabled, E stops being valid, but each reader still sees its own lock and discards
+       nothing, so its buffer fills with groups X to X+3. When the lanes are enabled again E is
+       loaded from X and four stale crossings are released, stored and sent with crossing
+       numbers that step backwards.
+     - high
+     - Each lane reader ANDs its synchronized lock level with its enable bit after the second
+       synchronizer flop, and the gated level serves the reader's discard rule and the deskew
+       alike. ``LANE_STATUS[7:0]`` is taken before the gate.
+     - ``config`` on the RTL and on both ECO netlists: all lanes disabled for longer than four
+       crossings and enabled again, one lane disabled and enabled again in mid-traffic, no stale
+       crossing released, no buffer overflow or underflow, output equal to the model
+   * - E2
+     - Release 1.1 plan. The 1.0 bench's config run writes ``0x044`` as an unmapped address and
+       expects ``SLVERR`` and a read of 0. After the change it gets ``OKAY`` and 0xFF, so the run
+       fails on the RTL and both netlists. Lane enable cases placed only in an extra run would
+       not count for mutants at a release.
+     - medium
+     - ``0x044`` changes from unmapped to RW. The bench patch moves the unmapped-address cases to
+       another unmapped word and puts the lane enable cases into ``config``, one of the twelve
+       runs of the design's own list.
+     - ``config`` with the new register and another unmapped word, on the RTL and both ECO
+       netlists; mutants on the enable logic (testbench guide)
+   * - E3
+     - Release 1.1 layout. ``MISSING`` taken with the live enable bits puts the path from
+       ``LANE_ENABLE`` in the register file, through about 80 um of wire and the mark's gate,
+       into the 16-bit count's adder. At placement it missed setup at SS by 17 ps, with the
+       release 1.0 path into the same adder at +111 ps.
+     - medium
+     - The core keeps a copy of the enable bits, one core cycle old, beside the marks, and
+       ``MISSING`` counts the marks of the lanes enabled in the cycle of the release. The lock
+       gates still take the enable bits directly.
+     - ECO run r16 (setup of every path through the ECO's cells); ``config``: ``MISSING`` with
+       lanes disabled

@@ -222,10 +222,15 @@ to the values given when ``rst_cfg_n`` is asserted.
      - RW
      - ``[11:0]``
      - 1000
+   * - ``0x044``
+     - ``LANE_ENABLE`` (added in release 1.1)
+     - RW
+     - ``[7:0]`` lane N takes part when bit N is 1
+     - 0xFF
    * - ``0x080``
      - ``LANE_STATUS``
      - RO
-     - ``[7:0]`` locked, ``[15:8]`` joined
+     - ``[7:0]`` locked (the receiver's lock, before the enable), ``[15:8]`` joined
      - 0
    * - ``0x084``
      - ``RELEASED``
@@ -235,7 +240,7 @@ to the values given when ``rst_cfg_n`` is asserted.
    * - ``0x088``
      - ``MISSING``
      - RO
-     - ``[15:0]`` lane-missing marks, wrapping
+     - ``[15:0]`` lane-missing marks of enabled lanes, wrapping
      - 0 at core reset
    * - ``0x08C``
      - ``LOST``
@@ -305,3 +310,18 @@ Where requests meet
        pause of up to 48 cycles while another lane is joined
    * - tracker hypothesis words for two crossings with equal low two bits inside the window
      - the later word replaces the earlier one
+   * - ``LANE_ENABLE`` bit cleared by a write taken at the ``clk_cfg`` edge that begins the core
+       cycle of a release check (added in release 1.1)
+     - the check uses the new value. The lane is not read and is marked missing at that release,
+       and it leaves. Its mark is not counted in ``MISSING``, because the bit is already 0 in the
+       cycle of the release
+   * - ``LANE_ENABLE`` bit set by a write taken at the ``clk_cfg`` edge that begins the core cycle
+       of a release check (added in release 1.1)
+     - the lane is not read at that release, because its class was taken in the cycle before. It
+       joins later as a lane that has just locked
+   * - ``LANE_ENABLE`` cleared for a lane that its receiver has unlocked or that a lane reset holds
+     - no change: the lane is already handled as unlocked
+   * - ``rst_cfg_n`` while lanes are disabled (added in release 1.1)
+     - ``LANE_ENABLE`` is 0xFF from the ``clk_cfg`` edge at which the synchronized cfg reset
+       reaches the register file. Each locked lane then joins as a lane that has just locked,
+       while the datapath keeps running

@@ -322,6 +322,39 @@ cycles after it. The check of F comes within a few cycles of that group being co
    * - 8 words or more
      - F+1
 
+Lane enable
+~~~~~~~~~~~
+
+Added in release 1.1. The ``LANE_ENABLE`` register (interface specification) has one bit per
+lane, all set after a cfg reset. Each lane reader ANDs its synchronized lock level, after the
+second synchronizer flop, with the lane's bit, and the result is the lane's lock status for the
+reader and for the deskew alike. Nothing is placed before the first synchronizer flop. A disabled
+lane is therefore handled exactly as an unlocked one:
+
+- it never joins, and a joined lane leaves as on a lock drop, so it is not read at the next
+  check and is marked missing in the trigger word there and at every release after;
+- its reader discards every complete group, one entry per cycle, so the buffer never fills while
+  the receiver keeps writing, and no group written before or during the disable is ever released;
+- it is not used to load E, and E stops being valid when every lane is disabled or unlocked.
+
+When the bit is set again and the receiver is still locked, the lane is a lane that has just
+locked and joins as given in "Joining after a lock". If every lane was disabled, E is loaded
+again from the headers, as after a loss of every lane, so a crossing number can repeat or be
+skipped once in the trigger words. A disabled reader starts to discard a group within three core
+cycles of seeing it complete, and a group is seen complete only through the write pointer's Gray
+register and synchronizers. A group whose last word reached the lane pins up to 20 ns (about six
+lane words) before the enable takes effect can therefore still be read after it. Every older
+group has been discarded, so no crossing from before that is released. With ``LANE_ENABLE`` at
+0xFF the block behaves exactly as release 1.0.
+
+``LANE_STATUS[7:0]`` shows the lock level before the gate, so it still shows the receiver's own
+lock, and ``LANE_STATUS[15:8]`` shows a disabled lane as not joined. ``MISSING`` counts the marks of
+the lanes whose enable bit is 1 in the core cycle of the release, so that a lane disabled for good
+does not hide real losses of the others. The core keeps a copy of the enable bits, one core cycle
+old, beside the marks for this count. The register is read by the core
+logic directly, like the configuration registers, because ``clk_cfg`` and ``clk_core`` are timed
+together.
+
 Candidate builder
 -----------------
 
@@ -490,16 +523,21 @@ beat is taken.
 Latency and throughput
 ----------------------
 
+The latency is counted from the cycle in which the deskew unit releases a crossing to the cycle
+in which its trigger word is valid at the east pins. Every stage is a fixed number of registers.
+
 .. list-table:: Release to trigger word at ``CANDIDATES`` = 6
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - release to the last record registered in the builder
+   * - release to the last record at the builder (eight buffer reads, one a cycle, the buffer's
+       read register and the record register)
      - 10
-   * - candidate builder after the last record
-     - 3
-   * - sorting network (6 layers, two a cycle, and an output register)
+   * - candidate builder after the last record (compare, resolve, qualify and rank, gather, mean
+       time)
+     - 5
+   * - sorting network (key register, then 6 layers, two a cycle)
      - 4
    * - clusterer (one candidate a cycle, and one)
      - 7
@@ -508,14 +546,16 @@ Latency and throughput
    * - trigger word register
      - 1
    * - total
-     - 39
+     - 41
 
-The central trigger's budget is 48 cycles, so 9 cycles are left, of which 2 are the required
+The central trigger's budget is 48 cycles, so 7 cycles are left, of which 2 are the required
 margin. The matcher scores one hypothesis a cycle for all 16 pairs, which takes 4 cycles more
 than scoring two but halves its area. At ``CANDIDATES`` = 8 the clusterer takes 9 cycles, for a
-total of 41. At 12 the sort has 10 layers (6 cycles) and the clusterer 13, for a total of 47,
-which leaves less than the required margin, so ``CANDIDATES`` above 11 needs two hypotheses a
-cycle. An assertion in the RTL checks the bound on every released crossing.
+total of 43. Above 8 the sort has 10 layers (6 cycles), so 9 candidates take 46 cycles, exactly
+the budget less the margin, and each further candidate adds a cycle in the clusterer, up to 49 at
+12. ``CANDIDATES`` above 9 therefore needs two hypotheses a cycle, which brings 12 down to 45. An
+assertion in the RTL checks the bound on every released crossing. It counts from the registered
+release, one cycle after the release, so it fires only above 49 cycles of this table.
 
 Every unit accepts a new crossing at least every 24 cycles: the readers take 8, the builder 10,
 the sort 1, the clusterer ``CANDIDATES`` + 2, the matcher 15 and the trigger output 1. Releases are at least 24 cycles apart, so the block sustains one crossing every 24
