@@ -66,8 +66,9 @@ database (``final.odb``) of the build. The slow corner is SS (0.63 V, 100 C) and
      - obstructs M1 to M7 over the whole outline, supply pins included
    * - ``toulonet_pud_func_slow.lib``, ``toulonet_pud_func_fast.lib``
      - OpenROAD's ``write_timing_model`` on the final database with the SPEF of that corner, the
-       functional SDC and the scan port budgets, one corner in each session
-     - no arcs for the ``clk_cfg`` ports (see below), no typical corner
+       functional SDC and the scan port budgets, one corner in each session, with the ``clk_cfg``
+       ports from a second model of the same session
+     - ``clk_cfg`` ports timed from ``clk_core`` (see below), no typical corner
    * - ``toulonet_pud_shift_slow.lib``, ``toulonet_pud_shift_fast.lib``
      - the same, with the shift SDC
      - no typical corner
@@ -96,12 +97,52 @@ its cell delays by 10% (0.90 early, 1.10 late). Every figure on a path that touc
 therefore an estimate, and so are the block's power and IR drop, which take the macros' power from
 the specification's figures.
 
+Timing the ``clk_cfg`` ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_cfg`` has no pin, so the functional views refer every port that the block times on it to
+the ``clk_core`` pin. These are the AXI4-Lite ports, ``accept_valid``, ``accept_crossing``,
+``accept_ready``, ``scan_in[8]`` and ``scan_out[8]``. Their inputs carry ``setup_rising`` and
+``hold_rising`` arcs and their outputs ``rising_edge`` arcs, all related to ``clk_core``. Each arc
+counts from the ``clk_core`` edge at the pin that raises ``clk_cfg``, through the divider and the
+``clk_cfg`` tree, and holds for that edge only. The library's ``comment`` attribute repeats this.
+
+``clk_cfg`` rises on every second rising edge of ``clk_core``, the one at which your logic samples
+``cfg_phase`` as 1 (see Clocks). Your master must change its AXI4-Lite and accept outputs only at
+such an edge and take the block's outputs only at the next one. Time the ports with a multicycle
+of 2 for setup and 1 for hold, so that setup is checked two ``clk_core`` cycles after the launching
+edge and hold at the launching edge itself. With ``u_pud`` as your instance of the block:
+
+.. code-block:: tcl
+
+   set cfg_pins [get_pins {u_pud/axi_* u_pud/accept_* u_pud/scan_in[8] u_pud/scan_out[8]}]
+   set_multicycle_path -setup 2 -through $cfg_pins
+   set_multicycle_path -hold 1 -through $cfg_pins
+
+These lines also cover the combinational arcs from ``axi_awvalid`` and ``axi_wvalid`` to
+``axi_awready`` and ``axi_wready``. The ignored inputs (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
+``axi_wdata[31:12]`` and ``axi_wstrb[3:2]``) reach no register and have no arcs.
+
+``make view_check`` times a top that holds only the view, with the SDC's budgets for these ports,
+at both corners, and compares each port's setup and hold slack with flat timing of the final
+netlist and SPEF. Flat timing is taken there without derates, because the views are written
+without them (see the gaps below). For release 1.0 the view's slack is within 7.5 ps of flat
+timing at SS and 2.4 ps at FF, except hold at the outputs, which the views overstate.
+
 Note these gaps before you time with the Liberty views:
 
-- ``clk_cfg`` is generated inside the block, so ``write_timing_model`` leaves every port that is
-  timed on it without an arc in the functional views: the AXI4-Lite ports, ``accept_valid``,
-  ``accept_crossing``, ``accept_ready``, ``scan_in[8]`` and ``scan_out[8]``. Time these ports flat,
-  with the netlist, the SPEF and the block's SDC, until the views carry them.
+- ``write_timing_model`` leaves out the block's on-chip variation derates (5%, and 10% on the
+  macros), so every arc is a nominal value at its corner. At the ``clk_cfg`` ports the views read
+  up to 44 ps more setup slack and 24 ps more hold slack than the block's sign-off at SS, and
+  24 ps and 17 ps at FF. Keep that margin at these ports or time them flat.
+- A clock-to-output arc gives the latest change of its output only. The earliest change comes up
+  to 127 ps sooner at SS and 80 ps sooner at FF at the ``clk_cfg`` outputs, so hold at the flops
+  that take the block's outputs reads too well from the views. Take the earliest change from the
+  output budget instead: no output changes before the mean clock arrival at the port registers
+  (see Ports).
+- The arcs are taken with an ideal transition at every pin. A slow transition at an input or at
+  ``clk_core`` lengthens the paths behind it, by up to about 8 ps at SS with a ``BUFx4_ASAP7_75t_R``
+  driver.
 - The views keep four combinational arcs, from ``axi_awvalid`` and ``axi_wvalid`` to
   ``axi_awready`` and ``axi_wready`` (about 160 ps at SS into a small load). Your master must not
   make either valid depend on either ready.
