@@ -41,11 +41,12 @@ route: $(FLOW_DIR)/5_3_fill.odb
 
 # Hash a stage's inputs and move its stamp only when the hash changes, so that a stage reruns
 # when the content of an input changes and not when a file is merely rewritten. The settings
-# that this file passes to the tools are hashed with them.
+# that this file passes to the tools are hashed with them. Paths are kept relative to the
+# checkout, so that a build folder serves a checkout laid anew in another place.
 STAGE_SETTINGS := threads $(THREADS)
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAGE_SETTINGS)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's#  $(CURDIR)/#  #'; echo '$(STAGE_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -343,6 +344,27 @@ $(REPORTS)/utilization.pass: $(FINAL_ODB) $(REPORT_COMMON) scripts/utilization.t
 	REPORT_ODB=$(FINAL_ODB) $(REPORT_RUN) scripts/utilization.tcl 2>&1 | tee $(@:.pass=.log)
 	@touch $@
 
+# clk_cfg ports of the functional Liberty views against flat timing of the final netlist
+# The check builds nothing and reads what FLOW_DIR holds, so it also runs on a copy of a
+# release's final files. Each corner takes one OpenROAD session for the flat timing and one STA
+# session for the view.
+VIEW_CHECK_DIR := $(FLOW_DIR)/view_check
+VIEW_CORNERS := slow fast
+
+.PHONY: view_check
+view_check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  table=$(VIEW_CHECK_DIR)/flat_$$corner.tsv; \
+	  FLOW_DIR=$(FLOW_DIR) REPORT_CORNER=$$corner VIEW_CHECK_TABLE=$$table \
+	    $(REPORT_RUN) scripts/view_check_flat.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/flat_$$corner.log && \
+	  FLOW_DIR=$(FLOW_DIR) REPORT_CORNER=$$corner VIEW_CHECK_TABLE=$$table \
+	    VIEW_LIB=$(VIEWS)/toulonet_pud_func_$$corner.lib sta -no_init -exit scripts/view_check.tcl 2>&1 | \
+	    tee $(VIEW_CHECK_DIR)/view_check_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # floorplan targets on the placed design, scan chains on the stitched one
 check_floorplan: $(FLOW_DIR)/3_2_detail_place.odb $(FLOW_DIR)/3_4_scan_stitch.odb \
     $(FLOW_DIR)/reports/scan_chains.txt
@@ -367,42 +389,66 @@ clean_flow:
 	rm -rf $(FLOW_DIR)
 
 # continuous integration
-# The function checks, the model's own checks, the flow through placement, the early sign-off
-# of the placed database and the floorplan check.
+# The function checks of both levels, the model's own checks, the flow through placement, the
+# early sign-off of the placed database and of the ECO's synthesized netlist, and the floorplan
+# check.
 SIGNOFF_CONFIG := signoff/toulonet_pud.toml
+ECO_SIGNOFF_CONFIG := signoff/toulonet_pud_lane_enable.toml
 
+.PHONY: signoff_function_lane_enable signoff_early_lane_enable
 signoff_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/ci_function
 
+# The release's model checks the release's cases, and the ECO's patched model checks them all,
+# with the lane enable case that only it reads.
+RELEASE_CASES := $(filter-out tests/cases/lane_enable,$(wildcard tests/cases/*))
 model_check:
 	python3 model/check_matcher.py
-	python3 model/toulonet_model.py check tests/cases/*
+	python3 model/toulonet_model.py check $(RELEASE_CASES)
+	$(MAKE) --no-print-directory eco_sources
+	python3 $(ECO_SOURCES)/model/toulonet_model.py check tests/cases/*
 
 signoff_early: $(FLOW_DIR)/3_4_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_4_scan_stitch.odb -j $(THREADS) \
 	  --out build/signoff/ci_early
 
-# The function checks run beside the flow, with their output kept until both halves end.
+# The function checks and the ECO's synthesis run beside the flow, with their output kept until
+# all three end.
 CI_FUNCTION_LOG := build/ci_function.log
+CI_ECO_LOG := build/ci_eco.log
 
 ci:
 	@mkdir -p $(dir $(CI_FUNCTION_LOG))
-	$(MAKE) --no-print-directory signoff_function model_check > $(CI_FUNCTION_LOG) 2>&1 & \
+	$(MAKE) --no-print-directory eco_sources
+	$(MAKE) --no-print-directory signoff_function signoff_function_lane_enable model_check \
+	  > $(CI_FUNCTION_LOG) 2>&1 & \
 	function_pid=$$!; \
+	$(MAKE) --no-print-directory signoff_early_lane_enable > $(CI_ECO_LOG) 2>&1 & \
+	eco_pid=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory signoff_early check_floorplan || status=1; \
 	wait $$function_pid || status=1; \
+	wait $$eco_pid || status=1; \
 	echo "function checks ($(CI_FUNCTION_LOG)):"; \
 	cat $(CI_FUNCTION_LOG); \
+	echo "ECO synthesis and early sign-off ($(CI_ECO_LOG)):"; \
+	cat $(CI_ECO_LOG); \
 	exit $$status
 
-# sign-off of the routed level
+# sign-off of both levels, release 1.0 first, then the lane enable ECO on its database
 # Every project check runs, whatever the others give, and then the sign-off command. Each miss
 # stands in signoff/pending with its figure.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+.PHONY: signoff_toulonet_pud signoff_toulonet_pud_lane_enable
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff_toulonet_pud || status=1; \
+	$(MAKE) --no-print-directory signoff_toulonet_pud_lane_enable || status=1; \
+	exit $$status
+
+signoff_toulonet_pud: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	status=0; \
 	$(MAKE) -k reports four_state scan_shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) views || status=1; \
@@ -445,3 +491,121 @@ excerpts: $(SIGNOFF_OUT)/report.json scripts/timing_excerpts.py
 	@mkdir -p $(LOGS)
 	python3 scripts/timing_excerpts.py --signoff $(SIGNOFF_OUT) --reports $(REPORTS) --run $(RUN) \
 	  --out runs/$(RUN)_timing_excerpts.txt --doc doc/integration.rst 2>&1 | tee $(LOGS)/excerpts.log
+
+# lane enable ECO of release 1.1
+# The frozen RTL, bench and model stay as they are: the patches in eco/lane_enable/ are applied to
+# a copy in the build folder, which the ECO level's synthesis, bench and sign-off read.
+ECO_DIR := build/eco/lane_enable
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/lane_enable/*.patch))
+ECO_DESIGN := eco/lane_enable/design.json
+ECO_VERILOG := $(shell jq -r '.files[]' $(ECO_DESIGN))
+FROZEN_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv model/*.py))
+
+.PHONY: eco_sources eco_synth
+
+eco_sources: $(ECO_SOURCES)/applied
+
+$(ECO_STAMPS)/sources.sha: $(FROZEN_SOURCES) $(ECO_PATCHES) design.json doc/specification.rst FORCE
+	$(hash_inputs)
+
+$(ECO_SOURCES)/applied: $(ECO_STAMPS)/sources.sha
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model design.json $(ECO_SOURCES)/
+	mkdir -p $(ECO_SOURCES)/doc
+	cp doc/specification.rst $(ECO_SOURCES)/doc/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch --quiet --no-backup-if-mismatch -d $(ECO_SOURCES) -p1 < $$patch; \
+	done
+	touch $@
+
+$(ECO_VERILOG): $(ECO_SOURCES)/applied ;
+
+# synthesis of the patched RTL, with the settings of the frozen one
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_SYNTH := $(ECO_FLOW)/results/asap7/toulonet_pud/base/1_2_yosys.v
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_FLOW)) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  VERILOG_FILES='$(abspath $(ECO_VERILOG))' SDC_FILE=$(SDC_FILE)
+
+eco_synth: $(ECO_SYNTH)
+
+$(ECO_STAMPS)/synth.sha: STAGE_SETTINGS += dont_use $(DONT_USE_CELLS)
+$(ECO_STAMPS)/synth.sha: $(ECO_VERILOG) $(SDC_FILE) $(ECO_DESIGN) flow/config.mk flow/synth.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_SYNTH): $(ECO_STAMPS)/synth.sha
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+
+# the ECO on the release database before fill
+# It reads the release's routed database and chain list, and writes its own database, chain list
+# and lists of the cells and nets that it changed into the ECO's flow folder.
+ECO_START := $(FLOW_DIR)/5_2_eco.odb
+ECO_CHAINS_IN := $(FLOW_DIR)/reports/scan_chains.txt
+ECO_ODB := $(ECO_FLOW)/5_2_eco.odb
+
+$(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_CHAINS_IN) $(COMMON) flow/scripts/eco_lane_enable.tcl \
+    flow/scripts/cut_keepout.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_ODB): $(ECO_STAMPS)/eco.sha
+	@mkdir -p $(ECO_FLOW)/logs
+	ECO_START=$(ECO_START) ECO_FLOW=$(ECO_FLOW) ECO_CHAINS_IN=$(ECO_CHAINS_IN) \
+	  $(OPENROAD) flow/scripts/eco_lane_enable.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_eco.log
+
+# Fill, the final database, GDS, reports and views of the ECO run the release's rules in the
+# ECO's flow folder, which take its database as given.
+ECO_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_ODB)
+
+.PHONY: eco eco_final
+eco: $(ECO_ODB)
+
+eco_final: $(ECO_ODB)
+	$(ECO_MAKE) final gds
+
+# cell count by class
+# Any database can be given as REPORT_ODB, such as the ECO level's. It is read against the stage
+# databases of FLOW_DIR.
+REPORT_ODB ?= $(FINAL_ODB)
+
+.PHONY: cell_classes
+cell_classes: $(REPORT_COMMON) scripts/cell_classes.tcl
+	@mkdir -p $(REPORTS)
+	REPORT_ODB=$(REPORT_ODB) STAGE_DIR=$(FLOW_DIR) openroad -no_init -exit -threads 1 \
+	  scripts/cell_classes.tcl 2>&1 | tee $(REPORTS)/cell_classes.log
+
+# sign-off of the ECO level: its final database, GDS, project reports, the scan shift simulation
+# through every chain of its netlist, the four-state simulation of the patched RTL, its views, and
+# the sign-off command
+signoff_toulonet_pud_lane_enable: $(ECO_ODB) $(ECO_SYNTH)
+	$(ECO_MAKE) final gds
+	status=0; \
+	$(ECO_MAKE) -k reports scan_shift SCAN_NETLIST=$(ECO_FLOW)/final.v \
+	  SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt || status=1; \
+	bash scripts/four_state_sim.sh --root $(ECO_SOURCES) --out $(ECO_DIR)/four_state || status=1; \
+	$(ECO_MAKE) views || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/toulonet_pud_lane_enable || status=1; \
+	exit $$status
+
+# function checks and early sign-off of the ECO level, for continuous integration
+signoff_function_lane_enable: $(ECO_SOURCES)/applied
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/ci_function_lane_enable
+
+signoff_early_lane_enable: $(ECO_SYNTH)
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH) -j $(THREADS) \
+	  --out build/signoff/ci_early_lane_enable
+
+# layout picture of the ECO's database before fill, with the ECO's cells marked in black
+.PHONY: picture_lane_enable
+picture_lane_enable: $(ECO_ODB)
+	PICTURE_ODB=$(ECO_ODB) PICTURE_CSV=$(ECO_FLOW)/placement.csv \
+	  openroad -no_init -exit scripts/dump_placement.tcl
+	python3 scripts/layout_picture.py $(ECO_FLOW)/placement.csv runs/layout_lane_enable.png \
+	  --mark $(ECO_FLOW)/reports/eco_cells.txt

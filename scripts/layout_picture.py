@@ -18,6 +18,8 @@ UNITS = [
 OTHER = (190, 190, 190)
 MACRO = (40, 40, 40)
 PIN = (200, 0, 0)
+MARK = (0, 0, 0)
+MARK_GROWTH = 0.8
 
 
 def colour_of(name):
@@ -39,7 +41,7 @@ def write_png(path, width, height, pixels):
         stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
-def main(csv_path, png_path, width=1000):
+def main(csv_path, png_path, marked=(), width=1000):
     print(f"reading {csv_path}")
     rows = list(csv.reader(open(csv_path)))
     die = [float(value) for value in rows[0][1:5]]
@@ -94,15 +96,28 @@ def main(csv_path, png_path, width=1000):
         elif kind == "pin":
             grown = [box[0] - 0.6, box[1] - 0.6, box[2] + 0.6, box[3] + 0.6]
             fill(grown, PIN)
+    # draw the marked cells last, grown so that a single cell shows
+    found = 0
+    for name, box in cells:
+        if name in marked:
+            fill([box[0] - MARK_GROWTH, box[1] - MARK_GROWTH, box[2] + MARK_GROWTH, box[3] + MARK_GROWTH], MARK)
+            found += 1
+    if found != len(marked):
+        sys.exit(f"{len(marked) - found} of the {len(marked)} cells to mark are not in {csv_path}")
     fill(die, (0, 0, 0), outline=True)
     write_png(png_path, full_width, full_height, pixels)
     for label, _, colour in UNITS:
         print(f"{label}: {counts.get(colour, 0)} cells")
     print(f"other cells (taps, fill, far from any named cell): {counts.get(OTHER, 0)}")
+    if marked:
+        print(f"marked in black: {found} cells")
     print(f"wrote {png_path}, {full_width} x {full_height} pixels")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_picture.py PLACEMENT_CSV PICTURE_PNG")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 5) or (len(sys.argv) == 5 and sys.argv[3] != "--mark"):
+        sys.exit("usage: layout_picture.py PLACEMENT_CSV PICTURE_PNG [--mark CELL_LIST]")
+    marked = set()
+    if len(sys.argv) == 5:
+        marked = {line.split()[0] for line in open(sys.argv[4]) if line.strip()}
+    main(sys.argv[1], sys.argv[2], marked)

@@ -58,12 +58,12 @@ runs/r13_timing_excerpts.txt), and the project's reports on their final database
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
-| Release to trigger word | 48 cycles or fewer | 42 (`release_latency_cycles`, workload run); the latency budget gives 39 | bench |
+| Release to trigger word | 48 cycles or fewer | 41, from the registers in the specification's latency table. The workload run's reads of `RELEASED` narrow the one count that fits every crossing to 41 or 42, and it prints the upper end, 42, as `release_latency_cycles` | specification, bench |
 | Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS after the ECO's 52 swaps (r12: +10.0) | r13, r14, sign-off |
 | Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF (r12: -12.2 ps in `shift` at FF on one port path) | r13, r14, sign-off |
-| Signal slew, capacitance | 320 ps | met (r12: 338.8 ps on one pin) | r13, r14, sign-off |
-| Clock pin slew | 60 ps at TT | met (r11: 155.2 ps on 89 pins) | r13, r14, sign-off |
-| Static IR drop | 3% per rail | within the limit at 90.3 mW; macro power is the specification's estimate | r13, r14, sign-off |
+| Signal slew, capacitance | 320 ps | 307.5 ps at SS on the worst pin, 16.6 fF at FF on the worst output against its 23.04 fF (r12: 338.8 ps on one pin) | r13, r14, sign-off |
+| Clock pin slew | 60 ps at TT | 55.3 ps on the worst of 13,385 clock pins (r11: 155.2 ps on 89 pins) | r13, r14, sign-off |
+| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV), each worst at a lane buffer macro, at 90.3 mW; macro power is the specification's estimate | r13, r14, sign-off |
 | DRC | no class beyond a stock block's | no marker in 89 of 442 windows (r11: 2 of V1.S.2); LVS clean, router 0 | r13, r14, sign-off |
 | Equivalence, crossings, bench on both netlists, IR drop, power grid | pass | pass | r13, r14, sign-off |
 | Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF (r12: 359.9 and 259.1) | r13, r14, `make reports` |
@@ -75,12 +75,47 @@ runs/r13_timing_excerpts.txt), and the project's reports on their final database
 | Placed cells | about 50,000 (estimate) | 134,964 in the final database, 118,295 synthesized with the ten macros | r13, r14 |
 | Outline | at most 41,991 um2, 1.6:1, 46% starting utilization | 259.2 x 162.0 um (41,990.4 um2), 54.81% after routing | r13, r14, `make reports` |
 
-The cell count is 2.3 times the estimate at synthesis and 2.7 times after routing, where hold
-repair added about 8,150 buffers (6,818 after the trees, 1,033 in shift, 302 at global route) and
-the leaf balancing 1,149. The two candidate builders hold about half of the logic: their 28-entry
-tables, with 112 window compares a cycle, do not shrink with `CANDIDATES`, which is therefore set
-to 6, its lowest allowed value. runs/r01_first_synthesis.rst and runs/r03_timing_repair.rst give
-the counts and what was cut.
+The final database of r14 holds 134,964 placed cells, 2.7 times the estimate. The cell class
+report, `make cell_classes` (scripts/cell_classes.tcl), puts every cell of a database in a class
+by the stage database in which it first appears and the instance name that the stage gives it,
+and fails when a cell fits no class. Well taps, end caps, fill (581,272 cells) and the ten macros
+are not placed cells in the sign-off's count.
+
+| Class | Added by | Cells in r14 |
+|---|---|---|
+| synthesized, less 41 buffers and 2 ties that later stages removed | synthesis | 118,242 |
+| tie cells | detailed placement | 376 |
+| port buffers | global placement | 1,065 |
+| clock gate copies | detailed placement | 501 |
+| slew and load repair | detailed placement | 1,391 |
+| setup repair | timing repair after placement | 344 |
+| scan enable tree | scan stitching | 651 |
+| scan in and out buffers | scan stitching | 32 |
+| clock tree buffers, with the roots, leaf splits and macro clock copies | clock trees | 962 |
+| clock tree dummy loads | clock trees | 349 |
+| leaf balance pads (1,005 inserted, 32 taken off by the timing ECO) | clock trees | 973 |
+| setup repair | repair after the trees | 428 |
+| hold repair in `func` | repair after the trees | 7,639 |
+| hold repair in `shift` | shift hold repair | 1,099 |
+| slew and load repair | global route | 316 |
+| setup repair | global route | 445 |
+| hold repair | global route | 146 |
+| hold pads | timing ECO | 5 |
+| placed cells | | 134,964 |
+| well taps and end caps, not placed cells | rows and taps | 5,648 |
+
+Hold repair adds 8,884 of the 16,722 placed cells that came after synthesis. The log of the
+repair after the trees reports 382 inserted hold buffers, but its database gains 7,640 cells
+named `hold*`, one of which global routing removes again, and the table counts cells. The timing
+ECO's 54 threshold voltage swaps (52 for setup, 2 for hold) and its one resized slew driver add
+no cell. On the lane enable ECO's database, read against the release's stage databases, the
+cells that only that database holds form the ECO class and must be named `eco_*`, or
+`u_axi.lane_enable*` for the flops of the new register.
+
+The two candidate builders hold about half of the logic: their 28-entry tables, with 112 window
+compares a cycle, do not shrink with `CANDIDATES`, which is therefore set to 6, its lowest allowed
+value. runs/r01_first_synthesis.rst and runs/r03_timing_repair.rst give the counts and what was
+cut.
 
 ## RTL freeze
 
