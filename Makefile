@@ -549,6 +549,8 @@ ECO_START := $(FLOW_DIR)/5_2_eco.odb
 ECO_CHAINS_IN := $(FLOW_DIR)/reports/scan_chains.txt
 ECO_ODB := $(ECO_FLOW)/5_2_eco.odb
 
+# A make in the ECO's flow folder takes this database as given and does not define its rule.
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
 $(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_CHAINS_IN) $(COMMON) flow/scripts/eco_lane_enable.tcl \
     flow/scripts/cut_keepout.tcl FORCE
 	$(hash_inputs)
@@ -557,6 +559,7 @@ $(ECO_ODB): $(ECO_STAMPS)/eco.sha
 	@mkdir -p $(ECO_FLOW)/logs
 	ECO_START=$(ECO_START) ECO_FLOW=$(ECO_FLOW) ECO_CHAINS_IN=$(ECO_CHAINS_IN) \
 	  $(OPENROAD) flow/scripts/eco_lane_enable.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_eco.log
+endif
 
 # Fill, the final database, GDS, reports and views of the ECO run the release's rules in the
 # ECO's flow folder, which take its database as given.
@@ -598,8 +601,15 @@ signoff_function_lane_enable: $(ECO_SOURCES)/applied
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/ci_function_lane_enable
 
+# The early check takes the ECO's netlist through the release's floorplan and scan swap, so that
+# the shift constraints find their scan flops. The chains stay unstitched there.
+ECO_SYNTH_ODB := $(ECO_FLOW)/results/asap7/toulonet_pud/base/1_synth.odb
+ECO_EARLY_ODB := $(ECO_FLOW)/2_5_scan_swap.odb
+
 signoff_early_lane_enable: $(ECO_SYNTH)
-	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH) -j $(THREADS) \
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VERILOG_FILES='$(ECO_VERILOG)' \
+	  -o $(abspath $(ECO_SYNTH_ODB)) $(ECO_EARLY_ODB)
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_EARLY_ODB) -j $(THREADS) \
 	  --out build/signoff/ci_early_lane_enable
 
 # layout picture of the ECO's database before fill, with the ECO's cells marked in black

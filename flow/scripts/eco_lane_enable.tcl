@@ -796,15 +796,25 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $eco_flow/reports/congestion_eco.rpt
 
+# Drop the access points that the release's route left in the database. With them, the router
+# crashed while writing its own back after the route of the held design (r16's third attempt, in
+# dbITerm::setAccessPoint). A design read from DEF has none, and routes so. Taking them from the
+# database instead (-no_pin_access) took the route past 43 GB within a fifth of its first
+# iteration (fourth attempt).
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+
 # Hold every other signal net: it becomes a special net whose shapes are copies of its wire, which
-# the detailed router keeps out of and does not route. Its wire stays as it is. Its route guides
-# are put aside meanwhile, because the router stops on a guide of a special net (DRT-0218).
-# A net whose wire on the lower layers crosses a new cell is routed again instead, because the
-# cell now stands where the wire ran and the router could not move it (14 M2 shorts stayed in r16's
-# first route, which held them).
+# the detailed router keeps out of and does not route. Its wire and its route guides are put aside
+# meanwhile and given back afterwards, because the router stops on a guide of a special net
+# (DRT-0218) and destroys the wires of special nets.
+# A net whose wire on M1 or M2 crosses a new cell is routed again instead, because the cell now
+# stands where the wire ran and the router cannot move it (14 M2 shorts stayed in r16's second
+# attempt, which held them).
 set released {}
-set release_layers {M1 V1 M2 V2 M3}
-set release_margin [expr {round(0.1 * $dbu)}]
+set release_layers {M1 V1 M2}
+set release_margin [expr {round(0.05 * $dbu)}]
 set bucket [expr {5 * $dbu}]
 set cell_boxes [dict create]
 foreach inst $new_insts {
@@ -896,6 +906,11 @@ foreach net [$block getNets] {
   $net clearGuides
   $net setSpecial
   lappend held $net
+
+  # The router destroys the wires of special nets when it writes its result, so the wire is
+  # detached from its net meanwhile.
+  set held_wire([$net getName]) [$net getWire]
+  [$net getWire] detach
 }
 puts "lane enable: [llength $held] nets held with $held_shapes shapes, [llength $released] nets\
   across new cells routed again"
@@ -910,6 +925,10 @@ foreach net $held {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    error "the router gave held net [$net getName] a wire"
+  }
+  $held_wire([$net getName]) attach $net
   foreach entry [dict get $held_guides [$net getName]] {
     lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
     set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
@@ -919,7 +938,29 @@ foreach net $held {
 }
 
 # stop on an unrouted net or a routing violation
-if {![design_is_routed]} {
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] || ![design_is_routed -verbose]} {
+  set held_names [dict create]
+  foreach net $held {
+    dict set held_names [$net getName] 1
+  }
+  set held_unrouted 0
+  foreach name $unrouted {
+    if {[dict exists $held_names $name]} {
+      incr held_unrouted
+    }
+  }
+  puts "lane enable: [llength $unrouted] nets without wire, $held_unrouted of them held:\
+    [lrange $unrouted 0 30]"
+  write_db $eco_flow/5_2_eco_unrouted.odb
   error "the lane enable ECO leaves unrouted nets"
 }
 set violations 0

@@ -8,44 +8,44 @@ It keeps each arm's clusters for 256 crossings for readout on accept, and passes
 merger's 256-bit bus through with two cycles of latency. It is one flat ASAP7 block with ten SRAM
 macros, eight lane clocks, the core clock, a divided configuration clock and a scan clock.
 
-![Placed layout](runs/layout.png)
+![Routed layout of release 1.1](runs/layout_lane_enable.png)
 
-The picture is the routed design before the timing ECO and fill (r12's detailed route, from which
-the release run r13 started its ECO; the clean build r14 routed the same database and draws the
-same picture), cells coloured by unit: lane buffers along the north
-edge, lane receivers in their slots below them, the candidate builders, sort, clusterers and
-matcher in the middle, and the two cluster stores in the east column. runs/README.rst gives the
-colours.
+The picture is release 1.1's routed database before fill (run r16), cells coloured by unit: lane
+buffers along the north edge, lane receivers in their slots below them, the candidate builders,
+sort, clusterers and matcher in the middle, and the two cluster stores in the east column. The
+lane enable ECO's cells are drawn in black, grown so that each shows. runs/README.rst gives the
+colours, and runs/layout.png is release 1.0's picture.
 
-**Status: signed off.** Run r13 reached SIGNOFF PASS (28 groups passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable) on commit 26c61df, and the clean build r14, one `make
-signoff` of the same flow files from an empty build folder, reached it again with every database
-identical, and once more with the release bars (`signoff run ... --release`: SIGNOFF PASS, 29
-passed, the recorded figures compared). The project's reports pass on both:
-the clock tree report at SS and FF, the Gray bus reports, the SLVT share, the utilization, and
-the four-state and scan shift simulations. signoff/pending is empty.
+## Status
 
-**Release 1.0** is commit 26c61df, tagged `v1.0`. Its records (this README's figures,
-runs/r13_closure.rst, runs/signoff.csv, runs/r13_timing_excerpts.txt, doc/pin_order.rst and the
-pictures) landed in the commits after it, which change no RTL, constraint or flow file. How r13
-was built: a fresh clone of that commit beside the locked limits took a copy of r12's build
-folder, and `make` reran every stage from the timing ECO on; the stages before reused r12's
-databases (clock trees to detailed routing) and r11's (up to scan stitching), whose inputs hash
-equal. The sign-off command and the project's reports were started side by side by hand with the
-`make signoff` recipe's own commands. Run r14 is one `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder of dec256b, whose RTL, constraint, flow and sign-off files equal the release's.
-Stopped once in the timing ECO, it was started again in the same clone and build folder, whose
-stage stamps skipped the finished stages. It rebuilt every stage from synthesis to the views and
-ended in SIGNOFF PASS (28 passed) with the figures of r13, digit for digit: its netlist and every
-database from the floorplan to `final.odb` but one are identical to r11's, r12's and r13's; the
-global route database differs in a few stored bytes, with the same routed database after it,
-and the GDS only in its header dates (runs/r14_clean_build.rst).
+The block is signed off at two levels, one for each release, in signoff/:
 
-The RTL is frozen, and the flow runs from it to a routed, filled GDS with 16 scan chains, ten clock
-trees with their clock gates copied to the leaves and their leaves balanced, a designed scan
-enable tree, the tracker columns fixed at their edges, and a timing ECO on the routed database
-that takes delay pads off late clock leaves, pads the hold misses at FF, upsizes slew drivers and
-swaps threshold voltages.
+| Level | Release | Database | Verdict | Run |
+|---|---|---|---|---|
+| `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | LEVEL10_VERDICT | LEVEL10_RUN |
+| `toulonet_pud_lane_enable` | 1.1 (tag `v1.1`) | the lane enable ECO on release 1.0's routed database | ECO_VERDICT | r16 |
+
+signoff/pending PENDING_STATE
+
+**Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") as a functional
+ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
+release 1.0's database and its sign-off. The RTL, bench and model changes are patches in
+eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts/eco_lane_enable.tcl
+builds the patch's logic on release 1.0's routed database before fill, places its 137 cells in free
+sites beside their loads without moving any cell of the release, stitches the 16 new flops into
+chains 8 to 15, and routes the changed nets and the nets that ran over the new cells while every
+other net is held as it is. Fill, the final database, GDS, views and the project's reports then run
+as for release 1.0 (runs/r16_lane_enable_eco.rst). The ECO level has its own sign-off
+configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
+goals on the ECO's size.
+
+**Release 1.0** is commit 26c61df, tagged `v1.0`, signed off by run r13 and by the clean build r14,
+one `make signoff` of the same flow files from an empty build folder, which reproduced every
+database and figure (runs/r13_closure.rst, runs/r14_clean_build.rst). The release's flow runs from
+the frozen RTL to a routed, filled GDS with 16 scan chains, ten clock trees with their clock gates
+copied to the leaves and their leaves balanced, a designed scan enable tree, the tracker columns
+fixed at their edges, and a timing ECO on the routed database that takes delay pads off late
+clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps threshold voltages.
 
 ## Targets and results
 
@@ -142,10 +142,15 @@ from a report, a review or a failing test, named in its commit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage checks, the reference model's checks, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database, and the floorplan and scan check; the function checks run beside the flow and their log is printed when both end |
+| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make route` | the flow stages, each saving a database under build/flow/ |
 | `make final`, `make gds`, `make views` | the final database, netlists, parasitics and timing reports, the GDS, and the hand-off views under build/flow/views/ |
-| `make signoff` | rebuilds what has changed up to the GDS, runs the project's reports, the four-state and scan shift simulations and the views, then `signoff run` with every check |
+| `make signoff` | signs off both levels, release 1.0 first: rebuilds what has changed up to the GDS, runs the project's reports, the four-state and scan shift simulations and the views, then `signoff run` with every check; then the same for the lane enable ECO (`make signoff_toulonet_pud` and `make signoff_toulonet_pud_lane_enable` run one level) |
+| `make eco_sources`, `make eco_synth`, `make eco` | the ECO's patched copy of the RTL, bench and model under build/eco/lane_enable/src/, its synthesis, and the ECO stage on the release's routed database, which writes build/eco/lane_enable/flow/5_2_eco.odb with its chain list and lists of the cells and nets that it changed |
+| `make eco_final` | fill, final database and GDS of the ECO level |
+| `make view_check` | times each functional view against flat timing of the netlist and SPEF at the ports on clk_cfg (`FLOW_DIR=` picks the level) |
+| `make cell_classes` | counts the cells of a database by the stage and class that added them (`REPORT_ODB=`) |
+| `make picture_lane_enable` | draws runs/layout_lane_enable.png with the ECO's cells marked |
 | `make reports` | Gray bus delay and spread, clock insertion and skew at both corners, SLVT share and outline, on the final database |
 | `make four_state` | the four-state simulation of the RTL from reset (Icarus) |
 | `make scan_shift` | shifts a pattern through every chain of a netlist (`SCAN_NETLIST=`) |
@@ -182,36 +187,22 @@ time in a build folder: two side by side race on the stage stamps.
 
 ## Closed and open
 
-Closed: the specification, interface and review table, the reference model and its cases, the
-RTL of every unit at full size (frozen; only assertion blocks changed since), the top-level bench
-(twelve runs and seven extra runs from random register starts and with clk_scan running, all
-passing, also on both netlists), coverage and mutants in CI, the constraints of both modes with
-every exception's reason, the four-state simulation, the scan shift simulation of the routed
-netlist with the `shift_scan_enable_high` assertion behind the shift-mode exception, and the flow
-from RTL to a routed GDS signed off by the sign-off command (run r13, and its clean build r14 from
-an empty build folder): setup and hold met in both
-modes at every corner, slew and clock pin slew met, DRC clean in the deck's windows, LVS clean,
-equivalence proved, IR drop within its limit, and, in the project's reports, every clock's
-insertion and skew, the skew between the clk_core and clk_cfg leaves, the Gray buses, the SLVT
-share and the utilization within their targets.
+Closed for release 1.0: the specification, interface and review table, the reference model and
+its cases, the RTL of every unit at full size (frozen; only assertion blocks changed since), the
+top-level bench (twelve runs and seven extra runs from random register starts and with clk_scan
+running, all passing, also on both netlists), coverage and mutants in CI, the constraints of both
+modes with every exception's reason, the four-state simulation, the scan shift simulation of the
+routed netlist with the `shift_scan_enable_high` assertion behind the shift-mode exception, and
+the flow from RTL to a routed GDS signed off by the sign-off command (run r13, and its clean build
+r14 from an empty build folder), with every target of the table above met.
 
-Open and known weaknesses (none of them a sign-off miss; signoff/pending is empty):
+Closed for release 1.1: the `LANE_ENABLE` register in the specification and interface, review
+rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases in the config run
+(every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
+control mutants 90%), the ECO stage that routes only the changed nets and the nets over the new
+cells, and the ECO level's sign-off configuration with its frozen table and size goals.
+ECO_CLOSED
 
-- the flow's repeatability is shown at 8 threads on this machine only (r14 against r11 to r13);
-  the global route database is not byte-stable between runs, although its log, its congestion
-  table and the routed database after it are, and the functional Liberty views' writer lists
-  some arcs of `rst_core_n` in another order from run to run;
-- the clk_core insertion target is met only after the ECO takes 32 delay pads off late leaves on
-  the routed wires: the tree stage's leaf balancing reads placement parasitics, and one level-3
-  branch of the tree builder runs east to its level-5 and level-6 buffers and back west to its
-  leaves (runs/r12_closure.rst). The trunk of equal length to taps that the budget in
-  doc/physical_design.rst asks for is not built, and r13's margin is 15.2 ps at SS;
-- hold at FF is met by 2.7 ps, on paths where the ECO's two-corner session reads the divided
-  clock's slow latency at FF too; the ECO's incremental detailed route peaks at 46 to 47 GB (r14, r13), the
-  machine's memory, so nothing may run beside it;
-- hold buffers: most go on scan links between flops on different leaves (runs/r10_clock_tree_structure.rst);
-  ordering the chains by leaf after the trees is not done. The ECO routes only a few hold pads
-  (five in r13); a trial with 402 did not converge (runs/r10_hold_eco_trial.rst);
-- the functional Liberty views carry no timing for the ports on clk_cfg, which OpenROAD's timing
-  model drops for a clock generated inside the block (doc/integration.rst);
-- the cell count is 2.7 times the estimate after routing.
+Open and known weaknesses:
+
+OPEN_LIST
