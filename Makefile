@@ -547,6 +547,7 @@ $(ECO_SYNTH): $(ECO_STAMPS)/synth.sha
 # and lists of the cells and nets that it changed into the ECO's flow folder.
 ECO_START := $(FLOW_DIR)/5_2_eco.odb
 ECO_CHAINS_IN := $(FLOW_DIR)/reports/scan_chains.txt
+ECO_ROUTED := $(ECO_FLOW)/5_2_eco_clock.odb
 ECO_ODB := $(ECO_FLOW)/5_2_eco.odb
 
 # A make in the ECO's flow folder takes this database as given and does not define its rule.
@@ -555,10 +556,26 @@ $(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_CHAINS_IN) $(COMMON) flow/scripts/eco_
     flow/scripts/cut_keepout.tcl FORCE
 	$(hash_inputs)
 
-$(ECO_ODB): $(ECO_STAMPS)/eco.sha
+$(ECO_ROUTED): $(ECO_STAMPS)/eco.sha
 	@mkdir -p $(ECO_FLOW)/logs
 	ECO_START=$(ECO_START) ECO_FLOW=$(ECO_FLOW) ECO_CHAINS_IN=$(ECO_CHAINS_IN) \
-	  $(OPENROAD) flow/scripts/eco_lane_enable.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_eco.log
+	  $(OPENROAD) flow/scripts/eco_lane_enable.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_eco_route.log
+
+# threshold voltage swaps on the ECO's extracted wires, by the release's own timing ECO scripts
+# The rerouted nets over the new cells move some release paths by a few ps (r16: -1.0 ps at SS).
+$(ECO_STAMPS)/eco_swaps.sha: $(ECO_ROUTED) $(SDC_FILE) $(COMMON) constraints/shift.sdc \
+    flow/scripts/eco_extract.tcl flow/scripts/eco_common.tcl flow/scripts/eco.tcl \
+    flow/scripts/hold_vt.tcl flow/scripts/eco_hold_vt.tcl flow/scripts/eco_apply.tcl FORCE
+	$(hash_inputs)
+
+$(ECO_ODB): $(ECO_STAMPS)/eco_swaps.sha
+	FLOW_DIR=$(ECO_FLOW) ECO_ODB=5_2_eco_clock.odb ECO_SPEF=5_2_eco_input.spef \
+	  $(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_eco_extract.log
+	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_eco.log
+	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) flow/scripts/eco_hold_vt.tcl 2>&1 | \
+	  tee $(ECO_FLOW)/logs/5_2_eco_hold_vt.log
+	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) flow/scripts/eco_apply.tcl 2>&1 | \
+	  tee $(ECO_FLOW)/logs/5_2_eco_apply.log
 endif
 
 # Fill, the final database, GDS, reports and views of the ECO run the release's rules in the
@@ -585,15 +602,23 @@ cell_classes: $(REPORT_COMMON) scripts/cell_classes.tcl
 # sign-off of the ECO level: its final database, GDS, project reports, the scan shift simulation
 # through every chain of its netlist, the four-state simulation of the patched RTL, its views, and
 # the sign-off command
+# The project's checks run beside the sign-off command, with their log printed when both end.
+ECO_CHECKS_LOG := $(ECO_DIR)/project_checks.log
 signoff_toulonet_pud_lane_enable: $(ECO_ODB) $(ECO_SYNTH)
-	$(ECO_MAKE) final gds
+	$(ECO_MAKE) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
 	status=0; \
-	$(ECO_MAKE) -k reports scan_shift SCAN_NETLIST=$(ECO_FLOW)/final.v \
-	  SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt || status=1; \
-	bash scripts/four_state_sim.sh --root $(ECO_SOURCES) --out $(ECO_DIR)/four_state || status=1; \
-	$(ECO_MAKE) views || status=1; \
+	{ checks=0; \
+	  $(ECO_MAKE) -k final reports scan_shift SCAN_NETLIST=$(ECO_FLOW)/final.v \
+	    SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt || checks=1; \
+	  bash scripts/four_state_sim.sh --root $(ECO_SOURCES) --out $(ECO_DIR)/four_state || checks=1; \
+	  $(ECO_MAKE) views || checks=1; \
+	  exit $$checks; } > $(ECO_CHECKS_LOG) 2>&1 & \
+	checks_pid=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/toulonet_pud_lane_enable || status=1; \
+	wait $$checks_pid || status=1; \
+	echo "project checks of the ECO level ($(ECO_CHECKS_LOG)):"; \
+	cat $(ECO_CHECKS_LOG); \
 	exit $$status
 
 # function checks and early sign-off of the ECO level, for continuous integration

@@ -167,6 +167,29 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 0 router, 0 deck
      - 118,295
      - 259.2 x 162.0
+   * - r15
+     - 0d89247 (views only)
+     - the functional views of r14's final database written again with arcs for the ``clk_cfg``
+       ports; ``make view_check`` agrees within 7.5 ps on setup and input hold and fails on output
+       hold (runs/r15_cfg_port_views.rst)
+     - +10.1 (r14, not run again)
+     - 0
+     - met (r14)
+     - 0
+     - 0 router, 0 deck (r14)
+     - 118,295
+     - 259.2 x 162.0
+   * - r16
+     - R16_COMMIT
+     - the lane enable ECO on r14's routed database: four attempts at routing only the changed
+       nets, then R16_STAGE (runs/r16_lane_enable_eco.rst)
+     - R16_WNS
+     - R16_TNS
+     - R16_HOLD
+     - 0
+     - R16_DRC
+     - 118,012 (patched RTL)
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten

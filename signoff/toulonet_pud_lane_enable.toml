@@ -35,10 +35,11 @@ figure = "cells_moved"
 max = 0
 
 # Every net of a new cell, and each start net whose pins change, is routed again: about 1.6 nets
-# for each added cell.
+# for each added cell, 240 for 150. So is each start net whose M1 or M2 wire runs where a new
+# cell now stands, about 2.5 for each added cell at this design's wiring density, 375 for 150.
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 600
 
 [[mode]]
 name = "func"

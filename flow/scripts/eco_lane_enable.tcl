@@ -986,4 +986,5 @@ foreach name [lsort [dict keys $touched]] {
   puts $listing $name
 }
 close $listing
-write_db $eco_flow/5_2_eco.odb
+# The threshold voltage swaps of the release's timing ECO follow, and they read this name.
+write_db $eco_flow/5_2_eco_clock.odb

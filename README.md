@@ -205,4 +205,37 @@ ECO_CLOSED
 
 Open and known weaknesses:
 
-OPEN_LIST
+- signoff/pending holds one row of the project's own: `make view_check` fails on hold at the
+  `clk_cfg` outputs, which the functional views overstate by up to 126.5 ps at SS, because
+  `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
+  with flat timing within 7.5 ps. The check was run on release 1.0's views, not on the ECO
+  level's, which the same script writes;
+- after every lane is disabled and enabled again with 8 to 12 words of lane skew, the earliest
+  lanes drop frames at a full buffer for some seeds of the config run (`+skew=12`: 6 of 10
+  seeds): the first release after the reload comes 38 cycles after the previous one and the
+  schedule keeps the shift, which the buffer depth budget does not allow for. None of the twelve
+  runs drives this case, and the cause is not proven beyond the release gaps and the dropped
+  frames (testbench guide). Release 1.0 reloads E the same way after a loss of every lane;
+- the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
+  reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
+  totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
+  before the gate survives: no port-visible test was found within the specification;
+- the ECO's route holds every other net, so the router reads 2.6 million held shapes, and walks
+  the whole die: 8 min of pin access and 15 min of routing for 550 nets, at a peak of 25.2 GB
+  (runs/r16_lane_enable_eco.rst). Release 1.0's timing ECO routes the whole design again and peaks
+  at 46 to 47 GB, the machine's memory, so nothing may run beside it. The router's own figures show
+  that its memory follows the windows that an iteration walks, not the nets that it routes;
+  which allocation keeps it was not found. Release 1.0's scripts are unchanged;
+- the flow's repeatability is shown at 8 threads on this machine only (r14 against r11 to r13);
+  the global route database is not byte-stable between runs, although its log, its congestion
+  table and the routed database after it are, and the functional Liberty views' writer lists
+  some arcs of `rst_core_n` in another order from run to run;
+- the clk_core insertion target is met only after release 1.0's timing ECO takes 32 delay pads
+  off late leaves on the routed wires (runs/r12_closure.rst), with 15.2 ps of margin at SS in
+  release 1.0; the trunk of equal length to taps that doc/physical_design.rst asks for is not
+  built;
+- hold at FF is met by 2.7 ps in release 1.0, on paths where the timing ECO's two-corner session
+  reads the divided clock's slow latency at FF too;
+- hold buffers: most go on scan links between flops on different leaves
+  (runs/r10_clock_tree_structure.rst); ordering the chains by leaf after the trees is not done;
+- the cell count is 2.7 times the estimate after routing.
