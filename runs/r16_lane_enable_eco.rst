@@ -133,7 +133,16 @@ from the renamed script.
     worst slack max 8.79
     worst slack min 14.63
 
-SWAP_HOLD_TEXT
+The hold swaps that follow find nothing to do: hold stays at +2.7 ps at FF (``hold vt: 0 swaps
+not kept: hold 2.7 -> 2.7 ps, setup 8.8 -> 8.8 ps``).
+
+The chain list that the route stage wrote held no new flop: it read the release's list with
+``lassign``, which drops the backslashes of the escaped instance names, so no insertion point
+matched. The stage now splits the lines by spaces alone. The list of this build was written once
+more from the release's list and the insertion points in the stage's log (chain 8 ahead of
+``u_axi.live_config\[50\]_reg``, and each core copy ahead of its mark's flop in chains 10 and
+11), again without running the route again, and the scan shift simulation of the final netlist
+checks it.
 
 Why the release's routes take so much memory
 --------------------------------------------

@@ -598,7 +598,8 @@ foreach line $chain_lines {
     }
     continue
   }
-  lassign $line chain position name domain
+  # Split by spaces alone: the instance names keep their escaped brackets.
+  lassign [split $line " "] chain position name domain
   dict incr shift $chain 0
   if {[dict exists $inserted_before $name]} {
     lassign [dict get $inserted_before $name] names new_domain
