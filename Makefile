@@ -603,13 +603,17 @@ cell_classes: $(REPORT_COMMON) scripts/cell_classes.tcl
 # through every chain of its netlist, the four-state simulation of the patched RTL, its views, and
 # the sign-off command
 # The project's checks run beside the sign-off command, with their log printed when both end.
+# The scan shift simulation is called directly: in the ECO's flow folder the chain list's own
+# rule would place and stitch the ECO's netlist from its floorplan again.
 ECO_CHECKS_LOG := $(ECO_DIR)/project_checks.log
 signoff_toulonet_pud_lane_enable: $(ECO_ODB) $(ECO_SYNTH)
 	$(ECO_MAKE) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
 	status=0; \
 	{ checks=0; \
-	  $(ECO_MAKE) -k final reports scan_shift SCAN_NETLIST=$(ECO_FLOW)/final.v \
-	    SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt || checks=1; \
+	  $(ECO_MAKE) -k final reports || checks=1; \
+	  python3 scripts/scan_shift_sim.py --netlist $(ECO_FLOW)/final.v \
+	    --chains $(ECO_FLOW)/reports/scan_chains.txt --simulator $(SCAN_SIMULATOR) \
+	    --work $(ECO_FLOW)/scan_shift || checks=1; \
 	  bash scripts/four_state_sim.sh --root $(ECO_SOURCES) --out $(ECO_DIR)/four_state || checks=1; \
 	  $(ECO_MAKE) views || checks=1; \
 	  exit $$checks; } > $(ECO_CHECKS_LOG) 2>&1 & \

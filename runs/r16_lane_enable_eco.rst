@@ -144,6 +144,43 @@ more from the release's list and the insertion points in the stage's log (chain 
 11), again without running the route again, and the scan shift simulation of the final netlist
 checks it.
 
+Sign-off
+--------
+
+``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` ran fill, the final database and
+GDS, and then the sign-off command beside the project's checks (commit 539b834, with the chain
+list written again as above). Verdict: SIGNOFF FAIL toulonet_pud_lane_enable, VERDICT_COUNTS.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 447 s
+    PASS  frozen       5 of 5 items passed, 690 s
+    FAIL  drc          3 of 6 items passed, 2035 s
+            fail rule/M2.S.6: 12 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (80.41, 112.92) ...
+            fail rule/M3.S.6: 41 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (79.19, 98.52) ...
+            fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (80.57, 98.03) ...
+    FAIL  electrical   12 of 13 items passed, 2364 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: axi_awaddr[3]
+    PASS  slack        36 of 36 items passed, 2385 s
+    PASS  rtl          7 of 7 items passed, 3252 s
+
+SIGNOFF_FIGURES
+
+Every DRC marker of the ECO lies where its rerouted nets run beside held wires: in the deskew
+between (61, 86) and (95, 137) um, around the register file at (105 to 121, 50 to 63) um and
+beside the read data flops at the south edge. The router kept its spacing from the held nets'
+shapes only as from supply wires, which it took them for. A routed gcd of the platform, with its
+held nets left as ordinary nets without guides, kept their wires and saw their spacing, but left
+four spacing violations that it could not mend, since it may not move a net without guides. The
+next attempt is to route again, as ordinary nets, the held nets that come within a spacing of the
+ECO's routes. It was not run.
+
+The port buffer miss is the ECO stage's own: ``axi_awaddr[3]`` has three input buffers, and the
+stage took the port's net when it found more than one load. It now takes one buffer's output; the
+stage has not run again with it.
+
+The project's checks on the ECO's final database: REPORTS_TEXT
+
 Why the release's routes take so much memory
 --------------------------------------------
 

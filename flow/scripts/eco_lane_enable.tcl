@@ -131,22 +131,21 @@ proc gate {function inputs {vt ""}} {
   return [output_net $inst]
 }
 
-# Return a net that carries a port's value inside the block: the output of the port's input
-# buffer, or the port's own net.
+# Return a net that carries a port's value inside the block: the output of one of the port's
+# input buffers. Some ports have several (axi_awaddr[3] has three), and no logic may sit on the
+# port's own net (r16 put an OR4 there).
 proc port_input {port_name} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
   if {$bterm eq "NULL"} {
     error "no port $port_name"
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
+  foreach load [[$bterm getNet] getITerms] {
+    set inst [$load getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       return [pin_net $inst Y]
     }
   }
-  return $net
+  error "port $port_name has no input buffer"
 }
 
 # Return the net that drives an output port through its output buffer.

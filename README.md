@@ -18,14 +18,19 @@ colours, and runs/layout.png is release 1.0's picture.
 
 ## Status
 
-The block is signed off at two levels, one for each release, in signoff/:
+Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed but **not
+signed off**: its sign-off run misses DRC and one port buffer, and it is not tagged yet. Each
+release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
-| `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | LEVEL10_VERDICT | LEVEL10_RUN |
-| `toulonet_pud_lane_enable` | 1.1 (tag `v1.1`) | the lane enable ECO on release 1.0's routed database | ECO_VERDICT | r16 |
+| `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars | r13, r14 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL: drc and electrical | r16 |
 
-signoff/pending PENDING_STATE
+Release 1.0's level was not run again for release 1.1: its databases are r14's, byte for byte,
+and only its Liberty views were written again (run r15), which the sign-off command does not
+read. signoff/pending holds the two misses of the ECO level, with their figures and causes, and
+one row of the project's own view check (see Closed and open).
 
 **Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") as a functional
 ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
@@ -33,9 +38,10 @@ release 1.0's database and its sign-off. The RTL, bench and model changes are pa
 eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts/eco_lane_enable.tcl
 builds the patch's logic on release 1.0's routed database before fill, places its 137 cells in free
 sites beside their loads without moving any cell of the release, stitches the 16 new flops into
-chains 8 to 15, and routes the changed nets and the nets that ran over the new cells while every
-other net is held as it is. Fill, the final database, GDS, views and the project's reports then run
-as for release 1.0 (runs/r16_lane_enable_eco.rst). The ECO level has its own sign-off
+chains 8, 10 and 11, and routes the changed nets and the nets that ran over the new cells while every
+other net is held as it is. The release's own threshold voltage swaps on the extracted wires
+follow (16 cells, for a release path that the rerouted nets slowed). Fill, the final database,
+GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
 goals on the ECO's size.
 
@@ -48,6 +54,32 @@ fixed at their edges, and a timing ECO on the routed database that takes delay p
 clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps threshold voltages.
 
 ## Targets and results
+
+### Release 1.1 (level `toulonet_pud_lane_enable`)
+
+Figures of release 1.1's final database come from run r16's sign-off (runs/signoff.csv) and the
+project's reports on that database, and bench figures from the ECO level's function checks.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
+| Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, SETUP11 (before the threshold voltage swaps: -1.0 ps) | r16, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, HOLD11 | r16, sign-off |
+| Static IR drop | 3% per rail | IR11 | r16, sign-off |
+| DRC | no class beyond a stock block's | **missed**: 61 markers in 89 of 442 windows (M2.S.6 12, M3.S.6 41, M4.S.2 8), beside the ECO's routes; LVS clean, router 0 | r16, sign-off |
+| Port buffers | every digital port has a buffer | **missed** at `axi_awaddr[3]`, whose net the ECO gave an OR4 | r16, sign-off |
+| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r16, sign-off |
+| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | GOALS11 | r16, sign-off |
+| Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r16, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.9 ps at SS, 218.0 at FF, at a new `LANE_ENABLE` flop | r16, `make reports` |
+| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.6 at FF; clk_cfg 37.2 ps at SS, 44.0 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r16, `make reports` |
+| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r16, `make reports` |
+| SLVT share | 32% of cells or less | 21.63% of 135,101 cells | r16, `make reports` |
+| Placed cells | about 50,000 (estimate) | 135,101: release 1.0's 134,964 and the ECO's 137 (`make cell_classes`) | r16 |
+| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.86% after routing | r16, `make reports` |
+
+### Release 1.0 (level `toulonet_pud`)
 
 Bench figures come from the function checks (`make ci`). Layout figures come from the release run
 r13 (verdict SIGNOFF PASS, 28 passed) on commit 26c61df, as described above (runs/r13_closure.rst),
