@@ -180,14 +180,15 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 118,295
      - 259.2 x 162.0
    * - r16
-     - R16_COMMIT
+     - 539b834, 2178178 (ECO flow files)
      - the lane enable ECO on r14's routed database: four attempts at routing only the changed
-       nets, then R16_STAGE (runs/r16_lane_enable_eco.rst)
-     - R16_WNS
-     - R16_TNS
-     - R16_HOLD
+       nets, then the release's threshold voltage swaps, final database, GDS and sign-off: SIGNOFF
+       FAIL on drc and electrical, ROUTING_NOTE (runs/r16_lane_enable_eco.rst)
+     - +8.8 (sign-off, SS)
      - 0
-     - R16_DRC
+     - met in both modes, +2.7 at FF (sign-off)
+     - 0
+     - 0 router in the stage; 61 deck markers in 89 of 442 windows
      - 118,012 (patched RTL)
      - 259.2 x 162.0
 

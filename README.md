@@ -64,9 +64,9 @@ project's reports on that database, and bench figures from the ECO level's funct
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, SETUP11 (before the threshold voltage swaps: -1.0 ps) | r16, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, HOLD11 | r16, sign-off |
-| Static IR drop | 3% per rail | IR11 | r16, sign-off |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +8.8 ps at SS (before the threshold voltage swaps: -1.0 ps) | r16, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r16, sign-off |
+| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV); macro power is the specification's estimate | r16, sign-off |
 | DRC | no class beyond a stock block's | **missed**: 61 markers in 89 of 442 windows (M2.S.6 12, M3.S.6 41, M4.S.2 8), beside the ECO's routes; LVS clean, router 0 | r16, sign-off |
 | Port buffers | every digital port has a buffer | **missed** at `axi_awaddr[3]`, whose net the ECO gave an OR4 | r16, sign-off |
 | Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r16, sign-off |
@@ -199,7 +199,9 @@ stage reruns when the content of one of its inputs changes. The flow runs at 8 t
 build r14 took about 8 h 30 min from an empty build folder: 4 h 41 min from synthesis to detailed
 routing, most of it in hold repair, global route repair and detailed routing, 104 min of timing
 ECO (79.5 of them in its incremental detailed route, at a peak of 46.0 GB), 41 min for the final
-database, GDS, reports, simulations and views, and 82 min for the sign-off command. Run one `make` at a
+database, GDS, reports, simulations and views, and 82 min for the sign-off command. On top of
+that, the lane enable ECO's synthesis takes 11 min, its stage 28 min at a peak of 25.2 GB, the
+threshold voltage swaps 12 min and fill, final database and GDS 5 min (r16). Run one `make` at a
 time in a build folder: two side by side race on the stage stamps.
 
 ## Layout of the repository
@@ -232,11 +234,24 @@ Closed for release 1.1: the `LANE_ENABLE` register in the specification and inte
 rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases in the config run
 (every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
 control mutants 90%), the ECO stage that routes only the changed nets and the nets over the new
-cells, and the ECO level's sign-off configuration with its frozen table and size goals.
-ECO_CLOSED
+cells, and the ECO level's sign-off configuration with its frozen table and size goals. In run
+r16 the ECO level passes every sign-off check but drc and electrical: the registers of the final
+netlist are proved equal to the patched RTL's synthesis, no cell of release 1.0 moved or was
+removed, setup and hold are met in both modes at every corner, and LVS, IR drop, crossings, the
+bench on both netlists, coverage and mutants pass. The project's reports pass on its database,
+and so does the four-state simulation of the patched RTL.
 
 Open and known weaknesses:
 
+- release 1.1 is not signed off. Its DRC misses 61 markers in the deck's 89 windows (M2.S.6,
+  M3.S.6, M4.S.2) beside the ECO's routes, because the router keeps its spacing from the held
+  nets only as from supply wires, and `axi_awaddr[3]` carries an ECO gate on its port net. The
+  second is mended in the ECO stage, which has not run again. Release 1.1 is therefore not
+  tagged (runs/r16_lane_enable_eco.rst);
+- one `make signoff` of both levels from a clean checkout was not run: r16 built the ECO level in
+  a copy of r14's build folder, whose release stages the stage stamps kept. Two of its outputs
+  were written by hand there rather than by the stage (the rename of the routed database and the
+  chain list, runs/r16_lane_enable_eco.rst);
 - signoff/pending holds one row of the project's own: `make view_check` fails on hold at the
   `clk_cfg` outputs, which the functional views overstate by up to 126.5 ps at SS, because
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
