@@ -149,7 +149,9 @@ Sign-off
 
 ``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` ran fill, the final database and
 GDS, and then the sign-off command beside the project's checks (commit 539b834, with the chain
-list written again as above). Verdict: SIGNOFF FAIL toulonet_pud_lane_enable, VERDICT_COUNTS.
+list written again as above). The run had not ended when this record was written: drc and electrical had failed, the
+router's own routing check was reporting violations tile by tile, and goals and record were
+not judged yet.
 
 ::
 
@@ -164,7 +166,10 @@ list written again as above). Verdict: SIGNOFF FAIL toulonet_pud_lane_enable, VE
     PASS  slack        36 of 36 items passed, 2385 s
     PASS  rtl          7 of 7 items passed, 3252 s
 
-SIGNOFF_FIGURES
+The routing check's tiles reported 378 corner spacing, 240 end-of-line keep-out, 28 end-of-line
+spacing, 54 metal spacing and 13 minimum width violations by then, all in the ECO's regions.
+Setup is +8.8 ps at SS and hold +2.7 ps at FF in sign-off (timing/func/SS and FF), as the swaps'
+own session read, and the static IR drop 1.18% (8.27 mV) on VDD and 1.21% (8.45 mV) on VSS.
 
 Every DRC marker of the ECO lies where its rerouted nets run beside held wires: in the deskew
 between (61, 86) and (95, 137) um, around the register file at (105 to 121, 50 to 63) um and
@@ -179,7 +184,14 @@ The port buffer miss is the ECO stage's own: ``axi_awaddr[3]`` has three input b
 stage took the port's net when it found more than one load. It now takes one buffer's output; the
 stage has not run again with it.
 
-The project's checks on the ECO's final database: REPORTS_TEXT
+The project's checks on the ECO's final database pass: the clock tree reports at SS and FF
+(clk_core insertion 335.1 ps at SS, clk_cfg 320.9 ps at a new ``LANE_ENABLE`` flop, every skew
+within 80 ps), the Gray bus reports (92.6 ps and 12.4 ps at SS), SLVT 21.63% of 135,101 cells,
+utilization 54.86%, the four-state simulation of the patched RTL, and the scan shift simulation
+through all 16 chains of the final netlist with the chain list above. The scan shift first ran
+through the ``scan_shift`` target, whose chain list rule, in the ECO's flow folder, began to place
+and stitch the ECO's netlist from a floorplan again; it was stopped in its timing repair and the
+simulation called directly, as the Makefile now does.
 
 Why the release's routes take so much memory
 --------------------------------------------

@@ -19,17 +19,17 @@ colours, and runs/layout.png is release 1.0's picture.
 ## Status
 
 Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed but **not
-signed off**: its sign-off run misses DRC and one port buffer, and it is not tagged yet. Each
+signed off**: its sign-off run misses DRC, routing and one port buffer, and it is not tagged yet. Each
 release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars | r13, r14 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL: drc and electrical | r16 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | not signed off: drc and electrical failed, and routing reported violations before the run ended | r16 |
 
 Release 1.0's level was not run again for release 1.1: its databases are r14's, byte for byte,
 and only its Liberty views were written again (run r15), which the sign-off command does not
-read. signoff/pending holds the two misses of the ECO level, with their figures and causes, and
+read. signoff/pending holds the three misses of the ECO level, with their figures and causes, and
 one row of the project's own view check (see Closed and open).
 
 **Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") as a functional
@@ -70,7 +70,7 @@ project's reports on that database, and bench figures from the ECO level's funct
 | DRC | no class beyond a stock block's | **missed**: 61 markers in 89 of 442 windows (M2.S.6 12, M3.S.6 41, M4.S.2 8), beside the ECO's routes; LVS clean, router 0 | r16, sign-off |
 | Port buffers | every digital port has a buffer | **missed** at `axi_awaddr[3]`, whose net the ECO gave an OR4 | r16, sign-off |
 | Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r16, sign-off |
-| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | GOALS11 | r16, sign-off |
+| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | not judged yet: the run had not reached the goals when this was written. The ECO stage counts 137 cells added, none removed or moved, and 550 nets routed again | r16, sign-off |
 | Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r16, `make reports` |
 | Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.9 ps at SS, 218.0 at FF, at a new `LANE_ENABLE` flop | r16, `make reports` |
 | Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.6 at FF; clk_cfg 37.2 ps at SS, 44.0 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r16, `make reports` |
@@ -235,7 +235,8 @@ rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases i
 (every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
 control mutants 90%), the ECO stage that routes only the changed nets and the nets over the new
 cells, and the ECO level's sign-off configuration with its frozen table and size goals. In run
-r16 the ECO level passes every sign-off check but drc and electrical: the registers of the final
+r16 the ECO level passes every sign-off check that had ended when this was written but drc,
+electrical and routing: the registers of the final
 netlist are proved equal to the patched RTL's synthesis, no cell of release 1.0 moved or was
 removed, setup and hold are met in both modes at every corner, and LVS, IR drop, crossings, the
 bench on both netlists, coverage and mutants pass. The project's reports pass on its database,
