@@ -183,8 +183,7 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 539b834, 2178178 (ECO flow files)
      - the lane enable ECO on r14's routed database: four attempts at routing only the changed
        nets, then the release's threshold voltage swaps, final database, GDS and sign-off: SIGNOFF
-       FAIL on drc and electrical, with routing violations reported before the run ended
-       (runs/r16_lane_enable_eco.rst)
+       FAIL, 26 passed, routing, drc and electrical failed (runs/r16_lane_enable_eco.rst)
      - +8.8 (sign-off, SS)
      - 0
      - met in both modes, +2.7 at FF (sign-off)

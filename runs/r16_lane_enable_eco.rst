@@ -149,9 +149,8 @@ Sign-off
 
 ``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` ran fill, the final database and
 GDS, and then the sign-off command beside the project's checks (commit 539b834, with the chain
-list written again as above). The run had not ended when this record was written: drc and electrical had failed, the
-router's own routing check was reporting violations tile by tile, and goals and record were
-not judged yet.
+list written again as above). Verdict: SIGNOFF FAIL toulonet_pud_lane_enable, 26 passed; failed
+routing, drc and electrical; 94 min.
 
 ::
 
@@ -165,9 +164,17 @@ not judged yet.
             fail port_buffers: 1 ports meet logic with no buffer or pad between: axi_awaddr[3]
     PASS  slack        36 of 36 items passed, 2385 s
     PASS  rtl          7 of 7 items passed, 3252 s
+    FAIL  routing      4 of 11 items passed, 5547 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL toulonet_pud_lane_enable (not signed off): 26 passed; failed: routing, drc, electrical
 
-The routing check's tiles reported 378 corner spacing, 240 end-of-line keep-out, 28 end-of-line
-spacing, 54 metal spacing and 13 minimum width violations by then, all in the ECO's regions.
+The routing check counted 185 violations once its tiles were merged: corner spacing 39 on M2, 122
+on M3, 2 on M4 and 1 on M5, end-of-line keep-out 15 and end-of-line spacing 5 on M4, and metal
+spacing 1 on M4, each between a net that the ECO routed and a held one (``_010920_`` and
+``_056732_`` at (80.41, 112.92) um, for example). The goals pass: 137 cells added (at most 150),
+0 removed, 0 moved, 526 nets rerouted (at most 600), and 16 cells resized by the swaps. The run
+wrote its 16 figures to runs/signoff.csv with ``--record``, so that a later run of the level is
+compared with them.
 Setup is +8.8 ps at SS and hold +2.7 ps at FF in sign-off (timing/func/SS and FF), as the swaps'
 own session read, and the static IR drop 1.18% (8.27 mV) on VDD and 1.21% (8.45 mV) on VSS.
 

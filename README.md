@@ -25,7 +25,7 @@ release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars | r13, r14 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | not signed off: drc and electrical failed, and routing reported violations before the run ended | r16 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 26 passed: routing, drc and electrical failed | r16 |
 
 Release 1.0's level was not run again for release 1.1: its databases are r14's, byte for byte,
 and only its Liberty views were written again (run r15), which the sign-off command does not
@@ -67,10 +67,11 @@ project's reports on that database, and bench figures from the ECO level's funct
 | Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +8.8 ps at SS (before the threshold voltage swaps: -1.0 ps) | r16, sign-off |
 | Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r16, sign-off |
 | Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV); macro power is the specification's estimate | r16, sign-off |
-| DRC | no class beyond a stock block's | **missed**: 61 markers in 89 of 442 windows (M2.S.6 12, M3.S.6 41, M4.S.2 8), beside the ECO's routes; LVS clean, router 0 | r16, sign-off |
+| DRC | no class beyond a stock block's | **missed**: 61 markers in 89 of 442 windows (M2.S.6 12, M3.S.6 41, M4.S.2 8), beside the ECO's routes; LVS clean | r16, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 185 violations in the router's check (corner spacing 164, end-of-line 20, spacing 1), each between an ECO route and a held net | r16, sign-off |
 | Port buffers | every digital port has a buffer | **missed** at `axi_awaddr[3]`, whose net the ECO gave an OR4 | r16, sign-off |
 | Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r16, sign-off |
-| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | not judged yet: the run had not reached the goals when this was written. The ECO stage counts 137 cells added, none removed or moved, and 550 nets routed again | r16, sign-off |
+| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | met: 137 cells added, 0 removed, 0 moved, 526 nets rerouted (16 cells resized by the swaps) | r16, sign-off |
 | Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r16, `make reports` |
 | Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.9 ps at SS, 218.0 at FF, at a new `LANE_ENABLE` flop | r16, `make reports` |
 | Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.6 at FF; clk_cfg 37.2 ps at SS, 44.0 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r16, `make reports` |
@@ -235,8 +236,7 @@ rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases i
 (every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
 control mutants 90%), the ECO stage that routes only the changed nets and the nets over the new
 cells, and the ECO level's sign-off configuration with its frozen table and size goals. In run
-r16 the ECO level passes every sign-off check that had ended when this was written but drc,
-electrical and routing: the registers of the final
+r16 the ECO level passes 26 sign-off checks and fails routing, drc and electrical: the registers of the final
 netlist are proved equal to the patched RTL's synthesis, no cell of release 1.0 moved or was
 removed, setup and hold are met in both modes at every corner, and LVS, IR drop, crossings, the
 bench on both netlists, coverage and mutants pass. The project's reports pass on its database,
@@ -245,8 +245,9 @@ and so does the four-state simulation of the patched RTL.
 Open and known weaknesses:
 
 - release 1.1 is not signed off. Its DRC misses 61 markers in the deck's 89 windows (M2.S.6,
-  M3.S.6, M4.S.2) beside the ECO's routes, because the router keeps its spacing from the held
-  nets only as from supply wires, and `axi_awaddr[3]` carries an ECO gate on its port net. The
+  M3.S.6, M4.S.2) and the router's own check 185 violations (mostly corner spacing on M2 and M3)
+  beside the ECO's routes, because the router keeps its spacing from the held nets only as from
+  supply wires, and `axi_awaddr[3]` carries an ECO gate on its port net. The
   second is mended in the ECO stage, which has not run again. Release 1.1 is therefore not
   tagged (runs/r16_lane_enable_eco.rst);
 - one `make signoff` of both levels from a clean checkout was not run: r16 built the ECO level in
