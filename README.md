@@ -234,7 +234,7 @@ r14 from an empty build folder), with every target of the table above met.
 Closed for release 1.1: the `LANE_ENABLE` register in the specification and interface, review
 rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases in the config run
 (every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
-control mutants 90%), the ECO stage that routes only the changed nets and the nets over the new
+control mutants 85% to 90% from run to run, against 70%), the ECO stage that routes only the changed nets and the nets over the new
 cells, and the ECO level's sign-off configuration with its frozen table and size goals. In run
 r16 the ECO level passes 26 sign-off checks and fails routing, drc and electrical: the registers of the final
 netlist are proved equal to the patched RTL's synthesis, no cell of release 1.0 moved or was
