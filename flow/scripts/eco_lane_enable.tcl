@@ -8,10 +8,12 @@
 #
 # No cell of the start database moves. The new cells are placed beside their loads and legalized
 # alone, and only the changed nets are routed: while the detailed router runs, every other signal
-# net is handed to it as a special net with its own shapes, so that it is kept as it is.
+# net keeps its wire and has no route guides, so that the router keeps it as it is and checks its
+# own routes against it (eco_route.tcl).
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] cut_keepout.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set eco_flow $::env(ECO_FLOW)
 file mkdir $eco_flow/reports
 read_db $::env(ECO_START)
@@ -796,22 +798,9 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $eco_flow/reports/congestion_eco.rpt
 
-# Drop the access points that the release's route left in the database. With them, the router
-# crashed while writing its own back after the route of the held design (r16's third attempt, in
-# dbITerm::setAccessPoint). A design read from DEF has none, and routes so. Taking them from the
-# database instead (-no_pin_access) took the route past 43 GB within a fifth of its first
-# iteration (fourth attempt).
-foreach access_point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $access_point
-}
-
-# Hold every other signal net: it becomes a special net whose shapes are copies of its wire, which
-# the detailed router keeps out of and does not route. Its wire and its route guides are put aside
-# meanwhile and given back afterwards, because the router stops on a guide of a special net
-# (DRT-0218) and destroys the wires of special nets.
-# A net whose wire on M1 or M2 crosses a new cell is routed again instead, because the cell now
-# stands where the wire ran and the router cannot move it (14 M2 shorts stayed in r16's second
-# attempt, which held them).
+# A net whose wire on M1 or M2 crosses a new cell is routed again, because the cell now stands
+# where the wire ran and the router cannot move a kept wire (14 M2 shorts stayed in r16's second
+# attempt, which kept them). It keeps the guides of the release's route.
 set released {}
 set release_layers {M1 V1 M2}
 set release_margin [expr {round(0.05 * $dbu)}]
@@ -845,9 +834,6 @@ proc crosses_new_cell {x0 y0 x1 y1} {
   return 0
 }
 
-set held {}
-set held_shapes 0
-set held_guides [dict create]
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -855,10 +841,9 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  set shapes {}
   set crossing 0
   $path_itr begin [$net getWire]
-  while {[$path_itr getNextPath $path]} {
+  while {!$crossing && [$path_itr getNextPath $path]} {
     while {[$path_itr getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
@@ -867,15 +852,13 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         set layer_name [[[$via getBottomLayer] getUpperLayer] getName]
-        lappend shapes [list via $via {*}[$shape getViaXY]]
       } else {
         set layer_name [[$shape getTechLayer] getName]
-        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
-          [$shape yMax]]
       }
-      if {!$crossing && $layer_name in $release_layers && \
+      if {$layer_name in $release_layers && \
           [crosses_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
         set crossing 1
+        break
       }
     }
   }
@@ -883,61 +866,30 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     dict set touched [$net getName] 1
     lappend released [$net getName]
-    continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach entry $shapes {
-    if {[lindex $entry 0] eq "via"} {
-      lassign $entry kind via x y
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      lassign $entry kind layer x0 y0 x1 y1
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-    }
-    incr held_shapes
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set held_guides [$net getName] $guides
-  $net clearGuides
-  $net setSpecial
-  lappend held $net
-
-  # The router destroys the wires of special nets when it writes its result, so the wire is
-  # detached from its net meanwhile.
-  set held_wire([$net getName]) [$net getWire]
-  [$net getWire] detach
 }
-puts "lane enable: [llength $held] nets held with $held_shapes shapes, [llength $released] nets\
-  across new cells routed again"
+puts "lane enable: [llength $released] nets across new cells routed again"
 
+# Route the changed nets and keep every other wire (eco_route.tcl). Kept nets within 0.3 um of the
+# guides of a net to route, on its layer or the next, stay ordinary nets, and routed shapes must
+# stay 0.1 um from the others, twice the widest spacing or end-of-line reach of the technology's
+# rules. The router's memory then levels at 41.5 GB in its first iteration, on 4 threads as on 8
+# (r17). Eight iterations: r16's route of the same nets ended with none left after five.
+set new_cell_names [dict create]
+foreach inst $new_insts {
+  dict set new_cell_names [$inst getName] 1
+}
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-detailed_route -output_drc $eco_flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 4
-
-# give the held nets back, with their guides
-foreach net $held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    error "the router gave held net [$net getName] a wire"
-  }
-  $held_wire([$net getName]) attach $net
-  foreach entry [dict get $held_guides [$net getName]] {
-    lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
+set route_result [eco_route::route $block $touched $new_cell_names $eco_flow/reports/eco_drc 8 \
+  [expr {round(0.3 * $dbu)}] [expr {round(0.1 * $dbu)}]]
+foreach name [dict get $route_result changed] {
+  dict set touched $name 1
 }
+puts "lane enable: [dict size $touched] nets routed ([llength [dict get $route_result changed]]\
+  of them kept nets that the router changed), [dict get $route_result kept_markers] router\
+  markers between kept nets and start cells alone"
 
-# stop on an unrouted net or a routing violation
+# stop on an unrouted net or a routing violation at a routed net or new cell
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -948,29 +900,22 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $unrouted] || ![design_is_routed -verbose]} {
-  set held_names [dict create]
-  foreach net $held {
-    dict set held_names [$net getName] 1
-  }
-  set held_unrouted 0
-  foreach name $unrouted {
-    if {[dict exists $held_names $name]} {
-      incr held_unrouted
-    }
-  }
-  puts "lane enable: [llength $unrouted] nets without wire, $held_unrouted of them held:\
-    [lrange $unrouted 0 30]"
+  puts "lane enable: [llength $unrouted] nets without wire: [lrange $unrouted 0 30]"
   write_db $eco_flow/5_2_eco_unrouted.odb
   error "the lane enable ECO leaves unrouted nets"
 }
-set violations 0
-if {[file exists $eco_flow/reports/eco_drc.rpt]} {
-  set report [open $eco_flow/reports/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+set violations [dict get $route_result eco_markers]
+set exposed [dict get $route_result exposed]
+puts "lane enable: $violations routing violations at routed nets or new cells,\
+  [dict get $route_result off_zone] routed shapes off the zone, [llength $exposed] special nets\
+  beside them"
+if {[llength $exposed]} {
+  write_db $eco_flow/5_2_eco_violations.odb
+  error "the ECO's routing runs beside [llength $exposed] nets that the router did not check"
 }
-puts "lane enable: $violations routing violations"
 if {$violations} {
+  puts "lane enable: kept nets beside them: [dict get $route_result beside]"
+  write_db $eco_flow/5_2_eco_violations.odb
   error "the ECO's routing leaves $violations violations; see $eco_flow/reports/eco_drc.rpt"
 }
 check_antennas -report_file $eco_flow/reports/eco_antennas.rpt

@@ -1,0 +1,430 @@
+# Toulonet-PUD: route an ECO's changed nets on a routed database and keep every other wire
+#
+# The detailed router routes the nets that have route guides. A net without guides keeps its wire:
+#   - near the routes (its wire comes within the margin of a guide of a net to route, on that
+#     layer or the next one up or down), it stays an ordinary net, and the router checks its own
+#     routes against that wire by every rule of the technology; a clock net stays special;
+#   - elsewhere, it is handed to the router as a special net whose shapes are copies of its wire,
+#     with the wire detached meanwhile, because the router destroys the wires of special nets when
+#     it writes its result.
+# Run r16 held every net as a special net: the router keeps only the spacing of supply wires from
+# special wires, and 185 corner, end-of-line and spacing violations were left beside the ECO's
+# routes. Holding every net as an ordinary one took the router past 43 GB within a fifth of its
+# first iteration (r17, first attempt), as a full route of the design does.
+#
+# After the route, a shape of a routed net that lies beyond the margin less the check distance of
+# the guides (on that layer or the next one) must stand at least the check distance from any
+# special wire. A kept ordinary net whose shapes the router changed (it may mend a marker on one)
+# counts as routed.
+# Where the router's final check finds a marker between a routed net (or a new cell) and a kept
+# net, the stage stops and lists that net. A second detailed_route in the same session does not
+# start afresh: on a routed gcd of the platform, it wrote a wire again to a net that the first had
+# kept as an ordinary net and the second held as special. Such a net is routed by another run.
+#
+# Markers between kept nets and cells of the start database alone lie on wires and cells that the
+# start database already had, unchanged: each kept net's shapes are compared before and after the
+# route. They are listed in the log and left to the sign-off checks.
+
+namespace eval eco_route {
+  variable path_itr [odb::dbWirePathItr]
+  variable path [odb::dbWirePath]
+  variable path_shape [odb::dbWirePathShape]
+  variable bucket
+}
+
+# A net's shapes as a sorted list of levels and boxes, to compare before and after the route.
+proc eco_route::shape_list {shapes} {
+  set list {}
+  foreach shape $shapes {
+    lappend list [lrange $shape 0 4]
+  }
+  return [lsort $list]
+}
+
+# The shapes of a net's wire, each {levels x0 y0 x1 y1 kind object}: the routing levels that the
+# shape is on (two for a via), its box, and the via or layer to copy it with.
+proc eco_route::shapes {net} {
+  variable path_itr
+  variable path
+  variable path_shape
+  set shapes {}
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set levels [list [[$via getBottomLayer] getRoutingLevel] \
+          [[$via getTopLayer] getRoutingLevel]]
+        lassign [$shape getViaXY] x y
+        lappend shapes [list $levels [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          via $via $x $y]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend shapes [list [list [$layer getRoutingLevel]] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] box $layer]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A zone: boxes by routing level in buckets.
+proc eco_route::zone_add {zone_name level x0 y0 x1 y1} {
+  variable bucket
+  upvar $zone_name zone
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      dict lappend zone "$level $bx $by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+# Does a box on a level meet the zone?
+proc eco_route::zone_meets {zone level x0 y0 x1 y1} {
+  variable bucket
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $zone "$level $bx $by"]} {
+        continue
+      }
+      foreach box [dict get $zone "$level $bx $by"] {
+        lassign $box zx0 zy0 zx1 zy1
+        if {$x0 <= $zx1 && $zx0 <= $x1 && $y0 <= $zy1 && $zy0 <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Does the zone hold a point on a level?
+proc eco_route::zone_holds {zone level x y} {
+  variable bucket
+  set key "$level [expr {$x / $bucket}] [expr {$y / $bucket}]"
+  if {![dict exists $zone $key]} {
+    return 0
+  }
+  foreach box [dict get $zone $key] {
+    lassign $box zx0 zy0 zx1 zy1
+    if {$zx0 <= $x && $x <= $zx1 && $zy0 <= $y && $y <= $zy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Is a box on a level inside the zone? Its centre line is sampled every step.
+proc eco_route::zone_covers {zone level x0 y0 x1 y1 step} {
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set y [expr {($y0 + $y1) / 2}]
+    for {set x $x0} {1} {incr x $step} {
+      if {$x > $x1} {
+        set x $x1
+      }
+      if {![zone_holds $zone $level $x $y]} {
+        return 0
+      }
+      if {$x == $x1} {
+        return 1
+      }
+    }
+  }
+  set x [expr {($x0 + $x1) / 2}]
+  for {set y $y0} {1} {incr y $step} {
+    if {$y > $y1} {
+      set y $y1
+    }
+    if {![zone_holds $zone $level $x $y]} {
+      return 0
+    }
+    if {$y == $y1} {
+      return 1
+    }
+  }
+}
+
+# The router's markers, each a list {type nets insts layer}. A line of the report that is not
+# understood stops the stage.
+proc eco_route::read_markers {file_name} {
+  set markers {}
+  if {![file exists $file_name]} {
+    return $markers
+  }
+  set report [open $file_name]
+  set type ""
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> found]} {
+      set type [string trim $found]
+      set nets {}
+      set insts {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        } elseif {[string match inst:* $source]} {
+          lappend insts [string range $source 5 end]
+        } elseif {![string match obs:* $source] && ![string match iterm:* $source] && \
+                    ![string match bterm:* $source] && $source ne "PIN/OBS"} {
+          close $report
+          error "eco_route: source '$source' not understood in $file_name"
+        }
+      }
+    } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+      if {$type eq ""} {
+        close $report
+        error "eco_route: a marker without type in $file_name"
+      }
+      lappend markers [list $type $nets $insts $layer]
+      set type ""
+    } elseif {[string trim $line] ne ""} {
+      close $report
+      error "eco_route: line not understood in $file_name: $line"
+    }
+  }
+  close $report
+  return $markers
+}
+
+proc eco_route::restore_guides {net entries} {
+  foreach entry $entries {
+    lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] \
+      $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
+
+proc eco_route::save_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+# Route the nets named in to_route (a dict of names), with the new cells named in new_cells (a
+# dict), keeping all others. margin and check are in database units. The router's markers go to
+# report_prefix.rpt. Returns a dict: kept_markers, eco_markers (0 when done), off_zone, exposed
+# (special nets beside routed shapes off the zone; none when done), changed (kept nets that the
+# router changed), and beside, the nets of the markers at routed nets or new cells.
+proc eco_route::route {block to_route new_cells report_prefix end_iter margin check} {
+  variable bucket [expr {4 * $margin}]
+  set saved_guides [dict create]
+  set start_count [dict create]
+  set current $to_route
+  # the nets to route: guides on, wire off; the zone around their guides
+  set zone [dict create]
+  set inner [dict create]
+  foreach name [dict keys $current] {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0} {
+      error "eco_route: net $name is to be routed and has no route guides"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set level [[$guide getLayer] getRoutingLevel]
+      foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+        zone_add zone $near [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+      }
+      set reach [expr {$margin - $check}]
+      foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+        zone_add inner $near [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+      }
+    }
+  }
+
+  # every other net keeps its wire and loses its guides; far from the zone it is special
+  set near_count 0
+  set special {}
+  set special_wire [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $current $name]} {
+      continue
+    }
+    set shapes [shapes $net]
+    dict set start_count $name [shape_list $shapes]
+    dict set saved_guides $name [save_guides $net]
+    $net clearGuides
+    # A clock net stays special: as an ordinary net without guides, the router's check marks its
+    # own pins on M1 (a routed gcd of the platform), and cannot mend it.
+    set near 0
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      set shapes_near {}
+    } else {
+      set shapes_near $shapes
+    }
+    foreach shape $shapes_near {
+      lassign $shape levels x0 y0 x1 y1
+      foreach level $levels {
+        if {[zone_meets $zone $level $x0 $y0 $x1 $y1]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      incr near_count
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 5] eq "via"} {
+        lassign $shape levels x0 y0 x1 y1 kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape levels x0 y0 x1 y1 kind layer
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    $net setSpecial
+    lappend special $net
+    dict set special_wire $name [$net getWire]
+    [$net getWire] detach
+  }
+
+  # Access points left in the database crashed the router's write-back (r16, third attempt),
+  # and taking them as they are took the route past 43 GB (fourth attempt): pin access runs anew.
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+  puts "eco route: routes [dict size $current] nets; keeps $near_count ordinary\
+    nets near them and [llength $special] special nets"
+  set report ${report_prefix}.rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1 \
+    -drc_report_iter_step 4
+
+  # the special nets back as they were
+  foreach net $special {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "eco_route: the router gave kept net [$net getName] a wire"
+    }
+    [dict get $special_wire [$net getName]] attach $net
+  }
+
+  # Every routed shape within the margin less the check distance of the guides stands the check
+  # distance from any special wire. The router leaves the guides where it mends a marker, so each
+  # shape off that zone is looked at: a special wire within the check distance of it, on its
+  # layer or the next, is a neighbour whose rules the router did not check.
+  set off_zone 0
+  set outside [dict create]
+  foreach name [dict keys $current] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [shapes $net] {
+      lassign $shape levels x0 y0 x1 y1
+      foreach level $levels {
+        if {![zone_covers $inner $level $x0 $y0 $x1 $y1 [expr {$check / 2}]]} {
+          incr off_zone
+          foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+            zone_add outside $near [expr {$x0 - $check}] [expr {$y0 - $check}] \
+              [expr {$x1 + $check}] [expr {$y1 + $check}]
+          }
+          break
+        }
+      }
+    }
+  }
+  set exposed {}
+  if {$off_zone} {
+    foreach net $special {
+      foreach shape [shapes $net] {
+        lassign $shape levels x0 y0 x1 y1
+        set hit 0
+        foreach level $levels {
+          if {[zone_meets $outside $level $x0 $y0 $x1 $y1]} {
+            set hit 1
+          }
+        }
+        if {$hit} {
+          lappend exposed [$net getName]
+          puts "eco route: special wire beside a routed shape off the zone: [$net getName],\
+            levels $levels, ($x0 $y0) ($x1 $y1)"
+          break
+        }
+      }
+    }
+  }
+
+  # sort the markers
+  set eco_markers {}
+  set kept_markers {}
+  set next [dict create]
+  foreach marker [read_markers $report] {
+    lassign $marker type nets insts layer
+    set eco 0
+    foreach name $nets {
+      if {[dict exists $current $name]} {
+        set eco 1
+      }
+    }
+    foreach name $insts {
+      if {[dict exists $new_cells $name]} {
+        set eco 1
+      }
+    }
+    if {!$eco} {
+      lappend kept_markers $marker
+      continue
+    }
+    lappend eco_markers $marker
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $current $name] && ![$net isSpecial] && \
+          [$net getSigType] ni {POWER GROUND}} {
+        dict set next $name 1
+      }
+    }
+  }
+  puts "eco route: leaves [llength $eco_markers] markers at routed nets or new\
+    cells, [llength $kept_markers] between kept nets and start cells alone, $off_zone routed\
+    shapes off the zone, [llength $exposed] special nets beside them"
+  foreach marker $kept_markers {
+    puts "eco route: kept: $marker"
+  }
+  foreach marker $eco_markers {
+    puts "eco route: routed: $marker"
+  }
+
+  # guides back; every kept net has the shapes that it had
+  foreach name [dict keys $saved_guides] {
+    restore_guides [$block findNet $name] [dict get $saved_guides $name]
+  }
+  set changed {}
+  dict for {name count} $start_count {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [shape_list [shapes $net]] ne $count} {
+      lappend changed $name
+    }
+  }
+  puts "eco route: [dict size $start_count] kept nets checked: [llength $changed] changed by the\
+    router: $changed"
+  return [dict create kept_markers [llength $kept_markers] eco_markers [llength $eco_markers] \
+    off_zone $off_zone exposed $exposed changed $changed beside [dict keys $next]]
+}
