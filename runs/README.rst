@@ -191,6 +191,18 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 0 router in the stage; 61 deck markers in 89 of 442 windows
      - 118,012 (patched RTL)
      - 259.2 x 162.0
+   * - r17
+     - d4b7f11 (ECO route)
+     - the lane enable ECO's route again, with the held nets near the routes as ordinary nets:
+       six attempts (runs/r17_lane_enable_route.rst); the last stopped on 96 held
+       special nets beside routed shapes off the guides; no swaps, final database or sign-off
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - no router marker at a routed net or new cell (fifth and sixth attempts); sign-off not run
+     - 118,012 (patched RTL)
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten

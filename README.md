@@ -19,8 +19,12 @@ colours, and runs/layout.png is release 1.0's picture.
 ## Status
 
 Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed but **not
-signed off**: its sign-off run misses DRC, routing and one port buffer, and it is not tagged yet. Each
-release is one level in signoff/:
+signed off**: its last sign-off run (r16) misses DRC, routing and one port buffer, and it is not
+tagged yet. Run r17 routed the ECO again with the held nets beside its routes as ordinary nets,
+and with the port buffer fix: no router marker is left at the ECO's routes, but the stage stops on
+96 held nets that the route passes unchecked, and that database has not been through sign-off
+(see Closed and open).
+Each release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
@@ -39,7 +43,9 @@ eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts
 builds the patch's logic on release 1.0's routed database before fill, places its 137 cells in free
 sites beside their loads without moving any cell of the release, stitches the 16 new flops into
 chains 8, 10 and 11, and routes the changed nets and the nets that ran over the new cells while every
-other net is held as it is. The release's own threshold voltage swaps on the extracted wires
+other net is held as it is (flow/scripts/eco_route.tcl: the held nets near the routes stay
+ordinary nets, so that the router checks its routes against them, and the rest are handed to the
+router as special nets). The release's own threshold voltage swaps on the extracted wires
 follow (16 cells, for a release path that the rerouted nets slowed). Fill, the final database,
 GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
@@ -201,9 +207,11 @@ build r14 took about 8 h 30 min from an empty build folder: 4 h 41 min from synt
 routing, most of it in hold repair, global route repair and detailed routing, 104 min of timing
 ECO (79.5 of them in its incremental detailed route, at a peak of 46.0 GB), 41 min for the final
 database, GDS, reports, simulations and views, and 82 min for the sign-off command. On top of
-that, the lane enable ECO's synthesis takes 11 min, its stage 28 min at a peak of 25.2 GB, the
-threshold voltage swaps 12 min and fill, final database and GDS 5 min (r16). Run one `make` at a
-time in a build folder: two side by side race on the stage stamps.
+that, the lane enable ECO's synthesis takes 11 min, its stage 67 to 69 min at a peak of 44.3 to 44.6 GB (r17;
+r16's stage, which held every net as a special net, took 28 min at 25.2 GB), the threshold
+voltage swaps 12 min and fill, final database and GDS 5 min (r16). The ECO stage leaves about
+3 GB of a 47 GB machine free: nothing may run beside it. Run one `make` at a time in a build
+folder: two side by side race on the stage stamps.
 
 ## Layout of the repository
 
@@ -244,12 +252,22 @@ and so does the four-state simulation of the patched RTL.
 
 Open and known weaknesses:
 
-- release 1.1 is not signed off. Its DRC misses 61 markers in the deck's 89 windows (M2.S.6,
-  M3.S.6, M4.S.2) and the router's own check 185 violations (mostly corner spacing on M2 and M3)
-  beside the ECO's routes, because the router keeps its spacing from the held nets only as from
-  supply wires, and `axi_awaddr[3]` carries an ECO gate on its port net. The
-  second is mended in the ECO stage, which has not run again. Release 1.1 is therefore not
-  tagged (runs/r16_lane_enable_eco.rst);
+- release 1.1 is not signed off. In r16 its DRC missed 61 markers in the deck's 89 windows
+  (M2.S.6, M3.S.6, M4.S.2) and the router's own check 185 violations (mostly corner spacing on M2
+  and M3) beside the ECO's routes, because the router keeps its spacing from held special nets
+  only as from supply wires, and `axi_awaddr[3]` carried an ECO gate on its port net
+  (runs/r16_lane_enable_eco.rst). Run r17 routes again with the held nets near the routes as
+  ordinary nets and the port fix (runs/r17_lane_enable_route.rst): the router's check leaves no
+  marker at a routed net or new cell, but the route leaves its guides in places and passes 96
+  nets held as special there, whose rules it did not check, so the stage stopped. The threshold
+  voltage swaps, final database and sign-off of that database have not run, so release 1.1 is
+  not tagged;
+- the ECO stage's route now peaks at 44.6 GB of the machine's 47 GB (r17), against 25.2 GB when
+  every held net was special (r16): the ordinary held nets, not the thread count, set the
+  router's memory (41.5 GB on 4 threads as on 8). An allocator held to two arenas made pin
+  access 2.5 to 3 times slower and was stopped before the route, so whether the allocator keeps
+  the memory is still open. The 1,737 markers that the router leaves between held nets, at the
+  border between ordinary and special ones, cost five more iterations;
 - one `make signoff` of both levels from a clean checkout was not run: r16 built the ECO level in
   a copy of r14's build folder, whose release stages the stage stamps kept. Two of its outputs
   were written by hand there rather than by the stage (the rename of the routed database and the
@@ -269,12 +287,11 @@ Open and known weaknesses:
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
   before the gate survives: no port-visible test was found within the specification;
-- the ECO's route holds every other net, so the router reads 2.6 million held shapes, and walks
-  the whole die: 8 min of pin access and 15 min of routing for 550 nets, at a peak of 25.2 GB
-  (runs/r16_lane_enable_eco.rst). Release 1.0's timing ECO routes the whole design again and peaks
-  at 46 to 47 GB, the machine's memory, so nothing may run beside it. The router's own figures show
-  that its memory follows the windows that an iteration walks, not the nets that it routes;
-  which allocation keeps it was not found. Release 1.0's scripts are unchanged;
+- release 1.0's timing ECO routes the whole design again and peaks at 46 to 47 GB, the machine's
+  memory, so nothing may run beside it. The router's own figures show that its memory follows
+  the windows that an iteration walks and the ordinary nets in them, not the nets that it routes
+  (runs/r16_lane_enable_eco.rst, runs/r17_lane_enable_route.rst). Release 1.0's scripts are
+  unchanged;
 - the flow's repeatability is shown at 8 threads on this machine only (r14 against r11 to r13);
   the global route database is not byte-stable between runs, although its log, its congestion
   table and the routed database after it are, and the functional Liberty views' writer lists
