@@ -879,9 +879,21 @@ set new_cell_names [dict create]
 foreach inst $new_insts {
   dict set new_cell_names [$inst getName] 1
 }
+# Where r17's route of the same nets left their guides, it ran beside 96 special nets. The shapes
+# that it left off the zone (flow/eco_route_zone.txt), each grown by 0.5 um, count as guides for
+# the zone, so that the kept nets there stay ordinary nets and the router checks its routes
+# against them.
+set zone_grow [expr {round(0.5 * $dbu)}]
+set zone_extra {}
+foreach box [eco_route::read_boxes [file join [file dirname [info script]] .. eco_route_zone.txt]] {
+  lassign $box level x0 y0 x1 y1
+  lappend zone_extra [list $level [expr {$x0 - $zone_grow}] [expr {$y0 - $zone_grow}] \
+    [expr {$x1 + $zone_grow}] [expr {$y1 + $zone_grow}]]
+}
+puts "lane enable: [llength $zone_extra] boxes added to the route's zone"
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 set route_result [eco_route::route $block $touched $new_cell_names $eco_flow/reports/eco_drc 8 \
-  [expr {round(0.3 * $dbu)}] [expr {round(0.1 * $dbu)}]]
+  [expr {round(0.3 * $dbu)}] [expr {round(0.1 * $dbu)}] $zone_extra]
 foreach name [dict get $route_result changed] {
   dict set touched $name 1
 }

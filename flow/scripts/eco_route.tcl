@@ -12,9 +12,11 @@
 # routes. Holding every net as an ordinary one took the router past 43 GB within a fifth of its
 # first iteration (r17, first attempt), as a full route of the design does.
 #
+# Boxes where an earlier route of the same nets left their guides can be given; they count as
+# guides for the zone (r17: 424 routed shapes off the zone ran beside 96 special nets).
 # After the route, a shape of a routed net that lies beyond the margin less the check distance of
 # the guides (on that layer or the next one) must stand at least the check distance from any
-# special wire. A kept ordinary net whose shapes the router changed (it may mend a marker on one)
+# special wire; the shapes off that zone are listed for the next route. A kept ordinary net whose shapes the router changed (it may mend a marker on one)
 # counts as routed.
 # Where the router's final check finds a marker between a routed net (or a new cell) and a kept
 # net, the stage stops and lists that net. A second detailed_route in the same session does not
@@ -210,19 +212,86 @@ proc eco_route::save_guides {net} {
   return $guides
 }
 
+# Boxes {level x0 y0 x1 y1} from a file of lines "level x0 y0 x1 y1 [net]" in database units;
+# lines that start with # are notes. A line not understood stops the stage.
+proc eco_route::read_boxes {file_name} {
+  set boxes {}
+  set listing [open $file_name]
+  while {[gets $listing line] >= 0} {
+    if {[string match "#*" [string trim $line]]} {
+      continue
+    }
+    if {![regexp {^\s*(\d+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)( \S+)?\s*$} $line -> level x0 y0 x1 y1]} {
+      close $listing
+      error "eco_route: line not understood in $file_name: $line"
+    }
+    lappend boxes [list $level $x0 $y0 $x1 $y1]
+  }
+  close $listing
+  return $boxes
+}
+
+# The zone around a box on a routing level: the box grown by a distance, on that level and the
+# next one up or down.
+proc eco_route::zone_around {zone_name level x0 y0 x1 y1 distance} {
+  upvar $zone_name zone
+  foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+    zone_add zone $near [expr {$x0 - $distance}] [expr {$y0 - $distance}] \
+      [expr {$x1 + $distance}] [expr {$y1 + $distance}]
+  }
+}
+
+# The inner zone of a set of nets: their guides and the extra boxes grown by reach.
+proc eco_route::inner_zone {block names extra reach} {
+  set inner [dict create]
+  foreach name $names {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      zone_around inner [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] $reach
+    }
+  }
+  foreach box $extra {
+    zone_around inner {*}$box $reach
+  }
+  return $inner
+}
+
+# The shapes of the named nets that the inner zone does not cover, each {level x0 y0 x1 y1 net}.
+proc eco_route::off_zone_shapes {block names inner check} {
+  set off {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [shapes $net] {
+      lassign $shape levels x0 y0 x1 y1
+      foreach level $levels {
+        if {![zone_covers $inner $level $x0 $y0 $x1 $y1 [expr {$check / 2}]]} {
+          lappend off [list $level $x0 $y0 $x1 $y1 $name]
+          break
+        }
+      }
+    }
+  }
+  return $off
+}
+
 # Route the nets named in to_route (a dict of names), with the new cells named in new_cells (a
-# dict), keeping all others. margin and check are in database units. The router's markers go to
-# report_prefix.rpt. Returns a dict: kept_markers, eco_markers (0 when done), off_zone, exposed
-# (special nets beside routed shapes off the zone; none when done), changed (kept nets that the
-# router changed), and beside, the nets of the markers at routed nets or new cells.
-proc eco_route::route {block to_route new_cells report_prefix end_iter margin check} {
+# dict), keeping all others. margin and check are in database units. extra is a list of boxes
+# {level x0 y0 x1 y1} that count as guides for the zone: where an earlier route of the same nets
+# left its guides. The router's markers go to report_prefix.rpt, and the routed shapes off the
+# zone to report_prefix_off_zone.txt. Returns a dict: kept_markers, eco_markers (0 when done),
+# off_zone, exposed (special nets beside routed shapes off the zone; none when done), changed (kept
+# nets that the router changed), and beside, the nets of the markers at routed nets or new cells.
+proc eco_route::route {block to_route new_cells report_prefix end_iter margin check {extra {}}} {
   variable bucket [expr {4 * $margin}]
   set saved_guides [dict create]
   set start_count [dict create]
   set current $to_route
-  # the nets to route: guides on, wire off; the zone around their guides
+  # the nets to route: guides on, wire off; the zone around their guides and the extra boxes
   set zone [dict create]
-  set inner [dict create]
   foreach name [dict keys $current] {
     set net [$block findNet $name]
     if {[llength [$net getGuides]] == 0} {
@@ -233,18 +302,14 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
     }
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      set level [[$guide getLayer] getRoutingLevel]
-      foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
-        zone_add zone $near [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-      }
-      set reach [expr {$margin - $check}]
-      foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
-        zone_add inner $near [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
-      }
+      zone_around zone [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] $margin
     }
   }
+  foreach box $extra {
+    zone_around zone {*}$box $margin
+  }
+  set inner [inner_zone $block [dict keys $current] $extra [expr {$margin - $check}]]
 
   # every other net keeps its wire and loses its guides; far from the zone it is special
   set near_count 0
@@ -330,27 +395,16 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
   # distance from any special wire. The router leaves the guides where it mends a marker, so each
   # shape off that zone is looked at: a special wire within the check distance of it, on its
   # layer or the next, is a neighbour whose rules the router did not check.
-  set off_zone 0
+  set off_shapes [off_zone_shapes $block [dict keys $current] $inner $check]
+  set off_zone [llength $off_shapes]
   set outside [dict create]
-  foreach name [dict keys $current] {
-    set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach shape [shapes $net] {
-      lassign $shape levels x0 y0 x1 y1
-      foreach level $levels {
-        if {![zone_covers $inner $level $x0 $y0 $x1 $y1 [expr {$check / 2}]]} {
-          incr off_zone
-          foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
-            zone_add outside $near [expr {$x0 - $check}] [expr {$y0 - $check}] \
-              [expr {$x1 + $check}] [expr {$y1 + $check}]
-          }
-          break
-        }
-      }
-    }
+  set listing [open ${report_prefix}_off_zone.txt w]
+  puts $listing "# routed shapes off the zone: routing level, box in database units, net"
+  foreach shape $off_shapes {
+    puts $listing $shape
+    zone_around outside {*}[lrange $shape 0 4] $check
   }
+  close $listing
   set exposed {}
   if {$off_zone} {
     foreach net $special {
