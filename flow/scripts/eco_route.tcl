@@ -16,8 +16,10 @@
 # guides for the zone (r17: 424 routed shapes off the zone ran beside 96 special nets).
 # After the route, a shape of a routed net that lies beyond the margin less the check distance of
 # the guides (on that layer or the next one) must stand at least the check distance from any
-# special wire; the shapes off that zone are listed for the next route. A kept ordinary net whose shapes the router changed (it may mend a marker on one)
-# counts as routed.
+# special wire; the shapes off that zone are listed for the next route. A kept ordinary net routes
+# with a copy of its wire and gets its own wire back after the route, since the router adds
+# patches of metal to kept nets (r18); one whose path shapes the router changed keeps the
+# router's wire and counts as routed.
 # Where the router's final check finds a marker between a routed net (or a new cell) and a kept
 # net, the stage stops and lists that net. A second detailed_route in the same session does not
 # start afresh: on a routed gcd of the platform, it wrote a wire again to a net that the first had
@@ -313,6 +315,8 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
 
   # every other net keeps its wire and loses its guides; far from the zone it is special
   set near_count 0
+  set ordinary_wire [dict create]
+  set start_length [dict create]
   set special {}
   set special_wire [dict create]
   foreach net [$block getNets] {
@@ -325,6 +329,7 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
     }
     set shapes [shapes $net]
     dict set start_count $name [shape_list $shapes]
+    dict set start_length $name [[$net getWire] length]
     dict set saved_guides $name [save_guides $net]
     $net clearGuides
     # A clock net stays special: as an ordinary net without guides, the router's check marks its
@@ -348,7 +353,15 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
       }
     }
     if {$near} {
+      # The router writes the wire of every ordinary net again, and adds patches of metal to kept
+      # nets where it tries to mend markers between them (r18: 1,587 patches on 1,316 kept nets,
+      # which the path shapes do not show; in sign-off they made corner spacing markers and a
+      # short). The net routes with a copy of its wire and gets its own wire back afterwards.
       incr near_count
+      set original [$net getWire]
+      $original detach
+      [odb::dbWire_create $net] append $original
+      dict set ordinary_wire $name $original
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -390,6 +403,31 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
     }
     [dict get $special_wire [$net getName]] attach $net
   }
+
+  # the ordinary kept nets back as they were, but for a net whose path shapes the router changed,
+  # which keeps the router's wire and counts as routed
+  set patched 0
+  set rewired 0
+  dict for {name original} $ordinary_wire {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "eco_route: the router took the wire of kept net $name"
+    }
+    if {[shape_list [shapes $net]] ne [dict get $start_count $name]} {
+      incr rewired
+      odb::dbWire_destroy $original
+      continue
+    }
+    if {[$wire length] != [$original length]} {
+      incr patched
+    }
+    odb::dbWire_destroy $wire
+    $original attach $net
+  }
+  puts "eco route: [expr {[dict size $ordinary_wire] - $rewired}] ordinary kept nets given back\
+    their own wires ($patched of them had patches or other entries from the router); $rewired\
+    keep the router's wire"
 
   # Every routed shape within the margin less the check distance of the guides stands the check
   # distance from any special wire. The router leaves the guides where it mends a marker, so each
@@ -466,14 +504,16 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
     puts "eco route: routed: $marker"
   }
 
-  # guides back; every kept net has the shapes that it had
+  # guides back; every kept net has the shapes and the number of wire entries that it had (a
+  # patch of the router adds entries but no path shape)
   foreach name [dict keys $saved_guides] {
     restore_guides [$block findNet $name] [dict get $saved_guides $name]
   }
   set changed {}
   dict for {name count} $start_count {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL" || [shape_list [shapes $net]] ne $count} {
+    if {[$net getWire] eq "NULL" || [shape_list [shapes $net]] ne $count || \
+        [[$net getWire] length] != [dict get $start_length $name]} {
       lappend changed $name
     }
   }
