@@ -600,17 +600,19 @@ cell_classes: $(REPORT_COMMON) scripts/cell_classes.tcl
 	REPORT_ODB=$(REPORT_ODB) STAGE_DIR=$(FLOW_DIR) openroad -no_init -exit -threads 1 \
 	  scripts/cell_classes.tcl 2>&1 | tee $(REPORTS)/cell_classes.log
 
-# sign-off of the ECO level: its final database, GDS, project reports, the scan shift simulation
-# through every chain of its netlist, the four-state simulation of the patched RTL, its views, and
-# the sign-off command
+# sign-off of the ECO level: its final database, GDS, project reports, the comparison of every
+# kept net's routing with the release's DEF, the scan shift simulation through every chain of its
+# netlist, the four-state simulation of the patched RTL, its views, and the sign-off command
 # The project's checks run beside the sign-off command, with their log printed when both end.
 # The scan shift simulation is called directly: in the ECO's flow folder the chain list's own
 # rule would place and stitch the ECO's netlist from its floorplan again.
 ECO_CHECKS_LOG := $(ECO_DIR)/project_checks.log
-signoff_toulonet_pud_lane_enable: $(ECO_ODB) $(ECO_SYNTH)
+signoff_toulonet_pud_lane_enable: $(ECO_ODB) $(ECO_SYNTH) $(FLOW_DIR)/final.def
 	$(ECO_MAKE) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
 	status=0; \
 	{ checks=0; \
+	  python3 scripts/def_net_diff.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def \
+	    --routed $(ECO_FLOW)/reports/eco_nets.txt || checks=1; \
 	  $(ECO_MAKE) -k final reports || checks=1; \
 	  python3 scripts/scan_shift_sim.py --netlist $(ECO_FLOW)/final.v \
 	    --chains $(ECO_FLOW)/reports/scan_chains.txt --simulator $(SCAN_SIMULATOR) \

@@ -203,6 +203,19 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - no router marker at a routed net or new cell (fifth and sixth attempts); sign-off not run
      - 118,012 (patched RTL)
      - 259.2 x 162.0
+   * - r18
+     - 03d3ecb (ECO route zone)
+     - the lane enable ECO routed with r17's detours in its zone: no router marker at the ECO's
+       nets and no routed shape off the zone; swaps, final database and sign-off: SIGNOFF FAIL, 24
+       passed; routing, lvs, electrical (a pending row to remove) and goals failed, drc open, at
+       1,587 router patches on kept nets (runs/r18_lane_enable_signoff.rst)
+     - +10.1 (sign-off, SS)
+     - 0
+     - met in both modes, +2.7 at FF (sign-off)
+     - 0
+     - 464 router violations in sign-off; 87 deck markers in 89 of 442 windows
+     - 118,002 (sign-off's count, patched RTL)
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten

@@ -10,7 +10,7 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Routed layout of release 1.1](runs/layout_lane_enable.png)
 
-The picture is release 1.1's routed database before fill (run r16), cells coloured by unit: lane
+The picture is release 1.1's routed database before fill (run r18), cells coloured by unit: lane
 buffers along the north edge, lane receivers in their slots below them, the candidate builders,
 sort, clusterers and matcher in the middle, and the two cluster stores in the east column. The
 lane enable ECO's cells are drawn in black, grown so that each shows. runs/README.rst gives the
@@ -19,21 +19,21 @@ colours, and runs/layout.png is release 1.0's picture.
 ## Status
 
 Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed but **not
-signed off**: its last sign-off run (r16) misses DRC, routing and one port buffer, and it is not
-tagged yet. Run r17 routed the ECO again with the held nets beside its routes as ordinary nets,
-and with the port buffer fix: no router marker is left at the ECO's routes, but the stage stops on
-96 held nets that the route passes unchecked, and that database has not been through sign-off
-(see Closed and open).
+signed off**, and it is not tagged yet. Its last finished sign-off run (r18) passes 24 checks,
+among them equivalence, timing at every corner and the port buffer that r16 missed, and fails
+DRC, routing, LVS (one short) and the rerouted-net goal, because the detailed router added metal
+patches to 1,316 nets that the ECO did not route. Run r19 routes the ECO again with every kept
+net given its own wire back after the route (see Closed and open).
 Each release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars | r13, r14 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 26 passed: routing, drc and electrical failed | r16 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 24 passed: routing, lvs, electrical (a pending row to remove) and goals failed, drc open | r18 |
 
 Release 1.0's level was not run again for release 1.1: its databases are r14's, byte for byte,
 and only its Liberty views were written again (run r15), which the sign-off command does not
-read. signoff/pending holds the three misses of the ECO level, with their figures and causes, and
+read. signoff/pending holds the misses of the ECO level, with their figures and causes, and
 one row of the project's own view check (see Closed and open).
 
 **Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") as a functional
@@ -44,10 +44,12 @@ builds the patch's logic on release 1.0's routed database before fill, places it
 sites beside their loads without moving any cell of the release, stitches the 16 new flops into
 chains 8, 10 and 11, and routes the changed nets and the nets that ran over the new cells while every
 other net is held as it is (flow/scripts/eco_route.tcl: the held nets near the routes stay
-ordinary nets, so that the router checks its routes against them, and the rest are handed to the
-router as special nets). The release's own threshold voltage swaps on the extracted wires
-follow (16 cells, for a release path that the rerouted nets slowed). Fill, the final database,
-GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst). The ECO level has its own sign-off
+ordinary nets, so that the router checks its routes against them, and get their own wires back
+after the route; the rest are handed to the router as special nets). The release's own threshold
+voltage swaps on the extracted wires follow (17 cells in r18, for release paths that the rerouted
+nets slowed). Fill, the final database,
+GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst,
+runs/r17_lane_enable_route.rst, runs/r18_lane_enable_signoff.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
 goals on the ECO's size.
 
@@ -63,21 +65,24 @@ clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps thresho
 
 ### Release 1.1 (level `toulonet_pud_lane_enable`)
 
-Figures of release 1.1's final database come from run r16's sign-off (runs/signoff.csv) and the
-project's reports on that database, and bench figures from the ECO level's function checks.
+Sign-off figures of release 1.1's final database come from run r18's sign-off (runs/signoff.csv),
+the rows marked r16 from the project's reports on r16's database (r18's reports, in its run record,
+differ by 0.4 ps or less where they were read), and bench figures from the ECO level's function
+checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +8.8 ps at SS (before the threshold voltage swaps: -1.0 ps) | r16, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r16, sign-off |
-| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV); macro power is the specification's estimate | r16, sign-off |
-| DRC | no class beyond a stock block's | **missed**: 61 markers in 89 of 442 windows (M2.S.6 12, M3.S.6 41, M4.S.2 8), beside the ECO's routes; LVS clean | r16, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 185 violations in the router's check (corner spacing 164, end-of-line 20, spacing 1), each between an ECO route and a held net | r16, sign-off |
-| Port buffers | every digital port has a buffer | **missed** at `axi_awaddr[3]`, whose net the ECO gave an OR4 | r16, sign-off |
-| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r16, sign-off |
-| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | met: 137 cells added, 0 removed, 0 moved, 526 nets rerouted (16 cells resized by the swaps) | r16, sign-off |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS (before the threshold voltage swaps: +5.7 ps) | r18, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r18, sign-off |
+| Static IR drop | 3% per rail | worst rail 1.21% (8.45 mV); macro power is the specification's estimate | r18, sign-off |
+| DRC | no class beyond a stock block's | **missed**: 87 markers in 89 of 442 windows (M2.S.6 1, M3.S.6 82, M4.S.2 4), at router patches on kept nets and beside the ECO's routes (r16: 61) | r18, sign-off |
+| LVS | every pin on its net | **missed**: one short on M4, `net4849` to `net4897`, at a router patch on a kept net (r16: clean) | r18, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 464 violations in the router's check (corner spacing 349, end-of-line 108, spacing 6, the short) (r16: 185) | r18, sign-off |
+| Port buffers | every digital port has a buffer | met (r16 missed `axi_awaddr[3]`) | r18, sign-off |
+| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r18, sign-off |
+| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | 137 cells added, 0 removed, 0 moved (17 cells resized by the swaps); **missed**: 1,860 nets rerouted, the 561 that the ECO routed and kept nets with router patches (r16: 526) | r18, sign-off |
 | Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r16, `make reports` |
 | Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.9 ps at SS, 218.0 at FF, at a new `LANE_ENABLE` flop | r16, `make reports` |
 | Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.6 at FF; clk_cfg 37.2 ps at SS, 44.0 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r16, `make reports` |
@@ -207,7 +212,7 @@ build r14 took about 8 h 30 min from an empty build folder: 4 h 41 min from synt
 routing, most of it in hold repair, global route repair and detailed routing, 104 min of timing
 ECO (79.5 of them in its incremental detailed route, at a peak of 46.0 GB), 41 min for the final
 database, GDS, reports, simulations and views, and 82 min for the sign-off command. On top of
-that, the lane enable ECO's synthesis takes 11 min, its stage 67 to 69 min at a peak of 44.3 to 44.6 GB (r17;
+that, the lane enable ECO's synthesis takes 11 min, its stage 67 to 69 min at a peak of 44.3 to 44.7 GB (r17, r18;
 r16's stage, which held every net as a special net, took 28 min at 25.2 GB), the threshold
 voltage swaps 12 min and fill, final database and GDS 5 min (r16). The ECO stage leaves about
 3 GB of a 47 GB machine free: nothing may run beside it. Run one `make` at a time in a build
@@ -252,26 +257,35 @@ and so does the four-state simulation of the patched RTL.
 
 Open and known weaknesses:
 
-- release 1.1 is not signed off. In r16 its DRC missed 61 markers in the deck's 89 windows
-  (M2.S.6, M3.S.6, M4.S.2) and the router's own check 185 violations (mostly corner spacing on M2
-  and M3) beside the ECO's routes, because the router keeps its spacing from held special nets
-  only as from supply wires, and `axi_awaddr[3]` carried an ECO gate on its port net
-  (runs/r16_lane_enable_eco.rst). Run r17 routes again with the held nets near the routes as
-  ordinary nets and the port fix (runs/r17_lane_enable_route.rst): the router's check leaves no
-  marker at a routed net or new cell, but the route leaves its guides in places and passes 96
-  nets held as special there, whose rules it did not check, so the stage stopped. The threshold
-  voltage swaps, final database and sign-off of that database have not run, so release 1.1 is
-  not tagged;
-- the ECO stage's route now peaks at 44.6 GB of the machine's 47 GB (r17), against 25.2 GB when
+- release 1.1 is not signed off and not tagged. Three routes of the ECO have been through or
+  toward sign-off: r16 held every other net as a special net, and DRC (61 markers) and the
+  router's check (185) failed beside the ECO's routes; r17 kept the held nets near the routes as
+  ordinary nets and stopped on 96 special nets beside routes that left their guides; r18 took
+  those detours into the zone and routed with no marker at the ECO's nets, but the router added
+  1,587 metal patches to 1,316 kept nets, which its shape comparison did not see, and sign-off
+  failed DRC (87), routing (464), LVS (one short at a patch) and the rerouted-net goal (1,860)
+  (runs/r18_lane_enable_signoff.rst). Run r19 gives every kept ordinary net its own wire back
+  after the route, and the ECO level's checks now compare every kept net's routing with the
+  release's DEF (scripts/def_net_diff.py, which fails on r18's DEF with those 1,316 nets);
+- the stage stamps hash a stage's inputs, not its outputs: r16's stray `scan_shift` rule
+  synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
+  noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
+  was rebuilt by removing its stamp; no rule guards the outputs themselves;
+- the ECO stage's route now peaks at 44.7 GB of the machine's 47 GB (r18), against 25.2 GB when
   every held net was special (r16): the ordinary held nets, not the thread count, set the
   router's memory (41.5 GB on 4 threads as on 8). An allocator held to two arenas made pin
   access 2.5 to 3 times slower and was stopped before the route, so whether the allocator keeps
-  the memory is still open. The 1,737 markers that the router leaves between held nets, at the
-  border between ordinary and special ones, cost five more iterations;
-- one `make signoff` of both levels from a clean checkout was not run: r16 built the ECO level in
-  a copy of r14's build folder, whose release stages the stage stamps kept. Two of its outputs
-  were written by hand there rather than by the stage (the rename of the routed database and the
-  chain list, runs/r16_lane_enable_eco.rst);
+  the memory is still open. The 1,730 markers that the router leaves between held nets, at the
+  border between ordinary and special ones, cost five more iterations (r18), and it was at these
+  that it patched the kept nets;
+- one `make signoff` of both levels from a clean checkout has not been completed: r16 to r18
+  built the ECO level in a copy of r14's build folder, whose release stages the stage stamps
+  kept, and two of r16's outputs there were written outside the stage (the rename of the routed
+  database and the chain list, runs/r16_lane_enable_eco.rst). A clean clone of commit 03d3ecb,
+  with its own empty build folder and an empty HOME, ran `make signoff` from synthesis and was
+  stopped at 04:18 UTC to run again up to the global route, which it reached at 05:40 UTC; it was
+  held there, since its detailed route (42 GB) and the ECO's route (44.7 GB) cannot run side by
+  side. It is to resume from its stage stamps (runs/r18_lane_enable_signoff.rst);
 - signoff/pending holds one row of the project's own: `make view_check` fails on hold at the
   `clk_cfg` outputs, which the functional views overstate by up to 126.5 ps at SS, because
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
