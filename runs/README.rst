@@ -216,6 +216,18 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 464 router violations in sign-off; 87 deck markers in 89 of 442 windows
      - 118,002 (sign-off's count, patched RTL)
      - 259.2 x 162.0
+   * - r19
+     - 1a314f0 (kept wires given back)
+     - the lane enable ECO routed as r18, with every kept ordinary net given its own wire back
+       after the route (1,316 had router patches); swaps; sign-off not recorded yet
+       (runs/r19_lane_enable_kept_wires.rst)
+     - +10.1 (swaps' session, SS)
+     - 0
+     - +2.7 at FF (hold check's session)
+     - 0
+     - no router marker at a routed net or new cell; sign-off not recorded
+     - 118,002 (patched RTL)
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten

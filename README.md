@@ -22,8 +22,9 @@ Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed
 signed off**, and it is not tagged yet. Its last finished sign-off run (r18) passes 24 checks,
 among them equivalence, timing at every corner and the port buffer that r16 missed, and fails
 DRC, routing, LVS (one short) and the rerouted-net goal, because the detailed router added metal
-patches to 1,316 nets that the ECO did not route. Run r19 routes the ECO again with every kept
-net given its own wire back after the route (see Closed and open).
+patches to 1,316 nets that the ECO did not route. Run r19 routed the ECO again with every kept
+net given its own wire back after the route (1,316 of them had come back from the router with
+patches); its sign-off had not finished when this was written (see Closed and open).
 Each release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
@@ -265,8 +266,9 @@ Open and known weaknesses:
   1,587 metal patches to 1,316 kept nets, which its shape comparison did not see, and sign-off
   failed DRC (87), routing (464), LVS (one short at a patch) and the rerouted-net goal (1,860)
   (runs/r18_lane_enable_signoff.rst). Run r19 gives every kept ordinary net its own wire back
-  after the route, and the ECO level's checks now compare every kept net's routing with the
-  release's DEF (scripts/def_net_diff.py, which fails on r18's DEF with those 1,316 nets);
+  after the route (runs/r19_lane_enable_kept_wires.rst), and the ECO level's checks now compare
+  every kept net's routing with the release's DEF (scripts/def_net_diff.py, which fails on r18's
+  DEF with those 1,316 nets). r19's stage ran clean; its sign-off is not recorded here;
 - the stage stamps hash a stage's inputs, not its outputs: r16's stray `scan_shift` rule
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
