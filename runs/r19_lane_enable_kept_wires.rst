@@ -37,4 +37,5 @@ and the hold check keeps hold at +2.7 ps at FF with no swap.
 Sign-off
 --------
 
-SIGNOFF_R19_PLACEHOLDER
+``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` started at 07:40 UTC on this
+database; its verdict is not recorded here yet.
