@@ -3,7 +3,7 @@
 # The detailed router routes the nets that have route guides. A net without guides keeps its wire:
 #   - near the routes (its wire comes within the margin of a guide of a net to route, on that
 #     layer or the next one up or down), it stays an ordinary net, and the router checks its own
-#     routes against that wire by every rule of the technology; a clock net stays special;
+#     routes against that wire by every rule of the technology;
 #   - elsewhere, it is handed to the router as a special net whose shapes are copies of its wire,
 #     with the wire detached meanwhile, because the router destroys the wires of special nets when
 #     it writes its result.
@@ -332,15 +332,13 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
     dict set start_length $name [[$net getWire] length]
     dict set saved_guides $name [save_guides $net]
     $net clearGuides
-    # A clock net stays special: as an ordinary net without guides, the router's check marks its
-    # own pins on M1 (a routed gcd of the platform), and cannot mend it.
+    # A clock net near the routes is an ordinary net too. Held as special, it was checked only as
+    # a supply wire: r19's sign-off found two M3 corner spacing markers between a routed via and
+    # a clock net's via. As an ordinary net without guides, the router's check marks its own pins
+    # on M1 (a routed gcd of the platform), which it cannot mend: those markers are between kept
+    # nets and start cells, and its patches go with the copy of the wire.
     set near 0
-    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-      set shapes_near {}
-    } else {
-      set shapes_near $shapes
-    }
-    foreach shape $shapes_near {
+    foreach shape $shapes {
       lassign $shape levels x0 y0 x1 y1
       foreach level $levels {
         if {[zone_meets $zone $level $x0 $y0 $x1 $y1]} {
