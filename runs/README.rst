@@ -219,13 +219,14 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
    * - r19
      - 1a314f0 (kept wires given back)
      - the lane enable ECO routed as r18, with every kept ordinary net given its own wire back
-       after the route (1,316 had router patches); swaps; sign-off not recorded yet
+       after the route (1,316 had router patches); swaps; sign-off: SIGNOFF FAIL, 25 passed,
+       routing and drc missed, lvs and goals failed only on r18's pending rows
        (runs/r19_lane_enable_kept_wires.rst)
-     - +10.1 (swaps' session, SS)
+     - +10.1 (sign-off, SS)
      - 0
-     - +2.7 at FF (hold check's session)
+     - met in both modes, +2.7 at FF (sign-off)
      - 0
-     - no router marker at a routed net or new cell; sign-off not recorded
+     - 9 router violations in sign-off (7 with clock nets); 2 deck markers in 89 of 442 windows
      - 118,002 (patched RTL)
      - 259.2 x 162.0
 

@@ -37,5 +37,58 @@ and the hold check keeps hold at +2.7 ps at FF with no swap.
 Sign-off
 --------
 
-``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` started at 07:40 UTC on this
-database; its verdict is not recorded here yet.
+``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` (07:40 to 09:16 UTC, on 11 of the
+15 cores; a local run of the continuous integration took the other 4). Verdict: ``SIGNOFF FAIL
+toulonet_pud_lane_enable (not signed off): 25 passed; failed: routing, lvs, goals; open: drc``.
+lvs and goals fail only on their pending rows, which now have nothing under them:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 520 s
+    FAIL  lvs          7 of 8 items passed, 1411 s
+            fail pending/shorts: nothing fails under the pending row toulonet_pud_lane_enable:lvs:shorts: remove the row
+            fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (79.19, 98.52) in toulonet_pud, (74.84, 91.47) in toulonet_pud [open]
+    PASS  electrical   13 of 13 items passed, 2349 s
+    PASS  slack        36 of 36 items passed, 2356 s
+    FAIL  routing      4 of 8 items passed, 5424 s
+            fail pending/shorts: nothing fails under the pending row toulonet_pud_lane_enable:routing:shorts: remove the row
+            fail rules/Corner_Spacing/M2: 1 ... _111093_ and _111212_ at 67.828 135.639 um [open]
+            fail rules/Corner_Spacing/M3: 5 ... _019029_ and clknet_leaf_315_core_clock at 128.619 18.030 um, ... [open]
+            fail rules/Lef58EolKeepOut/M4: 3 ... _110264_ and clknet_6_22__leaf_core_clock at 53.282 124.656 um, ... [open]
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail pending/nets_rerouted: nothing fails under the pending row toulonet_pud_lane_enable:goals:nets_rerouted: remove the row
+
+The ECO level's project checks start with the new comparison of the kept nets' routing:
+
+::
+
+    def_net_diff: 135870 nets in the release, 136007 in the ECO, 561 routed by the ECO, 135446 kept
+    def_net_diff: 0 kept nets differ; patches gained by layer: {}; 0 release nets missing
+
+Against r18: no short, LVS clean; DRC 2 markers in the deck's 89 windows (r18: 87, r16: 61); the
+router's check 9 violations (r18: 464, r16: 185); 544 nets rerouted (at most 600; r18: 1,860).
+Setup +10.1 ps at SS and hold +2.7 ps at FF, IR drop 1.21% (8.45 mV), 90.34 mW, 137 cells added,
+0 removed, 0 moved, 17 resized. ``--record`` wrote these figures to runs/signoff.csv.
+
+The 9 violations, read from the routing check's list:
+
+- 7 lie between a net that the ECO routed and a clock net: 4 M3 corner spacing markers with
+  ``clknet_leaf_315_core_clock``, ``clknet_leaf_91_core_clock``, ``clknet_3_2__leaf_cfg_clock``
+  and ``clock_balance_510_net4039``, and 3 end-of-line keep-out markers at one place with
+  ``clknet_6_22__leaf_core_clock``. Clock
+  nets were always held as special nets, which the router checks only as supply wires. The two DRC
+  markers are two of them: at (74.84, 91.47) um the M3 enclosure of a via of ``net1181`` (routed)
+  comes within 2 nm, corner to corner, of a via of ``clock_balance_510_net4039``, and at
+  (79.19, 98.52) um ``_057943_`` (routed) does the same with ``clknet_leaf_91_core_clock``;
+- 1 lies between ``scan_enable_chain9_leaf_2_net``, one of the three kept nets that the router
+  changed, and ``g_lane[2].u_buffer.read_data[40]``: the zone of the stage's checks covers the
+  guides of the nets to route, not the shapes that the router changed on a kept net, so that place
+  was not looked at;
+- 1 lies between ``_111093_`` (routed) and ``_111212_`` (kept) on M2; whether ``_111212_`` was held
+  as a special net there or lost a patch of the router's when it got its own wire back was not
+  read.
+
+Next, prepared and not run on the design: clock nets near the routes are held as ordinary nets too
+(flow/scripts/eco_route.tcl at commit 5319022; on the platform's gcd its route and checks pass
+with the clock net ordinary). The changed kept nets' new shapes are not yet in the zone of the
+stage's checks.

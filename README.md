@@ -19,18 +19,16 @@ colours, and runs/layout.png is release 1.0's picture.
 ## Status
 
 Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed but **not
-signed off**, and it is not tagged yet. Its last finished sign-off run (r18) passes 24 checks,
-among them equivalence, timing at every corner and the port buffer that r16 missed, and fails
-DRC, routing, LVS (one short) and the rerouted-net goal, because the detailed router added metal
-patches to 1,316 nets that the ECO did not route. Run r19 routed the ECO again with every kept
-net given its own wire back after the route (1,316 of them had come back from the router with
-patches); its sign-off had not finished when this was written (see Closed and open).
+signed off**, and it is not tagged yet. Its last sign-off run (r19) passes 25 checks, among
+them equivalence, LVS, timing at every corner, the port buffers and the ECO's size goals, and
+misses DRC by 2 markers and the router's check by 9 violations, 7 of them between the ECO's
+routes and clock nets that the route held as special nets (see Closed and open).
 Each release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars | r13, r14 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 24 passed: routing, lvs, electrical (a pending row to remove) and goals failed, drc open | r18 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 25 passed: routing and drc missed (9 and 2); lvs and goals failed only on pending rows left from r18 | r19 |
 
 Release 1.0's level was not run again for release 1.1: its databases are r14's, byte for byte,
 and only its Liberty views were written again (run r15), which the sign-off command does not
@@ -66,24 +64,25 @@ clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps thresho
 
 ### Release 1.1 (level `toulonet_pud_lane_enable`)
 
-Sign-off figures of release 1.1's final database come from run r18's sign-off (runs/signoff.csv),
-the rows marked r16 from the project's reports on r16's database (r18's reports, in its run record,
-differ by 0.4 ps or less where they were read), and bench figures from the ECO level's function
-checks.
+Sign-off figures of release 1.1's final database come from run r19's sign-off (runs/signoff.csv),
+the rows marked r16 from the project's reports on r16's database (r18's reports differ by 0.4 ps
+or less where they were read; r19's were not read into this table), and bench figures from the
+ECO level's function checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS (before the threshold voltage swaps: +5.7 ps) | r18, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r18, sign-off |
-| Static IR drop | 3% per rail | worst rail 1.21% (8.45 mV); macro power is the specification's estimate | r18, sign-off |
-| DRC | no class beyond a stock block's | **missed**: 87 markers in 89 of 442 windows (M2.S.6 1, M3.S.6 82, M4.S.2 4), at router patches on kept nets and beside the ECO's routes (r16: 61) | r18, sign-off |
-| LVS | every pin on its net | **missed**: one short on M4, `net4849` to `net4897`, at a router patch on a kept net (r16: clean) | r18, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 464 violations in the router's check (corner spacing 349, end-of-line 108, spacing 6, the short) (r16: 185) | r18, sign-off |
-| Port buffers | every digital port has a buffer | met (r16 missed `axi_awaddr[3]`) | r18, sign-off |
-| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r18, sign-off |
-| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | 137 cells added, 0 removed, 0 moved (17 cells resized by the swaps); **missed**: 1,860 nets rerouted, the 561 that the ECO routed and kept nets with router patches (r16: 526) | r18, sign-off |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS (before the threshold voltage swaps: +5.7 ps) | r19, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r19, sign-off |
+| Static IR drop | 3% per rail | worst rail 1.21% (8.45 mV); macro power is the specification's estimate | r19, sign-off |
+| DRC | no class beyond a stock block's | **missed**: 2 markers in 89 of 442 windows (M3.S.6), each between an ECO via and a clock net's via (r18: 87, r16: 61) | r19, sign-off |
+| LVS | every pin on its net | met (r18: one short at a router patch on a kept net) | r19, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 9 violations in the router's check, 7 of them with clock nets (r18: 464, r16: 185) | r19, sign-off |
+| Port buffers | every digital port has a buffer | met (r16 missed `axi_awaddr[3]`) | r19, sign-off |
+| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r19, sign-off |
+| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 135,446 kept nets differ from the release's DEF (`scripts/def_net_diff.py`; r18: 1,316) | r19, project check |
+| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | met: 137 cells added, 0 removed, 0 moved, 544 nets rerouted (17 cells resized by the swaps; r18: 1,860 rerouted) | r19, sign-off |
 | Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r16, `make reports` |
 | Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.9 ps at SS, 218.0 at FF, at a new `LANE_ENABLE` flop | r16, `make reports` |
 | Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.6 at FF; clk_cfg 37.2 ps at SS, 44.0 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r16, `make reports` |
@@ -268,7 +267,13 @@ Open and known weaknesses:
   (runs/r18_lane_enable_signoff.rst). Run r19 gives every kept ordinary net its own wire back
   after the route (runs/r19_lane_enable_kept_wires.rst), and the ECO level's checks now compare
   every kept net's routing with the release's DEF (scripts/def_net_diff.py, which fails on r18's
-  DEF with those 1,316 nets). r19's stage ran clean; its sign-off is not recorded here;
+  DEF with those 1,316 nets). r19's sign-off (runs/r19_lane_enable_kept_wires.rst): LVS clean,
+  544 nets rerouted, DRC 2 markers and the router's check 9 violations, 7 of them between ECO
+  routes and clock nets that the route held as special nets. flow/scripts/eco_route.tcl now holds
+  clock nets near the routes as ordinary nets (commit 5319022), which has run only on the
+  platform's gcd: the repository's ECO stage is therefore one step past r19's database. Two
+  violations are not explained by it: one beside a kept net that the router changed, whose new
+  shapes the stage's zone does not cover, and one M2 corner not yet traced;
 - the stage stamps hash a stage's inputs, not its outputs: r16's stray `scan_shift` rule
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
