@@ -84,11 +84,15 @@ The 9 violations, read from the routing check's list:
   changed, and ``g_lane[2].u_buffer.read_data[40]``: the zone of the stage's checks covers the
   guides of the nets to route, not the shapes that the router changed on a kept net, so that place
   was not looked at;
-- 1 lies between ``_111093_`` (routed) and ``_111212_`` (kept) on M2; whether ``_111212_`` was held
-  as a special net there or lost a patch of the router's when it got its own wire back was not
-  read.
+- 1 lies between ``_111093_`` (routed) and ``_111212_`` (kept) on M2 at (67.828, 135.639) um. In
+  r18's DEF, whose route was the same, ``_111212_`` had a router patch there, ``M2 ( 67851 135657 )
+  RECT ( -32 -9 -14 9 )``: the router had patched the kept net to mend its corner with the routed
+  one, and r19 took the patch away with the rest when it gave the net its own wire back. A kept
+  net's patch within the check distance of a routed shape is therefore needed, and the stage
+  should keep such a net as routed (with the router's wire) rather than give its wire back.
 
 Next, prepared and not run on the design: clock nets near the routes are held as ordinary nets too
 (flow/scripts/eco_route.tcl at commit 5319022; on the platform's gcd its route and checks pass
-with the clock net ordinary). The changed kept nets' new shapes are not yet in the zone of the
+with the clock net ordinary). Not yet done: keeping the router's wire on a kept net whose patch
+lies beside a routed shape, and taking the changed kept nets' new shapes into the zone of the
 stage's checks.

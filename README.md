@@ -273,7 +273,8 @@ Open and known weaknesses:
   clock nets near the routes as ordinary nets (commit 5319022), which has run only on the
   platform's gcd: the repository's ECO stage is therefore one step past r19's database. Two
   violations are not explained by it: one beside a kept net that the router changed, whose new
-  shapes the stage's zone does not cover, and one M2 corner not yet traced;
+  shapes the stage's zone does not cover, and one M2 corner where the router had patched a kept
+  net to mend its corner with a routed one, and the stage took that patch away with the others;
 - the stage stamps hash a stage's inputs, not its outputs: r16's stray `scan_shift` rule
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
