@@ -18,8 +18,11 @@
 # the guides (on that layer or the next one) must stand at least the check distance from any
 # special wire; the shapes off that zone are listed for the next route. A kept ordinary net routes
 # with a copy of its wire and gets its own wire back after the route, since the router adds
-# patches of metal to kept nets (r18); one whose path shapes the router changed keeps the
-# router's wire and counts as routed.
+# patches of metal to kept nets (r18). Two kinds of kept net keep the router's wire and count as
+# routed: one whose path shapes the router changed, and one to which the router added a patch
+# within the check distance of a routed shape on the patch's level (r19 took such a patch away,
+# and sign-off found the corner spacing violation that it had mended). The shapes that these nets
+# gain are checked against the zone as the routed shapes are.
 # Where the router's final check finds a marker between a routed net (or a new cell) and a kept
 # net, the stage stops and lists that net. A second detailed_route in the same session does not
 # start afresh: on a routed gcd of the platform, it wrote a wire again to a net that the first had
@@ -34,6 +37,7 @@ namespace eval eco_route {
   variable path [odb::dbWirePath]
   variable path_shape [odb::dbWirePathShape]
   variable bucket
+  variable decoder [odb::dbWireDecoder]
 }
 
 # A net's shapes as a sorted list of levels and boxes, to compare before and after the route.
@@ -74,6 +78,69 @@ proc eco_route::shapes {net} {
     }
   }
   return $shapes
+}
+
+# The patches of metal in a wire, each {level x0 y0 x1 y1}. The decoder gives the point and layer
+# that a patch hangs on; the patch's box, four offsets from that point, is read from the wire's
+# own entries, where each patch is one opcode with three operands, in the decoder's order.
+proc eco_route::rects {wire} {
+  variable decoder
+  set offsets {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      if {$i + 3 >= $count} {
+        error "eco_route: a patch entry without its operands in the wire of\
+          [[$wire getNet] getName]"
+      }
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set rects {}
+  set point {}
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      if {[llength $rects] >= [llength $offsets] || [llength $point] != 2} {
+        error "eco_route: a patch of [[$wire getNet] getName] not understood"
+      }
+      lassign $point x y
+      lassign [lindex $offsets [llength $rects]] dx0 dy0 dx1 dy1
+      lappend rects [list [[$decoder getLayer] getRoutingLevel] [expr {$x + $dx0}] \
+        [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  if {[llength $rects] != [llength $offsets]} {
+    error "eco_route: [llength $offsets] patch entries and [llength $rects] decoded patches in\
+      the wire of [[$wire getNet] getName]"
+  }
+  return $rects
+}
+
+# The patches of a wire that an earlier copy of it did not have, each {{level} x0 y0 x1 y1} as in
+# the list of a net's shapes.
+proc eco_route::new_rects {before_wire after_wire} {
+  set before [dict create]
+  foreach rect [rects $before_wire] {
+    dict incr before $rect
+  }
+  set added {}
+  foreach rect [rects $after_wire] {
+    if {[dict exists $before $rect] && [dict get $before $rect] > 0} {
+      dict incr before $rect -1
+      continue
+    }
+    lappend added [list [list [lindex $rect 0]] {*}[lrange $rect 1 4]]
+  }
+  return $added
 }
 
 # A zone: boxes by routing level in buckets.
@@ -259,6 +326,22 @@ proc eco_route::inner_zone {block names extra reach} {
   return $inner
 }
 
+# The shapes ({levels x0 y0 x1 y1 ...}) of a net that the inner zone does not cover, each
+# {level x0 y0 x1 y1 net}.
+proc eco_route::off_zone {shapes name inner check} {
+  set off {}
+  foreach shape $shapes {
+    lassign $shape levels x0 y0 x1 y1
+    foreach level $levels {
+      if {![zone_covers $inner $level $x0 $y0 $x1 $y1 [expr {$check / 2}]]} {
+        lappend off [list $level $x0 $y0 $x1 $y1 $name]
+        break
+      }
+    }
+  }
+  return $off
+}
+
 # The shapes of the named nets that the inner zone does not cover, each {level x0 y0 x1 y1 net}.
 proc eco_route::off_zone_shapes {block names inner check} {
   set off {}
@@ -267,15 +350,7 @@ proc eco_route::off_zone_shapes {block names inner check} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach shape [shapes $net] {
-      lassign $shape levels x0 y0 x1 y1
-      foreach level $levels {
-        if {![zone_covers $inner $level $x0 $y0 $x1 $y1 [expr {$check / 2}]]} {
-          lappend off [list $level $x0 $y0 $x1 $y1 $name]
-          break
-        }
-      }
-    }
+    lappend off {*}[off_zone [shapes $net] $name $inner $check]
   }
   return $off
 }
@@ -402,36 +477,89 @@ proc eco_route::route {block to_route new_cells report_prefix end_iter margin ch
     [dict get $special_wire [$net getName]] attach $net
   }
 
-  # the ordinary kept nets back as they were, but for a net whose path shapes the router changed,
-  # which keeps the router's wire and counts as routed
+  # The ordinary kept nets back as they were, but for two kinds of net, which keep the router's
+  # wire and count as routed: a net whose path shapes the router changed, and a net to which the
+  # router added a patch of metal within the check distance of a routed shape on its level. r19
+  # gave every patched net its own wire back, and sign-off found an M2 corner spacing violation
+  # where the router had patched a kept net beside a routed one. The shapes that such a net gains
+  # are checked with the routed shapes below.
+  set routed_zone [dict create]
+  foreach name [dict keys $current] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [shapes $net] {
+      lassign $shape levels x0 y0 x1 y1
+      foreach level $levels {
+        zone_add routed_zone $level [expr {$x0 - $check}] [expr {$y0 - $check}] \
+          [expr {$x1 + $check}] [expr {$y1 + $check}]
+      }
+    }
+  }
   set patched 0
   set rewired 0
+  set patch_kept 0
+  set gained [dict create]
   dict for {name original} $ordinary_wire {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       error "eco_route: the router took the wire of kept net $name"
     }
-    if {[shape_list [shapes $net]] ne [dict get $start_count $name]} {
+    set now [shapes $net]
+    if {[shape_list $now] ne [dict get $start_count $name]} {
       incr rewired
+      set before [dict create]
+      foreach shape [dict get $start_count $name] {
+        dict set before $shape 1
+      }
+      set new_shapes {}
+      foreach shape $now {
+        if {![dict exists $before [lrange $shape 0 4]]} {
+          lappend new_shapes $shape
+        }
+      }
+      lappend new_shapes {*}[new_rects $original $wire]
+      dict set gained $name $new_shapes
       odb::dbWire_destroy $original
       continue
     }
     if {[$wire length] != [$original length]} {
       incr patched
+      set new_rects [new_rects $original $wire]
+      set beside 0
+      foreach rect $new_rects {
+        lassign $rect levels x0 y0 x1 y1
+        if {[zone_meets $routed_zone [lindex $levels 0] $x0 $y0 $x1 $y1]} {
+          set beside 1
+        }
+      }
+      if {$beside} {
+        incr patch_kept
+        puts "eco route: kept net $name keeps the router's wire, patched beside a routed shape:\
+          $new_rects"
+        dict set gained $name $new_rects
+        odb::dbWire_destroy $original
+        continue
+      }
     }
     odb::dbWire_destroy $wire
     $original attach $net
   }
-  puts "eco route: [expr {[dict size $ordinary_wire] - $rewired}] ordinary kept nets given back\
-    their own wires ($patched of them had patches or other entries from the router); $rewired\
-    keep the router's wire"
+  puts "eco route: [expr {[dict size $ordinary_wire] - $rewired - $patch_kept}] ordinary kept\
+    nets given back their own wires; $patched had patches or other entries from the router,\
+    $patch_kept of them patched beside a routed shape; $rewired had their path shapes changed;\
+    [dict size $gained] keep the router's wire"
 
   # Every routed shape within the margin less the check distance of the guides stands the check
   # distance from any special wire. The router leaves the guides where it mends a marker, so each
   # shape off that zone is looked at: a special wire within the check distance of it, on its
   # layer or the next, is a neighbour whose rules the router did not check.
   set off_shapes [off_zone_shapes $block [dict keys $current] $inner $check]
+  dict for {name new_shapes} $gained {
+    lappend off_shapes {*}[off_zone $new_shapes $name $inner $check]
+  }
   set off_zone [llength $off_shapes]
   set outside [dict create]
   set listing [open ${report_prefix}_off_zone.txt w]
