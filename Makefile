@@ -651,3 +651,26 @@ picture_lane_enable: $(ECO_ODB)
 	  openroad -no_init -exit scripts/dump_placement.tcl
 	python3 scripts/layout_picture.py $(ECO_FLOW)/placement.csv runs/layout_lane_enable.png \
 	  --mark $(ECO_FLOW)/reports/eco_cells.txt
+
+# The ECO route's own checks on the platform's gcd, routed by the stock flow in a folder of its
+# own: the patches decoded from the database against its DEF, then one route a case
+# (flow/tests/eco_route_gcd.tcl). Not part of ci.
+ECO_ROUTE_TEST := build/eco_route_test
+ECO_ROUTE_GCD := $(ECO_ROUTE_TEST)/results/asap7/gcd/base
+ECO_ROUTE_CASES := plain beside_routed beside_special
+
+.PHONY: eco_route_test
+eco_route_test:
+	@mkdir -p $(ECO_ROUTE_TEST)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(abspath $(ECO_ROUTE_TEST)) NUM_CORES=4 > $(ECO_ROUTE_TEST)/gcd_flow.log 2>&1
+	TEST_ODB=$(ECO_ROUTE_GCD)/6_final.odb TEST_RECTS=$(ECO_ROUTE_TEST)/rects.txt \
+	  openroad -no_init -exit flow/tests/eco_route_rects.tcl 2>&1 | tee $(ECO_ROUTE_TEST)/rects.log
+	python3 flow/tests/def_rects.py $(ECO_ROUTE_GCD)/6_final.def $(ECO_ROUTE_TEST)/rects.txt
+	for test_case in $(ECO_ROUTE_CASES); do \
+	  TEST_ODB=$(ECO_ROUTE_GCD)/5_2_route.odb TEST_OUT=$(abspath $(ECO_ROUTE_TEST)) \
+	    TEST_CASE=$$test_case openroad -no_init -exit -threads 4 flow/tests/eco_route_gcd.tcl \
+	    > $(ECO_ROUTE_TEST)/$$test_case.log 2>&1 || { tail -5 $(ECO_ROUTE_TEST)/$$test_case.log; exit 1; }; \
+	  grep '^eco_route_gcd: case' $(ECO_ROUTE_TEST)/$$test_case.log; \
+	done
