@@ -601,7 +601,8 @@ cell_classes: $(REPORT_COMMON) scripts/cell_classes.tcl
 	  scripts/cell_classes.tcl 2>&1 | tee $(REPORTS)/cell_classes.log
 
 # sign-off of the ECO level: its final database, GDS, project reports, the comparison of every
-# kept net's routing with the release's DEF, the scan shift simulation through every chain of its
+# kept net's routing with the release's DEF, the ECO stage's list of special nets beside routes
+# off its zone (it must be empty), the scan shift simulation through every chain of its
 # netlist, the four-state simulation of the patched RTL, its views, and the sign-off command
 # The project's checks run beside the sign-off command, with their log printed when both end.
 # The scan shift simulation is called directly: in the ECO's flow folder the chain list's own
@@ -613,6 +614,12 @@ signoff_toulonet_pud_lane_enable: $(ECO_ODB) $(ECO_SYNTH) $(FLOW_DIR)/final.def
 	{ checks=0; \
 	  python3 scripts/def_net_diff.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def \
 	    --routed $(ECO_FLOW)/reports/eco_nets.txt || checks=1; \
+	  exposed=$(ECO_FLOW)/reports/eco_exposed.txt; \
+	  if [ ! -f $$exposed ]; then echo "eco_exposed: $$exposed missing"; checks=1; \
+	  elif grep -qv '^#' $$exposed; then \
+	    echo "eco_exposed: special nets beside routes off the zone:"; grep -v '^#' $$exposed; \
+	    checks=1; \
+	  else echo "eco_exposed: no special net beside a route off the zone"; fi; \
 	  $(ECO_MAKE) -k final reports || checks=1; \
 	  python3 scripts/scan_shift_sim.py --netlist $(ECO_FLOW)/final.v \
 	    --chains $(ECO_FLOW)/reports/scan_chains.txt --simulator $(SCAN_SIMULATOR) \

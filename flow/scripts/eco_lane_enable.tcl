@@ -921,9 +921,21 @@ set exposed [dict get $route_result exposed]
 puts "lane enable: $violations routing violations at routed nets or new cells,\
   [dict get $route_result off_zone] routed shapes off the zone, [llength $exposed] special nets\
   beside them"
+# Special nets beside routed shapes off the zone, or beside shapes that kept nets gained, are
+# listed and the stage goes on: the router did not check its routes against them, so sign-off's
+# routing and DRC checks judge those places, and the ECO level's project checks fail on a list
+# that is not empty (Makefile, signoff_toulonet_pud_lane_enable). r17 stopped here, and the next
+# route took the listed shapes into its zone; with a stop, the sign-off of the rest waits a route.
+set listing [open $eco_flow/reports/eco_exposed.txt w]
+puts $listing "# special nets beside routed shapes off the zone (eco_route.tcl), one a line;\
+  the shapes are in eco_drc_off_zone.txt"
+foreach name $exposed {
+  puts $listing $name
+}
+close $listing
 if {[llength $exposed]} {
-  write_db $eco_flow/5_2_eco_violations.odb
-  error "the ECO's routing runs beside [llength $exposed] nets that the router did not check"
+  puts "lane enable: the routing runs beside [llength $exposed] nets that the router did not\
+    check: $exposed"
 }
 if {$violations} {
   puts "lane enable: kept nets beside them: [dict get $route_result beside]"

@@ -11,7 +11,7 @@
 #   beside_special  as beside_routed, with a second patch laid on an M2 shape of a net that lies
 #                   0.4 um or more from every guide of the routed nets, so that the stage holds it
 #                   as a special net: the route must list the patch off the zone and that net as
-#                   exposed, as the lane enable ECO would before it stops.
+#                   exposed, as the lane enable ECO then lists it for its project checks.
 # The patches are added where the stage compares the router's wire with the kept net's own
 # (eco_route::new_rects), so that the test runs the stage's code after the route unchanged.
 # The test exits with an error when a case does not end as written above.
