@@ -229,6 +229,19 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 9 router violations in sign-off (7 with clock nets); 2 deck markers in 89 of 442 windows
      - 118,002 (patched RTL)
      - 259.2 x 162.0
+   * - r20
+     - d004f5a (new machine)
+     - both levels built again from an empty build folder on a new machine: release 1.0 as r14
+       (same congestion map and layout picture, same timing ECO); the lane enable ECO with clock
+       nets near the routes held ordinary and router patches beside routed shapes kept; sign-off
+       of both levels running (runs/r20_new_machine.rst)
+     - +10.1 (release, ECO session); ECO level: +9.1 (hold check session, SS)
+     - 0
+     - +2.7 at FF (ECO sessions)
+     - 0
+     - ECO route: 0 markers at routed nets; 22 held nets beside 20 shapes off the zone
+     - 118,002 (patched RTL)
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten

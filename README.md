@@ -23,6 +23,12 @@ signed off**, and it is not tagged yet. Its last sign-off run (r19) passes 25 ch
 them equivalence, LVS, timing at every corner, the port buffers and the ECO's size goals, and
 misses DRC by 2 markers and the router's check by 9 violations, 7 of them between the ECO's
 routes and clock nets that the route held as special nets (see Closed and open).
+Run r20 (runs/r20_new_machine.rst) rebuilt both levels from the committed files on a new machine,
+whose build folder started empty: release 1.0's flow gave the same congestion map, layout picture
+and timing ECO as r14, and the ECO stage, now with clock nets near the routes held as ordinary
+nets and with the router's patch kept where it lies beside a routed shape, left no marker at its
+routes, but 22 held nets lie beside shapes off its zone. The sign-off of both levels for r20 was
+still running when this paragraph was written; the table below gives the last finished verdicts.
 Each release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
@@ -195,6 +201,7 @@ from a report, a review or a failing test, named in its commit.
 | `make view_check` | times each functional view against flat timing of the netlist and SPEF at the ports on clk_cfg (`FLOW_DIR=` picks the level) |
 | `make cell_classes` | counts the cells of a database by the stage and class that added them (`REPORT_ODB=`) |
 | `make picture_lane_enable` | draws runs/layout_lane_enable.png with the ECO's cells marked |
+| `make eco_route_test` | routes the platform's gcd with the stock flow in build/eco_route_test/ and runs the ECO route's own checks on it (flow/tests/): the patches decoded from the database against its DEF, and one route each for a plain ECO, a patch beside a routed shape and a patch beside a held net; not part of `make ci` |
 | `make reports` | Gray bus delay and spread, clock insertion and skew at both corners, SLVT share and outline, on the final database |
 | `make four_state` | the four-state simulation of the RTL from reset (Icarus) |
 | `make scan_shift` | shifts a pattern through every chain of a netlist (`SCAN_NETLIST=`) |
