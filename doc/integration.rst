@@ -249,6 +249,9 @@ Clocks
      - 10.0 ns
      - shift mode only
 
+The lane clocks have a mean period of exactly three ``clk_core`` periods (3.1188 ns). The
+3.1191 ns in the table is 320.6 MHz, the period that the constraints use.
+
 ``clk_cfg`` has no port. The divider flop is clocked at the root of the core tree, and its generated
 clock is defined on the buffer after it (``u_clock_reset.u_cfg_buffer.u_cell/Y``). To let the south
 neighbour run its AXI4-Lite master on ``clk_core`` in step with ``clk_cfg``, the block drives
@@ -280,8 +283,8 @@ directions have all cleared before release.
      - Clears
      - Keeps running
    * - ``rst_core_n``
-     - every ``clk_core`` register but the tracker pipeline, the write side of every lane, the
-       accept queue
+     - every ``clk_core`` register but the tracker pipeline and ``trigger_word``, the write side of
+       every lane, the accept queue
      - register file, AXI4-Lite slave, ``clk_cfg``
    * - ``rst_cfg_n``
      - register file, AXI4-Lite slave, accept queue, readout engine
@@ -314,10 +317,10 @@ Scan
 Every flop is a scan flop in one of 16 chains, chain N from ``scan_in[N]`` to ``scan_out[N]``. No
 chain crosses between clock trees. The flow writes every flop with its chain and position to
 ``build/flow/reports/scan_chains.txt``, which is the list to hand to your pattern tool. The
-counts below are those of run r09 and, unchanged, of the release run r13 and of its clean
-rebuild r14.
+counts of release 1.0 below are those of run r09 and, unchanged, of the release run r13 and of
+its clean rebuild r14.
 
-.. list-table::
+.. list-table:: Scan chains of release 1.0
    :header-rows: 1
 
    * - Chains
@@ -341,14 +344,53 @@ rebuild r14.
      - 1,686
      - same polarity
 
+Release 1.1 (the lane enable ECO) keeps these chains and stitches its 16 new flops into three of
+them. The eight ``LANE_ENABLE`` flops go into chain 8, and the eight core copies of the enable
+bits go into chains 10 and 11, four in each. The ECO writes its own list to
+``build/eco/lane_enable/flow/reports/scan_chains.txt``, and that list is the one for a release 1.1
+netlist.
+
+.. list-table:: Scan chains of release 1.1
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Output against input
+   * - 0 to 7
+     - ``clk_rx0`` to ``clk_rx7``
+     - 170
+     - same polarity
+   * - 8
+     - ``clk_cfg``
+     - 227
+     - inverted
+   * - 9, 13, 15
+     - ``clk_core``
+     - 1,687
+     - inverted
+   * - 10
+     - ``clk_core``
+     - 1,690
+     - same polarity
+   * - 11
+     - ``clk_core``
+     - 1,691
+     - inverted
+   * - 12, 14
+     - ``clk_core``
+     - 1,686
+     - same polarity
+
 The scan flops (``SDFH``) have only an inverting output, so every stage inverts and a chain with an
 odd number of flops returns its input inverted. To shift:
 
 1. Keep the resets released and ``clk_scan`` low.
 2. Set ``test_mode`` to 1, and ``scan_en`` to 1 a cycle later. Every tree now runs on
    ``clk_scan``, and the clock gates are held open by ``scan_en``.
-3. Shift at up to 100 MHz (10 ns). A full load takes 1,687 cycles, the longest chain. ``scan_in``
-   and ``scan_out`` are timed against ``clk_scan`` with 2.0 ns in and out.
+3. Shift at up to 100 MHz (10 ns). A full load takes as many cycles as the longest chain has
+   flops, 1,687 in release 1.0 and 1,691 (chain 11) in release 1.1. ``scan_in`` and ``scan_out``
+   are timed against ``clk_scan`` with 2.0 ns in and out.
 4. To leave, set ``scan_en`` to 0 first and ``test_mode`` to 0 a cycle later, so that no scan flop
    shifts on the pulse that the return to a functional clock can give. Then assert every reset,
    because every register holds whatever was shifted in.

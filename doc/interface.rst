@@ -264,18 +264,21 @@ response is pending. ``axi_awready`` and ``axi_wready`` rise together for that o
 register is written at that edge with ``axi_wstrb`` applied by byte, and ``axi_bvalid`` rises in
 the next cycle. A read is taken when ``axi_arvalid`` is high and no read response is pending, and
 ``axi_rvalid`` rises in the next cycle with the data. Both responses are held until their ready.
-A write to a read-only or unmapped address, or a read of an unmapped one, answers ``SLVERR``
-(``2'b10``) and changes nothing. Other accesses answer ``OKAY``. Address bits ``[1:0]`` are ignored.
+A response is pending up to and including the cycle of its handshake. A write to a read-only or
+unmapped address, or a read of an unmapped one, answers ``SLVERR`` (``2'b10``) and changes
+nothing. Other accesses answer ``OKAY``. Address bits ``[1:0]`` are ignored.
 
 Accept. An accept is taken at a ``clk_cfg`` edge with ``accept_valid`` and ``accept_ready`` high.
-``accept_ready`` is low while the four-entry queue is full.
+``accept_ready`` is low while the four-entry queue is full. A queue entry is freed at the first
+``clk_cfg`` edge after its last beat is taken, and ``accept_ready`` rises then if it was low.
 
 Readout. A beat is taken at a ``clk_core`` edge with ``readout_valid`` and ``readout_ready``
 high. ``readout_data`` and ``readout_last`` hold while ``readout_valid`` is high and
 ``readout_ready`` low. ``readout_ready`` may stay low for any time.
 
 Trigger. ``trigger_valid`` is high for one ``clk_core`` cycle per crossing, and
-``trigger_word`` holds its value until the next one. There is no backpressure.
+``trigger_word`` holds its value until the next one. There is no backpressure. ``trigger_word`` is
+not reset and keeps the last word through a core reset until the next ``trigger_valid``.
 
 Where requests meet
 -------------------
@@ -296,7 +299,8 @@ Where requests meet
      - waits until it is written, then answered
    * - accept for a crossing more than 16 ahead of the last written
      - answered at once with no data
-   * - accept for a crossing that was overwritten, skipped or never written since reset
+   * - accept for a crossing that was overwritten, skipped or never written since the last core
+       reset
      - answered with no data, decided on the words read
    * - accepts queued while a readout event waits on ``readout_ready``
      - queued up to four, then ``accept_ready`` falls. Accepts are answered in order

@@ -75,7 +75,7 @@ Every flop is a scan flop (SDFH, whose only output is QN, so each chain stage in
 swaps the flops before placement, so that placement and repair see the scan flops, and stitches
 16 chains after timing repair, by location.
 
-.. list-table::
+.. list-table:: Scan chains of release 1.0
    :header-rows: 1
 
    * - Chains
@@ -90,6 +90,40 @@ swaps the flops before placement, so that placement and repair see the scan flop
    * - 9 to 15
      - ``clk_core``, seven strips of equal count from west to east
      - 1,686 or 1,687
+
+Release 1.1 (the lane enable ECO) stitches its 16 new flops into the chains of release 1.0 near
+where they are placed, so that no scan wire crosses the die. The eight ``LANE_ENABLE`` flops go
+into chain 8 between the two neighbouring flops nearest them, and each core copy of an enable bit
+goes ahead of its mark's flop, four in chain 10 and four in chain 11.
+
+.. list-table:: Scan chains of release 1.1
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0 to 7
+     - ``clk_rx0`` to ``clk_rx7``
+     - 170
+   * - 8
+     - ``clk_cfg``
+     - 227
+   * - 9, 13, 15
+     - ``clk_core``
+     - 1,687
+   * - 10
+     - ``clk_core``
+     - 1,690
+   * - 11
+     - ``clk_core``
+     - 1,691
+   * - 12, 14
+     - ``clk_core``
+     - 1,686
+
+Chains 8, 9, 11, 13 and 15 hold an odd number of flops in both releases and return their input
+inverted, and the others return it with the same polarity. The longest chain, which sets the
+length of a full load, has 1,687 flops in release 1.0 and 1,691 (chain 11) in release 1.1.
 
 After stitching, the scan enable is built again as a tree of its own. The buffers that
 repair put on ``scan_en`` are removed. Each chain's SE pins, with the clock gates of its flops,

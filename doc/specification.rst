@@ -73,10 +73,12 @@ Clocks
      - every flop in scan shift
 
 The lane clocks are frequency-locked to ``clk_core`` divided by 3, with an unknown phase that
-wanders by up to one lane word. Every path from a lane clock to ``clk_core`` or back is a
-crossing. ``clk_cfg`` and ``clk_core`` are timed together. A ``clk_cfg`` register changes only on
-a ``clk_cfg`` edge. A signal from ``clk_core`` to ``clk_cfg`` is a level that is held across a
-``clk_cfg`` edge, never a one-cycle pulse, so that no event is lost between two ``clk_cfg`` edges.
+wanders by up to one lane word. Their mean period is exactly three ``clk_core`` periods
+(3.1188 ns). The 3.1191 ns in the table is 320.6 MHz, the period that the constraints use. Every
+path from a lane clock to ``clk_core`` or back is a crossing. ``clk_cfg`` and ``clk_core`` are
+timed together. A ``clk_cfg`` register changes only on a ``clk_cfg`` edge. A signal from
+``clk_core`` to ``clk_cfg`` is a level that is held across a ``clk_cfg`` edge, never a one-cycle
+pulse, so that no event is lost between two ``clk_cfg`` edges.
 
 The divider flop toggles on every ``clk_core`` edge. It is held at 0 for the first two
 ``clk_core`` cycles of a joint reset (``rst_core_n`` and ``rst_cfg_n`` both asserted, as seen by
@@ -98,7 +100,8 @@ Resets are active low and asynchronous at the pins: ``rst_core_n``, ``rst_cfg_n`
 by a synchronizer of two flops, followed by one ordinary flop that drives the domain's reset
 tree and its port gating. Assertion and release are both synchronous, so a reset never changes a
 running register inside its setup window. Every functional register uses a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. The tracker pipeline is never reset.
+because no ASAP7 scan flop has an asynchronous one. The tracker pipeline and the ``trigger_word``
+register are never reset.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -107,8 +110,8 @@ because no ASAP7 scan flop has an asynchronous one. The tracker pipeline is neve
      - Clears
      - Left running
    * - ``rst_core_n``
-     - every ``clk_core`` register but the tracker pipeline, the write side of every lane (receiver
-       and write pointer), the accept queue
+     - every ``clk_core`` register but the tracker pipeline and the ``trigger_word`` register, the
+       write side of every lane (receiver and write pointer), the accept queue
      - register file and AXI4-Lite slave, ``clk_cfg``
    * - ``rst_cfg_n``
      - register file, AXI4-Lite slave, accept queue, readout engine
@@ -167,7 +170,8 @@ Alignment and lock:
    these headers are not compared with each other.
 3. Locked. The frame that begins with the fourth good header is the first one written. At each
    expected header a sync match clears the miss count and a sync mismatch adds one. Four misses
-   in a row unlock the lane at that header, and that frame is not written.
+   in a row unlock the lane at that header, and that frame is not written. The lane then hunts
+   from the next cycle, and that word is not searched again.
 
 While locked, the receiver writes every frame as eight records, header record first. At each
 header it first checks space: when the buffer holds more than 24 entries (fewer than eight free,
@@ -288,7 +292,9 @@ a row. With no lane joined, the release of E happens at every scheduled check, w
 marked missing, so every crossing gets a trigger word. In that state E is first loaded from the
 header of the lowest-numbered locked lane that has a good header, and the classes above are then
 taken against the loaded value. The load may move E forwards or backwards, so at the first
-release after the load a crossing number can repeat or be skipped in the trigger words.
+release after the load a crossing number can repeat or be skipped in the trigger words. A core
+reset sets E to 0, so until a lane locks the trigger words count up from crossing 0 with every
+lane missing.
 
 Joining after a lock
 ~~~~~~~~~~~~~~~~~~~~
@@ -301,8 +307,10 @@ reads header F+1, and it joins at F+1. It never joins later than F+1 while it st
 because one pause of 48 cycles covers a lane up to 12 words behind the lanes already joined.
 
 Which crossing applies depends on how far, d, header F arrives behind the same header of the
-latest joined lane, counted in lane words at the receivers (a lane with a bit offset sees each word
-one word later). Every record takes the same path to the reader: the write, the Gray register and
+latest joined lane, counted in aligned words at the receivers. A bit offset does not add to d.
+The aligned word at offset 0 is the previous word ``p``, and at offset k it ends k bits into the
+current word ``q``, so a stream k bits late forms each aligned word in the same cycle as one with
+no offset. Every record takes the same path to the reader: the write, the Gray register and
 the two synchronizer flops. A group counts as complete as soon as its eighth record has come
 through, but a header is known only after the peek, about three cycles later. Header F of the
 locking lane is written d - 7 words after the last record of the latest joined lane's group F. With
@@ -321,6 +329,11 @@ cycles after it. The check of F comes within a few cycles of that group being co
      - F or F+1, decided by the synchronizers
    * - 8 words or more
      - F+1
+
+The table holds while the release of F follows the completion of the latest joined lane's group F
+by the few cycles allowed for in the buffer depth (see "Lane buffer"). When the schedule is later,
+as after the lane that set it has left, a lane can join at F for larger d, but still never later
+than F+1.
 
 Lane enable
 ~~~~~~~~~~~
@@ -434,9 +447,10 @@ valid or its tag is not c, the crossing has no hypotheses and its trigger word s
 ``M(c)`` as the cycle in which the matcher starts on c, which is 15 cycles before the trigger word
 of c leaves. Hypotheses for c are used when their word is on the first tracker stage no later
 than ``M(c) - 1`` and later than ``M(c) - 97``, because the word for c+4 arrives 96 cycles after
-the word for c. Release moves by about 40 cycles against the tracker bus with 12 words of skew
-and wander, so the merger must put the word for c on the bus in a window of 56 cycles that ends
-1 cycle before ``M(c)``.
+the word for c. An older word is still used when no word with the same ``c[1:0]`` has replaced it.
+Release moves by about 40 cycles against the tracker bus with 12 words of skew and wander, so the
+merger must put the word for c on the bus in a window of 56 cycles that ends 1 cycle before
+``M(c)``.
 
 Matcher
 -------
@@ -502,13 +516,15 @@ Stores and readout
 In the cycle in which the trigger word is registered, each arm writes one 128-bit word into its
 ``fakeram_256x128`` at the crossing number modulo 256: ``[127:116]`` the crossing number and
 cluster ``k`` (0 to 3) at ``[115-29k:87-29k]``. A cluster record is ``[28]`` valid,
-``[27:10]`` first time (the absolute 18-bit corrected time), ``[9:6]`` size and ``[5:0]`` hits. A missing cluster is all zeros. A
-256-bit valid map, cleared by core reset, marks the entries written since reset.
+``[27:10]`` first time (the absolute 18-bit corrected time), ``[9:6]`` size and ``[5:0]`` hits. A
+missing cluster is all zeros. A 256-bit valid map marks the entries written since the last core
+reset.
 
 Accepts enter a four-entry queue on ``clk_cfg``. The readout engine on ``clk_core`` takes the head
 accept ``a`` and compares it with L, the last crossing written:
 
-- when nothing has been written since reset, or ``a`` is later than L by 1 to 16, it waits;
+- when nothing has been written since the last core reset, or ``a`` is later than L by 1 to 16,
+  it waits;
 - when ``a`` is later than L by more than 16, it answers with no data;
 - otherwise it reads both stores at ``a mod 256`` in a cycle with no store write, since a write
   wins over a read of the same cycle, and answers with data when the entry's valid bit is set and
@@ -519,6 +535,8 @@ Every answer is an event of five 64-bit beats: a header with ``[63:52]`` = ``a``
 data and the rest 0, then arm 0's word (bits 127 to 64, then 63 to 0) and arm 1's word. With no
 data, beats 1 to 4 are 0. ``readout_last`` marks beat 4. The queue entry is freed after the last
 beat is taken.
+
+A cfg reset alone leaves L and the valid map as they are, and the stores are written through it.
 
 Latency and throughput
 ----------------------
