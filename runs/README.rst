@@ -233,13 +233,14 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - d004f5a (new machine)
      - both levels built again from an empty build folder on a new machine: release 1.0 as r14
        (same congestion map and layout picture, same timing ECO); the lane enable ECO with clock
-       nets near the routes held ordinary and router patches beside routed shapes kept; sign-off
-       of both levels running (runs/r20_new_machine.rst)
-     - +10.1 (release, ECO session); ECO level: +9.1 (hold check session, SS)
+       nets near the routes held ordinary and router patches beside routed shapes kept; ECO level
+       sign-off: SIGNOFF FAIL, 27 passed, routing open with 1 violation, drc failed only on its
+       pending row; release sign-off SIGNOFF PASS, 28 passed, with r14's figures (runs/r20_new_machine.rst)
+     - ECO level +9.7 (sign-off, SS)
      - 0
-     - +2.7 at FF (ECO sessions)
+     - met in both modes, +2.7 at FF (sign-off)
      - 0
-     - ECO route: 0 markers at routed nets; 22 held nets beside 20 shapes off the zone
+     - ECO level: 1 router violation in sign-off; no deck marker in 89 of 442 windows
      - 118,002 (patched RTL)
      - 259.2 x 162.0
 

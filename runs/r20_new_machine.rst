@@ -121,8 +121,74 @@ of setup at SS in its two-corner session, with no hold swap.
 Sign-off
 --------
 
-``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` started at 23:47 UTC on cores 0
-to 7, and the release's ``make signoff_toulonet_pud SIGNOFF_FLAGS=--record`` (its reports,
-simulations, views and the sign-off command) at 23:49 UTC on cores 8 to 14, beside it, with a
-guard that ends the release's run if the machine's free memory falls under 2.5 GB. Their verdicts
-were not in when this record was first committed.
+``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` ran from 23:47 to 01:10 UTC on
+cores 0 to 7. The release's ``make signoff_toulonet_pud SIGNOFF_FLAGS=--record`` (its reports,
+simulations, views and the sign-off command) ran from 23:49 UTC on cores 8 to 14 beside it, with
+a guard that would have ended the release's run had the machine's free memory fallen under
+2.5 GB. It never did: the two sign-off processes held up to 12 GB each, and at least 8.7 GB stayed
+free (sampled once a minute).
+
+The ECO level: ``SIGNOFF FAIL toulonet_pud_lane_enable (not signed off): 27 passed; failed: drc;
+open: routing``. drc failed only on its pending row, under which nothing failed (no marker in the
+deck's 89 of 442 windows, r19: 2), and the routing check found one violation:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1916 s
+            fail pending/rule/*: nothing fails under the pending row toulonet_pud_lane_enable:drc:rule/*: remove the row
+    OPEN  routing      4 of 5 items passed, 4805 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: g_lane[2].u_buffer.read_data[40] and scan_enable_chain9_leaf_2_net at 35.343 138.701 um [open]
+    PASS  goals        6 of 6 items passed, 0 s
+
+The violation is r19's, at the place that the stage's new check of the shapes gained by kept nets
+listed: ``scan_enable_chain9_leaf_2_net``'s new M3 shape at (35.352, 138.701) um comes within a
+corner's spacing of ``read_data[40]``, which the route held as a special net. The seven
+violations with clock nets, r19's two DRC markers beside clock nets' vias and the M2 corner at
+``_111212_`` are gone.
+
+The ECO level's project checks pass but for the list of held nets beside shapes off the zone:
+
+::
+
+    def_net_diff: 135870 nets in the release, 136007 in the ECO, 562 routed by the ECO, 135445 kept
+    def_net_diff: 0 kept nets differ; patches gained by layer: {}; 0 release nets missing
+    eco_exposed: special nets beside routes off the zone:   (22 nets)
+    scan_shift_sim: PASS: 16 chains shift through the netlist, with scan_en high at every SE pin
+    FOUR-STATE PASS: 12 control outputs known in every one of 400 core cycles
+
+.. list-table:: ECO level, r19 against r20
+   :header-rows: 1
+
+   * - Figure
+     - r19
+     - r20
+   * - setup at SS, hold at FF
+     - +10.1 ps, +2.7 ps
+     - +9.7 ps, +2.7 ps
+   * - DRC markers, router violations
+     - 2, 9
+     - 0, 1
+   * - nets rerouted, cells resized
+     - 544, 17
+     - 542, 15
+   * - cells added, removed, moved
+     - 137, 0, 0
+     - 137, 0, 0
+   * - IR drop, power
+     - 1.21% (8.45 mV), 90.34 mW
+     - 1.21% (8.45 mV), 90.34 mW
+
+``--record`` wrote the ECO level's figures to runs/signoff.csv. The layout picture drawn from
+r20's ECO database (``make picture_lane_enable`` commands) is byte-identical to the committed one,
+since the ECO places the same cells.
+
+Release 1.0: ``SIGNOFF PASS toulonet_pud: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`` (the sign-off command ended at 01:31 UTC). The 16 figures that
+``--record`` wrote to runs/signoff.csv equal r14's, digit for digit (setup +10.1 ps, hold
++2.7 ps, 90.3 mW, 57,050 timed endpoints), so the file's release 1.0 rows did not change. The
+project's reports, the four-state simulation and the scan shift simulation of the routed netlist
+(16 chains) passed, and the views were written. The release bars (``--release``) were not run
+again.
+
+What is left: the next route takes the 20 shapes off the zone into its zone, so that the 22 held
+nets beside them become ordinary nets, as r18 did with r17's detours. Not run.

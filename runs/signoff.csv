@@ -26,8 +26,8 @@ toulonet_pud_lane_enable,exceptions,15
 toulonet_pud_lane_enable,hold_slack_ns,0.002695
 toulonet_pud_lane_enable,max_delays_ns,0.6
 toulonet_pud_lane_enable,period_ns,1.0396
-toulonet_pud_lane_enable,power_mw,90.3351
-toulonet_pud_lane_enable,setup_slack_ns,0.010129
+toulonet_pud_lane_enable,power_mw,90.336
+toulonet_pud_lane_enable,setup_slack_ns,0.009704
 toulonet_pud_lane_enable,synth_cells,118002
 toulonet_pud_lane_enable,timed_endpoints,57114
-toulonet_pud_lane_enable,wire_length_um,1.01154e+06
+toulonet_pud_lane_enable,wire_length_um,1.01152e+06

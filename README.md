@@ -10,7 +10,8 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Routed layout of release 1.1](runs/layout_lane_enable.png)
 
-The picture is release 1.1's routed database before fill (run r18), cells coloured by unit: lane
+The picture is release 1.1's routed database before fill (run r20, the same picture as r18's),
+cells coloured by unit: lane
 buffers along the north edge, lane receivers in their slots below them, the candidate builders,
 sort, clusterers and matcher in the middle, and the two cluster stores in the east column. The
 lane enable ECO's cells are drawn in black, grown so that each shows. runs/README.rst gives the
@@ -19,27 +20,30 @@ colours, and runs/layout.png is release 1.0's picture.
 ## Status
 
 Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed but **not
-signed off**, and it is not tagged yet. Its last sign-off run (r19) passes 25 checks, among
-them equivalence, LVS, timing at every corner, the port buffers and the ECO's size goals, and
-misses DRC by 2 markers and the router's check by 9 violations, 7 of them between the ECO's
-routes and clock nets that the route held as special nets (see Closed and open).
-Run r20 (runs/r20_new_machine.rst) rebuilt both levels from the committed files on a new machine,
-whose build folder started empty: release 1.0's flow gave the same congestion map, layout picture
-and timing ECO as r14, and the ECO stage, now with clock nets near the routes held as ordinary
-nets and with the router's patch kept where it lies beside a routed shape, left no marker at its
-routes, but 22 held nets lie beside shapes off its zone. The sign-off of both levels for r20 was
-still running when this paragraph was written; the table below gives the last finished verdicts.
+signed off**, and it is not tagged. Its last sign-off run, r20, passes 27 checks, among them
+equivalence, LVS, DRC with no marker, timing at every corner, the port buffers and the ECO's size
+goals. The router's own check finds one violation, an M3 corner between a net that the ECO route
+held as a special net and a kept net whose path the router changed outside the route's zone, and
+the ECO stage lists 22 held nets beside shapes off its zone, which fails the ECO level's project
+checks. Release 1.1 also has four open defects in the deskew unit and the lane readers, each seen
+with legal input at the ports (see Closed and open). Their fixes change the RTL, so release 1.1 must go
+through the ECO and its sign-off again before it can be tagged.
+
+Run r20 (runs/r20_new_machine.rst) built both levels from the committed files on a new machine,
+from an empty build folder. Release 1.0's flow gave r14's congestion map and layout picture, and
+its timing ECO made the same pads, routes and swaps, with the same slack.
+Its sign-off gave SIGNOFF PASS, 28 passed, with the 16 figures that it wrote to
+runs/signoff.csv equal to r14's, digit for digit.
+
 Each release is one level in signoff/:
 
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
-| `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars | r13, r14 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 25 passed: routing and drc missed (9 and 2); lvs and goals failed only on pending rows left from r18 | r19 |
+| `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 27 passed: routing open with 1 violation; drc failed only on its pending row, since removed | r20 |
 
-Release 1.0's level was not run again for release 1.1: its databases are r14's, byte for byte,
-and only its Liberty views were written again (run r15), which the sign-off command does not
-read. signoff/pending holds the misses of the ECO level, with their figures and causes, and
-one row of the project's own view check (see Closed and open).
+signoff/pending holds the miss of the ECO level with its figure and cause, and one row of the
+project's own view check (see Closed and open).
 
 **Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") as a functional
 ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
@@ -48,13 +52,16 @@ eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts
 builds the patch's logic on release 1.0's routed database before fill, places its 137 cells in free
 sites beside their loads without moving any cell of the release, stitches the 16 new flops into
 chains 8, 10 and 11, and routes the changed nets and the nets that ran over the new cells while every
-other net is held as it is (flow/scripts/eco_route.tcl: the held nets near the routes stay
-ordinary nets, so that the router checks its routes against them, and get their own wires back
-after the route; the rest are handed to the router as special nets). The release's own threshold
-voltage swaps on the extracted wires follow (17 cells in r18, for release paths that the rerouted
+other net is held as it is (flow/scripts/eco_route.tcl). Held nets near the routes, clock nets
+among them, stay ordinary nets, so that the router checks its routes against them, and get their
+own wires back after the route, unless the router changed their path or patched them beside a
+routed shape, in which case they keep the router's wire and count as routed. The rest are handed
+to the router as special nets, and any of them that lies beside a routed shape off the route's
+zone is listed. The release's own threshold
+voltage swaps on the extracted wires follow (15 cells in r20, for release paths that the rerouted
 nets slowed). Fill, the final database,
-GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst,
-runs/r17_lane_enable_route.rst, runs/r18_lane_enable_signoff.rst). The ECO level has its own sign-off
+GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst
+to runs/r20_new_machine.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
 goals on the ECO's size.
 
@@ -70,32 +77,33 @@ clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps thresho
 
 ### Release 1.1 (level `toulonet_pud_lane_enable`)
 
-Sign-off figures of release 1.1's final database come from run r19's sign-off (runs/signoff.csv),
-the rows marked r16 from the project's reports on r16's database (r18's reports differ by 0.4 ps
-or less where they were read; r19's were not read into this table), and bench figures from the
-ECO level's function checks.
+Sign-off figures of release 1.1's final database come from run r20's sign-off (runs/signoff.csv),
+the clock, Gray bus, SLVT and outline rows from the project's reports on the same database
+(`make reports` in the ECO's flow folder, run by the ECO level's sign-off target), and bench
+figures from the ECO level's function checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS (before the threshold voltage swaps: +5.7 ps) | r19, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r19, sign-off |
-| Static IR drop | 3% per rail | worst rail 1.21% (8.45 mV); macro power is the specification's estimate | r19, sign-off |
-| DRC | no class beyond a stock block's | **missed**: 2 markers in 89 of 442 windows (M3.S.6), each between an ECO via and a clock net's via (r18: 87, r16: 61) | r19, sign-off |
-| LVS | every pin on its net | met (r18: one short at a router patch on a kept net) | r19, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 9 violations in the router's check, 7 of them with clock nets (r18: 464, r16: 185) | r19, sign-off |
-| Port buffers | every digital port has a buffer | met (r16 missed `axi_awaddr[3]`) | r19, sign-off |
-| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r19, sign-off |
-| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 135,446 kept nets differ from the release's DEF (`scripts/def_net_diff.py`; r18: 1,316) | r19, project check |
-| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | met: 137 cells added, 0 removed, 0 moved, 544 nets rerouted (17 cells resized by the swaps; r18: 1,860 rerouted) | r19, sign-off |
-| Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r16, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.9 ps at SS, 218.0 at FF, at a new `LANE_ENABLE` flop | r16, `make reports` |
-| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.6 at FF; clk_cfg 37.2 ps at SS, 44.0 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r16, `make reports` |
-| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r16, `make reports` |
-| SLVT share | 32% of cells or less | 21.63% of 135,101 cells | r16, `make reports` |
-| Placed cells | about 50,000 (estimate) | 135,101: release 1.0's 134,964 and the ECO's 137 (`make cell_classes`) | r16 |
-| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.86% after routing | r16, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +9.7 ps at SS | r20, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r20, sign-off |
+| Static IR drop | 3% per rail | worst rail 1.21% (8.45 mV) at 90.3 mW; macro power is the specification's estimate | r20, sign-off |
+| DRC | no class beyond a stock block's | met: no marker in 89 of 442 windows | r20, sign-off |
+| LVS | every pin on its net | met | r20, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 1 M3 corner spacing violation in the router's check, between a net held as a special net and a kept net whose path the router changed outside the route's zone | r20, sign-off |
+| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | **missed**: 22 held nets beside 20 shapes (`reports/eco_exposed.txt` of the ECO's flow folder) | r20, project check |
+| Port buffers | every digital port has a buffer | met | r20, sign-off |
+| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r20, sign-off |
+| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 135,445 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r20, project check |
+| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | met: 137 cells added, 0 removed, 0 moved, 542 nets rerouted, 15 cells resized by the swaps | r20, sign-off |
+| Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF | r20, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.3 ps at SS, 217.4 at FF | r20, `make reports` |
+| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 36.9 ps at SS, 43.5 at FF; between clk_core and clk_cfg leaves 51.4 ps at SS, 58.1 at FF | r20, `make reports` |
+| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r20, `make reports` |
+| SLVT share | 32% of cells or less | 21.63% of 135,101 cells | r20, `make reports` |
+| Placed cells | about 50,000 (estimate) | 135,101: release 1.0's 134,964 and the ECO's 137 | r20, sign-off |
+| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.86% after routing | r20, `make reports` |
 
 ### Release 1.0 (level `toulonet_pud`)
 
@@ -214,15 +222,14 @@ from a report, a review or a failing test, named in its commit.
 | `python3 model/make_cases.py` | regenerates the bench's cases under tests/cases/ |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files. A
-stage reruns when the content of one of its inputs changes. The flow runs at 8 threads. The clean
-build r14 took about 8 h 30 min from an empty build folder: 4 h 41 min from synthesis to detailed
-routing, most of it in hold repair, global route repair and detailed routing, 104 min of timing
-ECO (79.5 of them in its incremental detailed route, at a peak of 46.0 GB), 41 min for the final
-database, GDS, reports, simulations and views, and 82 min for the sign-off command. On top of
-that, the lane enable ECO's synthesis takes 11 min, its stage 67 to 69 min at a peak of 44.3 to 44.7 GB (r17, r18;
-r16's stage, which held every net as a special net, took 28 min at 25.2 GB), the threshold
-voltage swaps 12 min and fill, final database and GDS 5 min (r16). The ECO stage leaves about
-3 GB of a 47 GB machine free: nothing may run beside it. Run one `make` at a time in a build
+stage reruns when the content of one of its inputs changes. The flow runs at 8 threads. On the
+machine of run r20 (15 cores, 47 GB), synthesis to detailed routing took 2 h 49 min, the timing
+ECO 55 min (41 of them in its incremental detailed route, at a peak of 45.6 GB), fill, final
+database and GDS 3 min, the lane enable ECO's stage 74 min (its route 65 min at a peak of
+45.4 GB) with its swaps, and the sign-off of each level, with its reports and views beside or
+before it, 1 h 23 min for the ECO level and 1 h 42 min for release 1.0, the two side by side. r14 took about 8 h 30 min for release 1.0 alone on the
+earlier machine. The detailed route, the timing ECO and the ECO stage each leave 2 to 6 GB of
+the machine free: nothing may run beside them. Run one `make` at a time in a build
 folder: two side by side race on the stage stamps.
 
 ## Layout of the repository
@@ -256,62 +263,49 @@ rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases i
 (every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
 control mutants 85% to 90% from run to run, against 70%), the ECO stage that routes only the changed nets and the nets over the new
 cells, and the ECO level's sign-off configuration with its frozen table and size goals. In run
-r16 the ECO level passes 26 sign-off checks and fails routing, drc and electrical: the registers of the final
-netlist are proved equal to the patched RTL's synthesis, no cell of release 1.0 moved or was
-removed, setup and hold are met in both modes at every corner, and LVS, IR drop, crossings, the
-bench on both netlists, coverage and mutants pass. The project's reports pass on its database,
-and so does the four-state simulation of the patched RTL.
+r20 the ECO level passes 27 sign-off checks: the registers of the final netlist are proved equal
+to the patched RTL's synthesis, no cell of release 1.0 moved or was removed, setup and hold are
+met in both modes at every corner, and DRC, LVS, IR drop, crossings, the bench on both netlists,
+coverage and mutants pass. The project's reports pass on its database, every kept net's routing
+equals the release's, the scan shift simulation passes through all 16 chains of its netlist, and so does the four-state simulation of the patched RTL.
 
 Open and known weaknesses:
 
-- release 1.1 is not signed off and not tagged. Three routes of the ECO have been through or
-  toward sign-off: r16 held every other net as a special net, and DRC (61 markers) and the
-  router's check (185) failed beside the ECO's routes; r17 kept the held nets near the routes as
-  ordinary nets and stopped on 96 special nets beside routes that left their guides; r18 took
-  those detours into the zone and routed with no marker at the ECO's nets, but the router added
-  1,587 metal patches to 1,316 kept nets, which its shape comparison did not see, and sign-off
-  failed DRC (87), routing (464), LVS (one short at a patch) and the rerouted-net goal (1,860)
-  (runs/r18_lane_enable_signoff.rst). Run r19 gives every kept ordinary net its own wire back
-  after the route (runs/r19_lane_enable_kept_wires.rst), and the ECO level's checks now compare
-  every kept net's routing with the release's DEF (scripts/def_net_diff.py, which fails on r18's
-  DEF with those 1,316 nets). r19's sign-off (runs/r19_lane_enable_kept_wires.rst): LVS clean,
-  544 nets rerouted, DRC 2 markers and the router's check 9 violations, 7 of them between ECO
-  routes and clock nets that the route held as special nets. flow/scripts/eco_route.tcl now holds
-  clock nets near the routes as ordinary nets (commit 5319022), which has run only on the
-  platform's gcd: the repository's ECO stage is therefore one step past r19's database. Two
-  violations are not explained by it: one beside a kept net that the router changed, whose new
-  shapes the stage's zone does not cover, and one M2 corner where the router had patched a kept
-  net to mend its corner with a routed one, and the stage took that patch away with the others;
+- release 1.1 is not signed off and not tagged. Run r20's ECO route leaves one violation in the
+  router's check (M3 corner spacing at (35.343, 138.701) um between
+  `g_lane[2].u_buffer.read_data[40]`, held as a special net, and `scan_enable_chain9_leaf_2_net`,
+  a kept net whose path the router changed outside the zone) and lists 22 held nets beside 20
+  shapes off its zone, 13 of seven routed nets and 7 that three changed kept nets gained. The
+  next route is to take these shapes into its zone, as r18 did with r17's detours
+  (runs/r16_lane_enable_eco.rst to runs/r20_new_machine.rst give the five routes so far);
+- four defects of the deskew unit and the lane readers make release 1.1 miss the specification
+  at the ports: the release schedule only moves later, so the earliest lanes drop frames after a
+  reload, a rejoining lane's pause or a wait on a group labelled a crossing behind; a locked lane
+  that has not joined is blocked by a head group labelled later than E+1; E is not loaded again
+  while lanes stay locked with none joined; and a lane reset during the reads of a release cuts
+  that lane's records while the trigger word marks it present. None is mended, and the bench has
+  no test for them yet. The fixes change the RTL patch, so the ECO, its route and its sign-off
+  must run again;
 - the stage stamps hash a stage's inputs, not its outputs: r16's stray `scan_shift` rule
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
   was rebuilt by removing its stamp; no rule guards the outputs themselves;
-- the ECO stage's route now peaks at 44.7 GB of the machine's 47 GB (r18), against 25.2 GB when
-  every held net was special (r16): the ordinary held nets, not the thread count, set the
-  router's memory (41.5 GB on 4 threads as on 8). An allocator held to two arenas made pin
-  access 2.5 to 3 times slower and was stopped before the route, so whether the allocator keeps
-  the memory is still open. The 1,730 markers that the router leaves between held nets, at the
-  border between ordinary and special ones, cost five more iterations (r18), and it was at these
-  that it patched the kept nets;
-- one `make signoff` of both levels from a clean checkout has not been completed: r16 to r18
-  built the ECO level in a copy of r14's build folder, whose release stages the stage stamps
-  kept, and two of r16's outputs there were written outside the stage (the rename of the routed
-  database and the chain list, runs/r16_lane_enable_eco.rst). A clean clone of commit 03d3ecb,
-  with its own empty build folder and an empty HOME, ran `make signoff` from synthesis and was
-  stopped at 04:18 UTC to run again up to the global route, which it reached at 05:40 UTC; it was
-  held there, since its detailed route (42 GB) and the ECO's route (44.7 GB) cannot run side by
-  side. It is to resume from its stage stamps (runs/r18_lane_enable_signoff.rst);
+- the ECO stage's route peaks at 45.4 GB of the machine's 47 GB (r20), against 25.2 GB when every
+  held net was special (r16): the ordinary held nets, not the thread count, set the router's
+  memory (41.5 GB on 4 threads as on 8). The 1,761 markers that the router leaves between held
+  nets, at the border between ordinary and special ones, cost five more iterations, and it is at
+  these that it patches kept nets;
+- both levels were built from an empty build folder in r20, by `make signoff_toulonet_pud`,
+  `make eco` and `make signoff_toulonet_pud_lane_enable` run one after another (the release's run
+  was stopped after its GDS so that the ECO stage could run alone), not by one `make signoff`;
 - signoff/pending holds one row of the project's own: `make view_check` fails on hold at the
   `clk_cfg` outputs, which the functional views overstate by up to 126.5 ps at SS, because
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
   with flat timing within 7.5 ps. The check was run on release 1.0's views, not on the ECO
   level's, which the same script writes;
-- after every lane is disabled and enabled again with 8 to 12 words of lane skew, the earliest
-  lanes drop frames at a full buffer for some seeds of the config run (`+skew=12`: 6 of 10
-  seeds): the first release after the reload comes 38 cycles after the previous one and the
-  schedule keeps the shift, which the buffer depth budget does not allow for. None of the twelve
-  runs drives this case, and the cause is not proven beyond the release gaps and the dropped
-  frames (testbench guide). Release 1.0 reloads E the same way after a loss of every lane;
+- the config run drops frames at the earliest lanes for some seeds after every lane is disabled
+  and enabled again with 8 to 12 words of lane skew (`+skew=12`: 6 of 10 seeds), the first of
+  the four deskew defects above; none of the twelve runs drives this case (testbench guide);
 - the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
@@ -321,10 +315,11 @@ Open and known weaknesses:
   the windows that an iteration walks and the ordinary nets in them, not the nets that it routes
   (runs/r16_lane_enable_eco.rst, runs/r17_lane_enable_route.rst). Release 1.0's scripts are
   unchanged;
-- the flow's repeatability is shown at 8 threads on this machine only (r14 against r11 to r13);
-  the global route database is not byte-stable between runs, although its log, its congestion
-  table and the routed database after it are, and the functional Liberty views' writer lists
-  some arcs of `rst_core_n` in another order from run to run;
+- the flow's repeatability is shown at 8 threads on two machines: r14 against r11 to r13 on the
+  first, byte for byte, and r20 against r14's committed pictures and logs on the second. The global
+  route database is not byte-stable between runs, although its log, its congestion table and the
+  routed database after it are, and the functional Liberty views' writer lists some arcs of
+  `rst_core_n` in another order from run to run;
 - the clk_core insertion target is met only after release 1.0's timing ECO takes 32 delay pads
   off late leaves on the routed wires (runs/r12_closure.rst), with 15.2 ps of margin at SS in
   release 1.0; the trunk of equal length to taps that doc/physical_design.rst asks for is not
