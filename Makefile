@@ -389,9 +389,9 @@ clean_flow:
 	rm -rf $(FLOW_DIR)
 
 # continuous integration
-# The function checks of both levels, the model's own checks, the flow through placement, the
-# early sign-off of the placed database and of the ECO's synthesized netlist, and the floorplan
-# check.
+# The function checks of both levels, the model's own checks, release 1.1's deskew runs, the flow
+# through placement, the early sign-off of the placed database and of the ECO's synthesized netlist,
+# and the floorplan check.
 SIGNOFF_CONFIG := signoff/toulonet_pud.toml
 ECO_SIGNOFF_CONFIG := signoff/toulonet_pud_lane_enable.toml
 
@@ -422,7 +422,7 @@ ci:
 	@mkdir -p $(dir $(CI_FUNCTION_LOG))
 	$(MAKE) --no-print-directory eco_sources
 	$(MAKE) --no-print-directory signoff_function signoff_function_lane_enable model_check \
-	  > $(CI_FUNCTION_LOG) 2>&1 & \
+	  deskew_runs > $(CI_FUNCTION_LOG) 2>&1 & \
 	function_pid=$$!; \
 	$(MAKE) --no-print-directory signoff_early_lane_enable > $(CI_ECO_LOG) 2>&1 & \
 	eco_pid=$$!; \
@@ -658,6 +658,45 @@ picture_lane_enable: $(ECO_ODB)
 	  openroad -no_init -exit scripts/dump_placement.tcl
 	python3 scripts/layout_picture.py $(ECO_FLOW)/placement.csv runs/layout_lane_enable.png \
 	  --mark $(ECO_FLOW)/reports/eco_cells.txt
+
+# deskew and lane reader runs of release 1.1, on the patched bench in a build folder of their own
+# The kit cells that no model of the copy defines are taken from the platform's Verilog models.
+# Each run's last lines are printed without the simulator's report, and every run must print
+# BENCH PASS within its time limit.
+DESKEW_DIR := $(ECO_DIR)/deskew_runs
+DESKEW_RUNS := deskew_reload deskew_pause deskew_wait deskew_blocked deskew_restart deskew_lane_reset
+DESKEW_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+DESKEW_SECONDS := 60
+
+.PHONY: deskew_runs
+deskew_runs: $(ECO_SOURCES)/applied
+	@mkdir -p $(DESKEW_DIR)
+	for tool in verilator timeout; do \
+	  command -v $$tool > /dev/null || { echo "deskew_runs: $$tool not found"; exit 1; }; \
+	done
+	models="$(ECO_SOURCES)/rtl/models/*.v $(ECO_SOURCES)/tb/models/*.v"; \
+	kit=""; \
+	for cell in $$(grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)\b' $(ECO_VERILOG) | sort -u); do \
+	  if grep -qE "^module $$cell\b" $$models; then continue; fi; \
+	  model=$$(grep -lE "^module $$cell\b" $(DESKEW_KIT)/*.v | head -n 1 || true); \
+	  if [ -z "$$model" ]; then echo "deskew_runs: no model of $$cell in $(DESKEW_KIT)"; exit 1; fi; \
+	  kit="$$kit -v $$model"; \
+	done; \
+	echo "deskew_runs: building the bench in $(DESKEW_DIR)"; \
+	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module toulonet_tb \
+	  --Mdir $(DESKEW_DIR)/obj_dir $$kit $$models $(ECO_VERILOG) $(ECO_SOURCES)/tb/toulonet_tb.sv \
+	  > $(DESKEW_DIR)/build.log 2>&1 || { tail -n 20 $(DESKEW_DIR)/build.log; exit 1; }
+	status=0; \
+	for run in $(DESKEW_RUNS); do \
+	  echo "deskew_runs: +test=$$run"; \
+	  code=0; \
+	  timeout $(DESKEW_SECONDS) $(DESKEW_DIR)/obj_dir/Vtoulonet_tb +test=$$run > $(DESKEW_DIR)/$$run.log 2>&1 || code=$$?; \
+	  { grep -v '^- ' $(DESKEW_DIR)/$$run.log || true; } | tail -n 6; \
+	  if [ $$code -eq 124 ]; then echo "deskew_runs: $$run stopped after $(DESKEW_SECONDS) s"; status=1; \
+	  elif [ $$code -ne 0 ]; then echo "deskew_runs: $$run exited with $$code"; status=1; \
+	  elif ! grep -qx 'BENCH PASS' $(DESKEW_DIR)/$$run.log; then echo "deskew_runs: $$run did not pass"; status=1; fi; \
+	done; \
+	exit $$status
 
 # The ECO route's own checks on the platform's gcd, routed by the stock flow in a folder of its
 # own: the patches decoded from the database against its DEF, then one route a case

@@ -312,6 +312,13 @@ Where requests meet
    * - lane that locks
      - joins at the first release whose crossing its head group holds complete, after at most one
        pause of up to 48 cycles while another lane is joined
+   * - locked lane whose head group is complete and labelled later than E+1
+     - the group is discarded at the next release, whether the lane is joined or not, so it never
+       blocks the lane's buffer
+   * - ``rst_rxN_n`` whose core copy arrives while lane reader N reads the records of a release
+     - the reads end first, so the lane is read whole at that crossing and marked present. The reset
+       takes effect at most 8 core cycles late, and the lane is missing from the next release on
+       until it joins again
    * - tracker hypothesis words for two crossings with equal low two bits inside the window
      - the later word replaces the earlier one
    * - ``LANE_ENABLE`` bit cleared by a write taken at the ``clk_cfg`` edge that begins the core

@@ -122,7 +122,9 @@ register are never reset.
 
 The two pointers of a lane buffer are always reset together, because a lane reset reaches the
 reader through the core's copy of it and a core reset reaches the receiver through the lane's
-copy. While a reset is asserted the clock gates of its domain are open, so gated registers are
+copy. While lane reader N reads the eight records of a release, the deskew holds the core's copy
+of ``rst_rxN_n`` off the reader and off its own state for that lane, so that a released lane's
+records come whole. The reset then takes effect when the reads end, at most 8 core cycles late. While a reset is asserted the clock gates of its domain are open, so gated registers are
 cleared too.
 
 A port's ready and valid outputs are forced low combinationally by the synchronized copy, in the
@@ -132,7 +134,8 @@ specification). No port accepts or offers a transfer while that logic is in rese
 The minimum reset length is 32 ns for every reset, alone or together. It covers 10 lane cycles,
 so the lane's three-flop reset chain, the core's copy (three core cycles) and the pointer
 synchronizers in both directions (two cycles each, then one more for the Gray register) have all
-settled to zero before release. The first access that the interface specification allows after
+settled to zero before release. A lane reset held for a release's reads still leaves the reader
+at least 20 core cycles of reset. The first access that the interface specification allows after
 release is one cycle of the port's clock after its ready rises.
 
 Lane link and receiver
@@ -218,8 +221,10 @@ lane's. Counting from the write of its eighth record, the early lane then writes
 skew and wander, about 2 words while the latest lane's pointer is synchronized and the release
 waits for it, and 3 words while the eight reads run, and the read pointer needs 1 more word to be
 seen on the write side. That is 8 + 14 + 2 + 3 + 1 = 28 entries at most before group E is freed,
-against 32. A ``PAUSE`` (below) adds nothing, because it only happens before the lane that it
-waits for has joined, when the schedule is set by the latest lane.
+against 32. The budget holds because the release follows the latest joined lane. A ``PAUSE``
+(below) that makes a later lane join moves the schedule to that lane, which is then the latest
+one. Any other hold is given back within a few crossings, because a release may then come up to
+3 cycles early.
 
 Deskew
 ------
@@ -237,11 +242,12 @@ discards its complete head group, one entry per cycle with no read, when its hea
 its crossing is older than E. The read pointer never jumps.
 
 E is valid once it has been loaded from a lane's header, and a group counts as older than E only
-while E is valid. E stops being valid when no lane is locked. A lane that is not locked discards
-its complete groups, so that groups left from before an outage never block its buffer.
+while E is valid. E stops being valid when no lane is locked, and when the last joined lane
+leaves, so that it is loaded again from the headers. A lane that is not locked discards its
+complete groups, so that groups left from before an outage never block its buffer.
 
 A lane is joined, locked or neither. The release schedule is checked in every cycle in which the
-readers are idle and at least 24 cycles have passed since the last release. In that cycle each
+readers are idle and at least 21 cycles have passed since the last release. In that cycle each
 lane is classified, and the first matching row applies:
 
 .. list-table:: Lane classes at a scheduled release of E
@@ -254,7 +260,7 @@ lane is classified, and the first matching row applies:
      - complete, good, crossing E
      - ``READ``
    * - joined
-     - header known, good, crossing E, not complete, waited fewer than 6 cycles
+     - header known, good, crossing E, not complete, waited fewer than 6 cycles, waits allowed
      - ``WAIT``
    * - joined
      - complete, good, crossing later than E+1
@@ -265,6 +271,9 @@ lane is classified, and the first matching row applies:
    * - locked, not joined
      - complete, good, crossing E
      - ``JOIN`` (joins and reads)
+   * - locked, not joined
+     - complete, good, crossing later than E+1
+     - not read, and discard
    * - locked, not joined, may pause
      - header known, good, and crossing E but not complete, or crossing older than E
      - ``PAUSE``, waited fewer than 48 cycles
@@ -272,26 +281,39 @@ lane is classified, and the first matching row applies:
      - any
      - not read
 
-With any ``WAIT`` or ``PAUSE`` lane the release is held for a cycle. Otherwise E is released: the
-``READ`` and ``JOIN`` lanes start their reads, every other lane is marked missing in the trigger
-word, E becomes E+1 and the 24-cycle count restarts. Releases are therefore never closer than 24
-cycles, and once the lanes are aligned they follow a fixed 24-cycle schedule. A joined lane that
-is late or silent is marked missing without delaying it. A ``WAIT`` re-phases the schedule by at
-most 6 cycles, to follow one word of wander. A lane pauses or joins only while E is valid. While another
-lane is joined, a lane may pause at most once in each locked period, so that a lane up to 12
-words later than those already joined can join whatever the lock order. A lane may pause from
-the moment it locks until it joins or until its pause runs out at 48 cycles, and it keeps its
-pause while it discards an older group and reads the next header. A release at which no lane is
-joined gives every locked lane its pause back, and a lane that leaves while still locked may
-pause once more. Without this, a lane left locked alone with its pause spent could stay one group
-behind E for good and never join. The classes are
-evaluated one cycle before the check that uses them.
+E is released when at least one lane is joined and every locked lane is ``READ`` or ``JOIN``,
+from 21 cycles after the last release on. Otherwise it is released 24 cycles after the last
+release, or later while any lane is ``WAIT`` or ``PAUSE``. At the release the ``READ`` and
+``JOIN`` lanes start their reads, every other lane is marked missing in the trigger word, E
+becomes E+1 and the count restarts. Releases are therefore never closer than 21 cycles. Once the
+lanes are aligned they come every 24 cycles on average, just after the latest joined lane's
+group is complete. A hold moves every later release, and a hold that the lanes did not need is
+given back at up to 3 cycles a crossing by the early releases.
+
+A joined lane that is late or silent is marked missing without delaying the release. A ``WAIT``
+follows one word of wander by at most 6 cycles. Waits are allowed except after a release that
+came more than 28 cycles after the one before, which only a wait that ran out or a long pause
+gives. They are allowed again from a release at which every locked lane is read. A lane whose
+group labelled E is not coming therefore holds one release at most.
+
+A lane pauses or joins only while E is valid. While another lane is joined, a lane may pause at
+most once in each locked period, so that a lane up to 12 words later than those already joined
+can join whatever the lock order. A lane may pause from the moment it locks until it joins or
+until its pause runs out at 48 cycles, and it keeps its pause while it discards an older group
+and reads the next header. If that header is older than E too, while another lane is joined, the
+lane is behind in its numbering and not in time, and its pause is spent at once. A release at
+which no lane is joined gives every locked lane its pause back, and a lane that leaves while still
+locked may pause once more. Without this, a lane left locked alone with its pause spent could stay
+one group behind E for good and never join. The classes are evaluated one cycle before the check
+that uses them.
 
 A joined lane leaves when its lock status drops or when it has been missing for four releases in
 a row. With no lane joined, the release of E happens at every scheduled check, with every lane
 marked missing, so every crossing gets a trigger word. In that state E is first loaded from the
 header of the lowest-numbered locked lane that has a good header, and the classes above are then
-taken against the loaded value. The load may move E forwards or backwards, so at the first
+taken against the loaded value. When that lane's head group is already complete, it says nothing
+of the lane's phase, so E is loaded with the crossing after it. The lane then discards the group
+and pauses until its next group is complete, and the schedule follows it. The load may move E forwards or backwards, so at the first
 release after the load a crossing number can repeat or be skipped in the trigger words. A core
 reset sets E to 0, so until a lane locks the trigger words count up from crossing 0 with every
 lane missing.
@@ -575,9 +597,10 @@ the budget less the margin, and each further candidate adds a cycle in the clust
 assertion in the RTL checks the bound on every released crossing. It counts from the registered
 release, one cycle after the release, so it fires only above 49 cycles of this table.
 
-Every unit accepts a new crossing at least every 24 cycles: the readers take 8, the builder 10,
-the sort 1, the clusterer ``CANDIDATES`` + 2, the matcher 15 and the trigger output 1. Releases are at least 24 cycles apart, so the block sustains one crossing every 24
-cycles.
+Every unit accepts a new crossing within 21 cycles of the last one: the readers take 8, the
+builder 10, the sort 1, the clusterer ``CANDIDATES`` + 2, the matcher 15 and the trigger output 1.
+Releases are at least 21 cycles apart and come every 24 cycles on average, so the block sustains
+one crossing every 24 cycles.
 
 Configuration
 -------------

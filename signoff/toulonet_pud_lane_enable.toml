@@ -72,6 +72,13 @@ plusargs = [
   "+test=reset_lane +seed=3 +verilator+rand+reset+2 +verilator+seed+4",
   "+test=skew +verilator+rand+reset+2 +verilator+seed+6",
   "+test=scan_clock",
+  # deskew and lane reader cases of release 1.1 (make deskew_runs)
+  "+test=deskew_reload",
+  "+test=deskew_pause",
+  "+test=deskew_wait",
+  "+test=deskew_blocked",
+  "+test=deskew_restart",
+  "+test=deskew_lane_reset",
 ]
 
 # clock-domain crossings

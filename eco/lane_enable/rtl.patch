@@ -1,4 +1,4 @@
-# Lane enable, release 1.1: LANE_ENABLE register and the gated lock level
+# Release 1.1: LANE_ENABLE register, the gated lock level, and the deskew's release schedule, pauses, discards, reload of E and lane reset hold
 diff -ruN a/rtl/axi_config.sv b/rtl/axi_config.sv
 --- a/rtl/axi_config.sv
 +++ b/rtl/axi_config.sv
@@ -79,7 +79,26 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    input  logic [7:0][45:0] read_data,
    output logic [7:0]       read_enable,
    output logic [7:0][4:0]  read_address,
-@@ -47,6 +48,7 @@
+@@ -26,12 +27,13 @@
+   output logic [15:0]      missing_count
+ );
+ 
+-  // Points of the schedule, counted in cycles since the last release decision. E is loaded three
+-  // cycles before a check, so that the readers have compared their heads with it before the lane
+-  // classes are registered one cycle before the check. The release is decided on the registered
+-  // classes.
+-  localparam logic [4:0] LOAD_POINT = 5'(RELEASE_SPACING - 3);
++  // Points of the schedule, counted in cycles since the last release decision. E is loaded four
++  // cycles before a check, and stepped on in the next cycle if needed, so that the readers have
++  // compared their heads with it before the lane classes are registered one cycle before the
++  // check. The release is decided on the registered classes.
++  localparam logic [4:0] LOAD_POINT = 5'(RELEASE_SPACING - 4);
+   localparam logic [4:0] CLASS_POINT = 5'(RELEASE_SPACING - 1);
++  localparam logic [4:0] EARLY_POINT = 5'(RELEASE_SPACING - 3);
+   localparam logic [4:0] RELEASE_POINT = 5'(RELEASE_SPACING);
+   localparam logic [4:0] WAIT_END = 5'(RELEASE_SPACING - 1 + WAIT_LIMIT);
+   localparam logic [4:0] SPACING_END = 5'd31;
+@@ -47,6 +49,7 @@
    logic [7:0] start_read;
    logic [7:0] start_discard;
    logic [7:0] lane_locked;
@@ -87,15 +106,36 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    logic [7:0] head_known;
    logic [7:0] head_good;
    logic [7:0] head_complete;
-@@ -63,6 +65,7 @@
-       .reset              (reset | lane_reset[lane]),
+@@ -55,17 +58,26 @@
+   logic [7:0] head_beyond_next;
+   logic [7:0] catching_up;
+   logic [7:0][11:0] head_crossing;
++  logic [7:0] reading;
+   logic [7:0] release_data;
++  logic [7:0] lane_reset_held;
++  logic load_ahead_q;
++
++  // hold a lane reset while the lane's reader reads
++  // A released lane's eight records then come whole. The reset still lasts long enough to clear
++  // both pointers.
++  assign lane_reset_held = lane_reset & ~reading;
+ 
+   for (genvar lane = 0; lane < LANES; lane++) begin : g_reader
+     lane_reader u_reader (
+       .clock              (clock),
+-      .reset              (reset | lane_reset[lane]),
++      .reset              (reset | lane_reset_held[lane]),
        .write_pointer_gray (write_pointer_gray[lane]),
        .locked_async       (locked_async[lane]),
 +      .enable             (lane_enable[lane]),
        .read_data          (read_data[lane]),
        .expected_crossing  (expected_q),
-       .expected_change    (release_now | load_now),
-@@ -73,6 +76,7 @@
+-      .expected_change    (release_now | load_now),
++      .expected_change    (release_now | load_now | load_ahead_q),
+       .expected_valid     (expected_valid_q),
+       .start_read         (start_read[lane]),
+       .start_discard      (start_discard[lane]),
+@@ -73,6 +85,7 @@
        .read_address       (read_address[lane]),
        .read_pointer_gray  (read_pointer_gray[lane]),
        .locked             (lane_locked[lane]),
@@ -103,7 +143,176 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        .head_known         (head_known[lane]),
        .head_good          (head_good[lane]),
        .head_complete      (head_complete[lane]),
-@@ -273,13 +277,22 @@
+@@ -81,6 +94,7 @@
+       .head_beyond_next   (head_beyond_next[lane]),
+       .catching_up        (catching_up[lane]),
+       .head_crossing      (head_crossing[lane]),
++      .reading            (reading[lane]),
+       .release_data       (release_data[lane])
+     );
+   end
+@@ -102,6 +116,13 @@
+   //   Every release with no lane joined gives the pauses back. Without that, a lane left locked
+   //   alone with its pause spent can stay one group behind E for good, with the load point
+   //   always inside the discard of that group, and never join.
++  // - A lane that finds another older group after discarding one while other lanes are joined is
++  //   behind in its numbering, not in time, so its pause is spent. Waiting for that group to be written would only move
++  //   the schedule later.
++  // - Every hold moves all later releases, so the schedule can also move back: a release comes
++  //   up to three cycles early while every locked lane is read. After a release held past the wait
++  //   window, no lane waits until every locked lane is read at a release, so that waits for a
++  //   group that is not coming do not pile up.
+   // - Crossing numbers are compared modulo 4096 by subtraction, so E wraps from 4095 to 0 freely.
+   //   A head group can never equal E by being 4096 crossings later, because the buffer holds four
+   //   consecutive crossings and an unlocked lane drains what is left from before.
+@@ -113,25 +134,28 @@
+   // classify the lanes
+   logic class_window;
+   logic wait_open;
++  logic wait_spent_q;
+   logic [7:0] joined_q;
+   logic [7:0][5:0] pause_count_q;
+   logic [7:0] lane_match;
+   logic [7:0] behind;
++  logic [7:0] older_again;
+   logic [7:0] read_class;
+   logic [7:0] wait_class;
+   logic [7:0] pause_class;
+   logic [7:0] discard_class;
+ 
+   assign class_window = spacing_q >= CLASS_POINT;
+-  assign wait_open = spacing_q < WAIT_END;
++  assign wait_open = (spacing_q < WAIT_END) && !wait_spent_q;
+ 
+   always_comb begin
+     for (int lane = 0; lane < LANES; lane++) begin
+       lane_match[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_equal[lane];
+       behind[lane] = expected_valid_q && (catching_up[lane] || (head_known[lane] && head_good[lane] && ((head_equal[lane] && !head_complete[lane]) || head_older[lane])));
++      older_again[lane] = (joined_q != '0) && lane_locked[lane] && !lane_reset_held[lane] && catching_up[lane] && head_known[lane] && head_good[lane] && head_older[lane];
+       read_class[lane] = lane_match[lane] && head_complete[lane];
+       wait_class[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane] && wait_open;
+-      discard_class[lane] = joined_q[lane] && lane_locked[lane] && head_known[lane] && head_good[lane] && head_complete[lane] && head_beyond_next[lane];
++      discard_class[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_complete[lane] && head_beyond_next[lane];
+       pause_class[lane] = !joined_q[lane] && lane_locked[lane] && (pause_count_q[lane] < 6'(PAUSE_LIMIT)) && behind[lane];
+     end
+   end
+@@ -153,11 +177,26 @@
+   end
+ 
+   // decide the release
++  // The early release is decided a cycle ahead, on classes a cycle older still, which keeps the
++  // lock and reader state out of the release's path. The release masks lock loss and lane reset
++  // again.
+   logic [7:0] read_now;
+   logic [7:0] missing_now;
++  logic all_read;
++  logic early_q;
++
++  assign read_now = read_q & lane_locked & ~lane_reset_held;
++  assign all_read = (lane_locked & ~read_now) == '0;
+ 
+-  assign release_now = (spacing_q >= RELEASE_POINT) && !hold_q;
+-  assign read_now = read_q & lane_locked & ~lane_reset;
++  always_ff @(posedge clock) begin
++    if (reset) begin
++      early_q <= 1'b0;
++    end else begin
++      early_q <= !release_now && (spacing_q >= EARLY_POINT - 5'd1) && (joined_q != '0) && all_read;
++    end
++  end
++
++  assign release_now = ((spacing_q >= RELEASE_POINT) && !hold_q) || early_q;
+   assign missing_now = ~read_now;
+   assign start_read = {LANES{release_now}} & read_now;
+   assign start_discard = {LANES{release_now}} & discard_q;
+@@ -173,16 +212,29 @@
+     end
+   end
+ 
++  // stop waits after a release held past the wait window
++  always_ff @(posedge clock) begin
++    if (reset) begin
++      wait_spent_q <= 1'b0;
++    end else if (release_now) begin
++      wait_spent_q <= (spacing_q >= WAIT_END) || (wait_spent_q && !all_read);
++    end
++  end
++
+   // find the first locked lane with a good header
+   logic load_found;
++  logic load_complete;
+   logic [11:0] load_crossing;
++  logic joined_any_q;
+ 
+   always_comb begin
+     load_found = 1'b0;
++    load_complete = 1'b0;
+     load_crossing = expected_q;
+     for (int lane = LANES - 1; lane >= 0; lane--) begin
+       if (lane_locked[lane] && head_known[lane] && head_good[lane]) begin
+         load_found = 1'b1;
++        load_complete = head_complete[lane];
+         load_crossing = head_crossing[lane];
+       end
+     end
+@@ -192,20 +244,34 @@
+   // E means nothing until it has been loaded from a lane, so the readers discard groups older than
+   // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
+   // group to a free-running E before its header can be loaded, and never joins. E is forgotten
+-  // when no lane is locked.
++  // when no lane is locked, and in the cycle after the last joined lane leaves, so that it is
++  // loaded again from the headers.
+   assign load_now = (spacing_q == LOAD_POINT) && (joined_q == '0) && load_found;
+ 
++  // step E on after a load from a complete group
++  // Such a group tells nothing of its lane's phase, so E takes the crossing after it. The lane then
++  // discards the group and pauses until the next one is complete, and the schedule follows it.
++  always_ff @(posedge clock) begin
++    if (reset) begin
++      load_ahead_q <= 1'b0;
++    end else begin
++      load_ahead_q <= load_now && load_complete;
++    end
++  end
++
+   always_ff @(posedge clock) begin
+     if (reset) begin
+       expected_q <= '0;
+       expected_valid_q <= 1'b0;
++      joined_any_q <= 1'b0;
+     end else begin
+-      if (release_now) begin
++      joined_any_q <= joined_q != '0;
++      if (release_now || load_ahead_q) begin
+         expected_q <= expected_q + 12'd1;
+       end else if (load_now) begin
+         expected_q <= load_crossing;
+       end
+-      if (lane_locked == '0) begin
++      if (lane_locked == '0 || (joined_any_q && joined_q == '0)) begin
+         expected_valid_q <= 1'b0;
+       end else if (load_now) begin
+         expected_valid_q <= 1'b1;
+@@ -223,7 +289,7 @@
+       pause_count_q <= '0;
+     end else begin
+       for (int lane = 0; lane < LANES; lane++) begin
+-        if (!lane_locked[lane] || lane_reset[lane]) begin
++        if (!lane_locked[lane] || lane_reset_held[lane]) begin
+           joined_q[lane] <= 1'b0;
+           missing_run_q[lane] <= '0;
+           pause_count_q[lane] <= '0;
+@@ -245,6 +311,9 @@
+         end else if (class_window && pause_class[lane]) begin
+           pause_count_q[lane] <= pause_count_q[lane] + 6'd1;
+         end
++        if (older_again[lane]) begin
++          pause_count_q[lane][5:4] <= 2'b11;
++        end
+       end
+     end
+   end
+@@ -273,13 +342,22 @@
      end
    end
  
@@ -127,7 +336,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
      end
    end
  
-@@ -367,7 +380,7 @@
+@@ -367,7 +445,7 @@
    assign record_index = record_index_q;
    assign record = record_q;
    assign record_lane = record_lane_q;
@@ -155,7 +364,15 @@ diff -ruN a/rtl/lane_reader.sv b/rtl/lane_reader.sv
    output logic        head_known,
    output logic        head_good,
    output logic        head_complete,
-@@ -52,6 +54,13 @@
+@@ -23,6 +25,7 @@
+   output logic        head_beyond_next,
+   output logic        catching_up,
+   output logic [11:0] head_crossing,
++  output logic        reading,
+   output logic        release_data
+ );
+ 
+@@ -52,6 +55,13 @@
      .data_out (locked_sync)
    );
  
@@ -169,7 +386,7 @@ diff -ruN a/rtl/lane_reader.sv b/rtl/lane_reader.sv
    // convert the write pointer to binary
    logic [5:0] write_pointer_binary;
    logic [5:0] write_pointer_q;
-@@ -107,7 +116,7 @@
+@@ -107,7 +117,7 @@
    logic discard_now;
  
    assign idle_known = (state_q == IDLE) && header_known_q && !relation_stale_q;
@@ -178,7 +395,7 @@ diff -ruN a/rtl/lane_reader.sv b/rtl/lane_reader.sv
  
    // step the reader
    logic [2:0] count_q;
-@@ -167,7 +176,7 @@
+@@ -167,7 +177,7 @@
            end
          end
        endcase
@@ -187,7 +404,7 @@ diff -ruN a/rtl/lane_reader.sv b/rtl/lane_reader.sv
          catching_up_q <= 1'b0;
        end
      end
-@@ -200,7 +209,8 @@
+@@ -200,7 +210,8 @@
    assign read_enable = read_enable_q;
    assign read_address = read_pointer_q[4:0];
    assign read_pointer_gray = read_pointer_gray_q;
@@ -197,6 +414,14 @@ diff -ruN a/rtl/lane_reader.sv b/rtl/lane_reader.sv
    assign head_known = idle_known;
    assign head_good = !header_bad_q;
    assign head_complete = complete;
+@@ -209,6 +220,7 @@
+   assign head_beyond_next = beyond_next_q;
+   assign catching_up = catching_up_q;
+   assign head_crossing = header_crossing_q;
++  assign reading = state_q == READ;
+   assign release_data = release_data_q;
+ 
+ endmodule
 diff -ruN a/rtl/toulonet_pud.sv b/rtl/toulonet_pud.sv
 --- a/rtl/toulonet_pud.sv
 +++ b/rtl/toulonet_pud.sv
