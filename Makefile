@@ -553,7 +553,7 @@ ECO_ODB := $(ECO_FLOW)/5_2_eco.odb
 # A make in the ECO's flow folder takes this database as given and does not define its rule.
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
 $(ECO_STAMPS)/eco.sha: $(ECO_START) $(ECO_CHAINS_IN) $(COMMON) flow/scripts/eco_lane_enable.tcl \
-    flow/scripts/eco_route.tcl flow/eco_route_zone.txt \
+    flow/scripts/eco_deskew.tcl flow/scripts/eco_route.tcl flow/eco_route_zone.txt \
     flow/scripts/cut_keepout.tcl FORCE
 	$(hash_inputs)
 

@@ -15,15 +15,16 @@ start = "build/flow/5_2_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the functional patch adds registers, gates and clock sinks, so logic, netlist, clock_tree and base_layers are not kept"
 
-# ECO size, set from the patch's synthesis before the first sign-off run
+# ECO size, set from the patch's synthesis
 # Synthesized alone, the patched axi_config gains 56 cells (8 flops) and the patched deskew with its
-# eight readers 19 (8 flops), 75 in all. The ECO adds a gate on each net of a lock or mark buffer
-# tree that has gated loads rather than one a lane, repeaters every 55 um on the enable wires of
-# up to 200 um, and hold pads on the AXI inputs into the new register, so twice the synthesized
-# count is allowed.
+# eight readers 133 (12 flops), 189 in all. The ECO adds a gate on each net of a lock, mark or lane
+# reset buffer tree that has gated loads rather than one a lane, repeaters every 55 um on the
+# enable wires of up to 200 um, and hold pads on the AXI inputs into the new register, so twice the
+# synthesized count is allowed. Until the deskew mend joined the patch the goal was 150, from the
+# 75 cells of the lane enable alone.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 378
 
 # No cell of the release database is removed or moved.
 [[goal]]
@@ -35,11 +36,11 @@ figure = "cells_moved"
 max = 0
 
 # Every net of a new cell, and each start net whose pins change, is routed again: about 1.6 nets
-# for each added cell, 240 for 150. So is each start net whose M1 or M2 wire runs where a new
-# cell now stands, about 2.5 for each added cell at this design's wiring density, 375 for 150.
+# for each added cell, 605 for 378. So is each start net whose M1 or M2 wire runs where a new
+# cell now stands, about 2.5 for each added cell at this design's wiring density, 945 for 378.
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 1550
 
 [[mode]]
 name = "func"
@@ -108,6 +109,15 @@ reason = "address bits 1 and 0 are ignored, and no register has a field above bi
 module = "axi_config"
 text = ["end else if (write_take) begin"]
 reason = "The register file runs on its own gated clock, whose enable is a taken write or the cfg reset. With scan_en low the process never runs without one of them, so the implicit else of the write branch cannot be reached."
+
+# Synthesis merges each pair of equal tag registers in stage 3 of the two arms' sorts. Which copy
+# stays depends on the whole design: release 1.0's netlist, which the ECO keeps, holds arm 1's,
+# and the synthesis of the patched RTL with the deskew mend arm 0's. The registers are not reset,
+# so the two copies are equal only once a crossing has passed through both, and the proof cannot
+# pair them. What they feed, the clusterers' next candidate, rests on the random runs.
+[[retimed]]
+registers = ["g_arm[0].u_sort.tag_q", "g_arm[1].u_sort.tag_q"]
+reason = "synthesis merges the two arms' equal stage 3 tag registers, and the ECO's start netlist keeps the other copy than the resynthesis of the patched RTL"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -221,7 +221,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +    end
 +  end
 +
-+  assign release_now = ((spacing_q >= RELEASE_POINT) && !hold_q) || early_q;
++  assign release_now = ((spacing_q >= RELEASE_POINT) && !hold_q) || ((spacing_q >= EARLY_POINT) && early_q);
    assign missing_now = ~read_now;
    assign start_read = {LANES{release_now}} & read_now;
    assign start_discard = {LANES{release_now}} & discard_q;

@@ -1,7 +1,8 @@
 # Toulonet-PUD lane enable ECO: new logic on the release 1.0 routed database
 #
 # The patch adds LANE_ENABLE, eight scan flops of the register file, and gates each lane's
-# synchronized lock level and each lane's missing mark on the way to MISSING. No tool computes a
+# synchronized lock level and each lane's missing mark on the way to MISSING. The deskew mend of
+# release 1.1 follows in eco_deskew.tcl, sourced after those gates. No tool computes a
 # functional patch, so the logic is built here from the patched RTL's equations and proved against
 # its synthesis by the sign-off command's equivalence check. Every flop of the kit here has a QN
 # output only and stores its D value, so each QN net carries the complement of its register.
@@ -120,7 +121,9 @@ proc gate {function inputs {vt ""}} {
   set master ${function}_ASAP7_75t_$vt
   set pins [dict get {
     INVx2 {A} BUFx2 {A} OR2x2 {A B} OR4x1 {A B C D} NOR2x1 {A B} AND2x2 {A B} AND3x1 {A B C}
-    NAND2x1 {A B} AO21x1 {A1 A2 B} AO221x1 {A1 A2 B1 B2 C}
+    NAND2x1 {A B} AO21x1 {A1 A2 B} AO221x1 {A1 A2 B1 B2 C} NAND3xp33 {A B C} NAND4xp25 {A B C D}
+    NOR3xp33 {A B C} NOR4xp25 {A B C D} AND4x1 {A B C D} AO22x1 {A1 A2 B1 B2} AO31x2 {A1 A2 A3 B}
+    XOR2xp5 {A B}
   } $function]
   if {[llength $pins] != [llength $inputs]} {
     error "$function takes [llength $pins] inputs"
@@ -538,6 +541,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
   lappend insertions [list $mark_flop [list $copy] core]
   gate_cone [pin_net $mark_flop QN] [output_net $copy QN] missing_class
 }
+
+# the deskew mend
+source [file join [file dirname [info script]] eco_deskew.tcl]
 
 # stitch the new flops into the chains
 # The LANE_ENABLE flops go into chain 8 between the two neighbouring flops that lie nearest them,
