@@ -590,6 +590,10 @@ foreach insertion $insertions {
   foreach new_flop $flops {
     lappend names [$new_flop getName]
   }
+  # A later insertion ahead of the same flop comes after the earlier one in the chain.
+  if {[dict exists $inserted_before [$flop getName]]} {
+    set names [concat [lindex [dict get $inserted_before [$flop getName]] 0] $names]
+  }
   dict set inserted_before [$flop getName] [list $names $domain]
   puts "lane enable: [llength $flops] flops stitched ahead of [$flop getName]"
 }
@@ -875,6 +879,21 @@ foreach net [$block getNets] {
   }
 }
 puts "lane enable: [llength $released] nets across new cells routed again"
+
+# Nets whose pins the router found without an access point when it patched them as kept nets are
+# routed again whole. Run r21's first route stopped in its third iteration on DRT-1231 at
+# g_arm[1].u_builder.high_bias_q[44]_reg/SE, which no new cell stands beside.
+foreach name {scan_enable_chain11_leaf_24_net} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched $name 1
+  lappend released $name
+}
 
 # Route the changed nets and keep every other wire (eco_route.tcl). Kept nets within 0.3 um of the
 # guides of a net to route, on its layer or the next, stay ordinary nets, and routed shapes must

@@ -10,24 +10,27 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Routed layout of release 1.1](runs/layout_lane_enable.png)
 
-The picture is release 1.1's routed database before fill (run r20, the same picture as r18's),
+The picture is release 1.1's routed database before fill (run r21),
 cells coloured by unit: lane
 buffers along the north edge, lane receivers in their slots below them, the candidate builders,
 sort, clusterers and matcher in the middle, and the two cluster stores in the east column. The
-lane enable ECO's cells are drawn in black, grown so that each shows. runs/README.rst gives the
+ECO's 298 cells, the deskew mend's beside the deskew at the upper left, are drawn in black, grown so that each shows. runs/README.rst gives the
 colours, and runs/layout.png is release 1.0's picture.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1, the lane enable ECO, is built and routed but **not
-signed off**, and it is not tagged. Its last sign-off run, r20, passes 27 checks, among them
-equivalence, LVS, DRC with no marker, timing at every corner, the port buffers and the ECO's size
-goals. The router's own check finds one violation, an M3 corner between a net that the ECO route
-held as a special net and a kept net whose path the router changed outside the route's zone, and
-the ECO stage lists 22 held nets beside shapes off its zone, which fails the ECO level's project
-checks. Release 1.1 also has four open defects in the deskew unit and the lane readers, each seen
-with legal input at the ports (see Closed and open). Their fixes change the RTL, so release 1.1 must go
-through the ECO and its sign-off again before it can be tagged.
+Release 1.0 is signed off. Release 1.1, the lane enable ECO with the deskew mend, is **not signed
+off** and not tagged. The mend (commits e33e41d and 9e917e9) changes the deskew unit and the lane
+readers so that the release schedule moves back to the latest joined lane, waits and pauses for
+groups that are not coming end, a locked lane discards groups labelled far ahead, E is loaded
+again when the last joined lane leaves and is stepped past a group that is already complete, and
+a lane reset waits for the reader's reads. Six bench runs, one for each case of the four defects,
+failed before the mend and pass with it, beside every earlier run. Run r21 builds the mend on
+release 1.0's routed database with the lane enable ECO (runs/r21_deskew_mend.rst): its stage routes 1,138 nets with no router marker at a routed net or new cell and no kept net
+changed, and lists 10 held nets beside 138 routed shapes off its zone, which fails the ECO level's
+project checks. The stage's chain list also misses one of the new flops, which the netlist has in
+chain 10 (the stage's script is mended for the next run). Release 1.1 must go through the ECO
+stage and its sign-off again before it can be tagged.
 
 Run r20 (runs/r20_new_machine.rst) built both levels from the committed files on a new machine,
 from an empty build folder. Release 1.0's flow gave r14's congestion map and layout picture, and
@@ -40,28 +43,28 @@ Each release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO on release 1.0's routed database | SIGNOFF FAIL, 27 passed: routing open with 1 violation; drc failed only on its pending row, since removed | r20 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO with the deskew mend on release 1.0's routed database | r21's sign-off had not ended at this commit; before the mend, SIGNOFF FAIL, 27 passed (r20) | r20, r21 |
 
 signoff/pending holds the miss of the ECO level with its figure and cause, and one row of the
 project's own view check (see Closed and open).
 
-**Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") as a functional
-ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
+**Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") and the deskew
+mend (specification, "Deskew") as a functional ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
 release 1.0's database and its sign-off. The RTL, bench and model changes are patches in
 eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts/eco_lane_enable.tcl
-builds the patch's logic on release 1.0's routed database before fill, places its 137 cells in free
-sites beside their loads without moving any cell of the release, stitches the 16 new flops into
-chains 8, 10 and 11, and routes the changed nets and the nets that ran over the new cells while every
+builds the patch's logic on release 1.0's routed database before fill (the deskew mend in
+flow/scripts/eco_deskew.tcl), places its 298 cells in free sites beside their loads without moving
+any cell of the release, stitches the 20 new flops into chains 8, 10 and 11, and routes the changed nets and the nets that ran over the new cells while every
 other net is held as it is (flow/scripts/eco_route.tcl). Held nets near the routes, clock nets
 among them, stay ordinary nets, so that the router checks its routes against them, and get their
 own wires back after the route, unless the router changed their path or patched them beside a
 routed shape, in which case they keep the router's wire and count as routed. The rest are handed
 to the router as special nets, and any of them that lies beside a routed shape off the route's
 zone is listed. The release's own threshold
-voltage swaps on the extracted wires follow (15 cells in r20, for release paths that the rerouted
+voltage swaps on the extracted wires follow (13 cells in r21, for release paths that the rerouted
 nets slowed). Fill, the final database,
 GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst
-to runs/r20_new_machine.rst). The ECO level has its own sign-off
+to runs/r21_deskew_mend.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
 goals on the ECO's size.
 
@@ -200,12 +203,13 @@ from a report, a review or a failing test, named in its commit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
+| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, release 1.1's six deskew runs, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make route` | the flow stages, each saving a database under build/flow/ |
 | `make final`, `make gds`, `make views` | the final database, netlists, parasitics and timing reports, the GDS, and the hand-off views under build/flow/views/ |
 | `make signoff` | signs off both levels, release 1.0 first: rebuilds what has changed up to the GDS, runs the project's reports, the four-state and scan shift simulations and the views, then `signoff run` with every check; then the same for the lane enable ECO (`make signoff_toulonet_pud` and `make signoff_toulonet_pud_lane_enable` run one level) |
 | `make eco_sources`, `make eco_synth`, `make eco` | the ECO's patched copy of the RTL, bench and model under build/eco/lane_enable/src/, its synthesis, and the ECO stage on the release's routed database, which writes build/eco/lane_enable/flow/5_2_eco.odb with its chain list and lists of the cells and nets that it changed |
 | `make eco_final` | fill, final database and GDS of the ECO level |
+| `make deskew_runs` | builds release 1.1's bench with Verilator in build/eco/lane_enable/deskew_runs/ and runs its six deskew runs, each of which must print BENCH PASS (testbench guide, "Deskew runs") |
 | `make view_check` | times each functional view against flat timing of the netlist and SPEF at the ports on clk_cfg (`FLOW_DIR=` picks the level) |
 | `make cell_classes` | counts the cells of a database by the stage and class that added them (`REPORT_ODB=`) |
 | `make picture_lane_enable` | draws runs/layout_lane_enable.png with the ECO's cells marked |
@@ -271,21 +275,21 @@ equals the release's, the scan shift simulation passes through all 16 chains of 
 
 Open and known weaknesses:
 
-- release 1.1 is not signed off and not tagged. Run r20's ECO route leaves one violation in the
-  router's check (M3 corner spacing at (35.343, 138.701) um between
-  `g_lane[2].u_buffer.read_data[40]`, held as a special net, and `scan_enable_chain9_leaf_2_net`,
-  a kept net whose path the router changed outside the zone) and lists 22 held nets beside 20
-  shapes off its zone, 13 of seven routed nets and 7 that three changed kept nets gained. The
-  next route is to take these shapes into its zone, as r18 did with r17's detours
-  (runs/r16_lane_enable_eco.rst to runs/r20_new_machine.rst give the five routes so far);
-- four defects of the deskew unit and the lane readers make release 1.1 miss the specification
-  at the ports: the release schedule only moves later, so the earliest lanes drop frames after a
-  reload, a rejoining lane's pause or a wait on a group labelled a crossing behind; a locked lane
-  that has not joined is blocked by a head group labelled later than E+1; E is not loaded again
-  while lanes stay locked with none joined; and a lane reset during the reads of a release cuts
-  that lane's records while the trigger word marks it present. None is mended, and the bench has
-  no test for them yet. The fixes change the RTL patch, so the ECO, its route and its sign-off
-  must run again;
+- release 1.1 is not signed off and not tagged: run r21's ECO stage lists 10 held nets beside 138 routed shapes off its
+  zone, 9 of them by lane 3's buffer, and its chain list misses `u_deskew.joined_any_q_reg`, which
+  the netlist stitches between `u_deskew.read_q[6]_reg` and `u_deskew.load_ahead_q_reg` in chain
+  10 (two insertions ahead of one flop kept only the last in the list; mended in the stage's
+  script after r21). The next route is to take r21's shapes off the zone into the zone, as r18
+  and r21 did with r17's and r20's;
+- the deskew mend leaves a probe beyond the bench's runs failing: the config run with `+skew=12`
+  fails on 4 of seeds 1 to 10 (6 before the mend). With seeds 5 and 10 the bench and the model
+  expect the lanes back after every lane was enabled again one crossing earlier than the step of
+  E brings them; with seeds 2 and 8 a healthy lane misses a frame five crossings after such a
+  reload, while the early releases bring the schedule back after a first release held to 31
+  cycles. The six deskew runs drive lanes without wander or with one word of it on two lanes, so
+  none of them covers this (testbench guide, "Deskew runs");
+- the deskew mend's review: the design review table has no rows for the mend, and it has had no
+  review beside the bench runs and the equivalence proof;
 - the stage stamps hash a stage's inputs, not its outputs: r16's stray `scan_shift` rule
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
@@ -303,9 +307,6 @@ Open and known weaknesses:
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
   with flat timing within 7.5 ps. The check was run on release 1.0's views, not on the ECO
   level's, which the same script writes;
-- the config run drops frames at the earliest lanes for some seeds after every lane is disabled
-  and enabled again with 8 to 12 words of lane skew (`+skew=12`: 6 of 10 seeds), the first of
-  the four deskew defects above; none of the twelve runs drives this case (testbench guide);
 - the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
