@@ -244,6 +244,21 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 118,002 (patched RTL)
      - 259.2 x 162.0
 
+   * - r21
+     - 9e917e9, 0493382
+     - the deskew mend of release 1.1 built by the ECO on release 1.0's routed database: 298
+       cells, 1,138 nets routed, no router marker at a routed net or new cell, 10 held nets beside
+       138 shapes off the zone; ECO level sign-off: every check passed by 08:13 UTC but
+       crossings, which passes with the reader's read state under gated_by, and routing, still
+       running (runs/r21_deskew_mend.rst)
+     - ECO level +9.5 (sign-off reports, SS)
+     - 0
+     - met in both modes, +2.7 at FF (sign-off reports)
+     - 0
+     - ECO level: no deck marker
+     - 117,166 (patched RTL)
+     - 259.2 x 162.0
+
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten
 lower (118,285), which matches the ten macros.

@@ -111,3 +111,36 @@ routed net or new cell, and no kept net changed by the router. 138 routed shapes
 route's zone, and the stage lists the 10 special nets beside them (``reports/eco_exposed.txt``),
 which fails the ECO level's project checks. Nine of the ten run beside shapes between x = 79 and
 83 um at y = 138 to 139 um, by lane 3's buffer.
+
+Sign-off of the ECO level
+-------------------------
+
+``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` started at 07:06 UTC, beside a
+local CI run on a fresh clone of 0493382 (passed in 2,326 s). Every check that had ended by
+08:13 UTC passed but one:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 1292 s
+    PASS  frozen       5 of 5 items passed, 594 s
+    PASS  lvs          7 of 7 items passed, 1185 s
+    PASS  drc          3 of 3 items passed, 1743 s
+    PASS  slack        36 of 36 items passed, 1918 s
+    PASS  ir           2 of 2 items passed, 3353 s
+    PASS  mutants      2 of 2 items passed, 2012 s
+    FAIL  crossings    3 of 4 items passed, 1394 s
+            fail synchroniser/g_lane[*].u_receiver.write_pointer_gray[*]_reg: ... logic between stage 1
+            (u_deskew.g_reader[0].u_reader.u_write_sync.stage1_q[0]_reg) and ...data_out[0]_reg takes
+            u_deskew.g_reader[0].u_reader.state_q[1]_reg (a clear or an enable goes under gated_by)
+
+The reader's synchronizers are cleared by the lane reset, which the deskew now holds while the
+reader is in its read state, as the specification's Resets section says. The crossing entry names
+that state register under ``gated_by``; ``signoff run --only crossings`` with it passed on the same
+database (build/signoff/r21_crossings). Timing from the run's reports: setup +9.5 ps at SS in
+``func`` (r20: +9.7), hold +2.7 ps at FF (r20: +2.7).
+
+The project's checks of the ECO level: every kept net equals the release's DEF (0 of 135,029
+differ), the four-state simulation and the reports pass (clk_core insertion 334.8 ps at SS,
+SLVT 21.63% of 135,262 cells, utilization 54.90%), the scan shift simulation fails because the
+chain list misses ``u_deskew.joined_any_q_reg``, and the list of held nets beside shapes off the
+zone is not empty (10).

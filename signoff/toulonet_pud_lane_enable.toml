@@ -89,10 +89,13 @@ from = ["rst_core_n", "rst_cfg_n", "rst_rx*_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken by a two-flop synchronizer in every domain that it resets"
 
+# The reader's synchronizers are cleared by the lane reset, which the deskew holds while the
+# reader is in its read state (specification, Resets).
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_receiver.write_pointer_gray[*]_reg", "u_deskew.g_reader[*].u_reader.read_pointer_gray[*]_reg", "g_lane[*].u_receiver.locked_reg"]
-reason = "Gray-coded buffer pointers and the lock level between each lane clock and clk_core"
+gated_by = ["u_deskew.g_reader[*].u_reader.state_q[1]_reg"]
+reason = "Gray-coded buffer pointers and the lock level between each lane clock and clk_core; the reader's clear waits for its read state"
 
 # netlist structure
 [[allow]]

@@ -27,10 +27,13 @@ again when the last joined lane leaves and is stepped past a group that is alrea
 a lane reset waits for the reader's reads. Six bench runs, one for each case of the four defects,
 failed before the mend and pass with it, beside every earlier run. Run r21 builds the mend on
 release 1.0's routed database with the lane enable ECO (runs/r21_deskew_mend.rst): its stage routes 1,138 nets with no router marker at a routed net or new cell and no kept net
-changed, and lists 10 held nets beside 138 routed shapes off its zone, which fails the ECO level's
-project checks. The stage's chain list also misses one of the new flops, which the netlist has in
-chain 10 (the stage's script is mended for the next run). Release 1.1 must go through the ECO
-stage and its sign-off again before it can be tagged.
+changed. In its sign-off every check that had ended at this commit passed, equivalence with the
+patched RTL, the frozen table, DRC, LVS, timing at every corner and IR drop among them, but
+crossings, which passes once the reader's read state is named as the clear's gate of its
+synchronizers; the routing check was still running. The ECO stage lists 10 held nets beside 138
+routed shapes off its zone, and its chain list misses one of the new flops, which the netlist has
+in chain 10 (the stage's script is mended for the next run), so the ECO level's project checks
+fail. Release 1.1 must go through the ECO stage and its sign-off again before it can be tagged.
 
 Run r20 (runs/r20_new_machine.rst) built both levels from the committed files on a new machine,
 from an empty build folder. Release 1.0's flow gave r14's congestion map and layout picture, and
@@ -43,7 +46,7 @@ Each release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO with the deskew mend on release 1.0's routed database | r21's sign-off had not ended at this commit; before the mend, SIGNOFF FAIL, 27 passed (r20) | r20, r21 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO with the deskew mend on release 1.0's routed database | r21: every check that had ended passed but crossings (passes with the gate named, separate run); routing still running at this commit. Before the mend, SIGNOFF FAIL, 27 passed (r20) | r20, r21 |
 
 signoff/pending holds the miss of the ECO level with its figure and cause, and one row of the
 project's own view check (see Closed and open).
@@ -80,7 +83,8 @@ clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps thresho
 
 ### Release 1.1 (level `toulonet_pud_lane_enable`)
 
-Sign-off figures of release 1.1's final database come from run r20's sign-off (runs/signoff.csv),
+Sign-off figures of release 1.1's final database come from run r21's sign-off and its timing reports,
+except where a row names r20 (the lane enable ECO before the deskew mend),
 the clock, Gray bus, SLVT and outline rows from the project's reports on the same database
 (`make reports` in the ECO's flow folder, run by the ECO level's sign-off target), and bench
 figures from the ECO level's function checks.
@@ -89,24 +93,26 @@ figures from the ECO level's function checks.
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +9.7 ps at SS | r20, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r20, sign-off |
-| Static IR drop | 3% per rail | worst rail 1.21% (8.45 mV) at 90.3 mW; macro power is the specification's estimate | r20, sign-off |
-| DRC | no class beyond a stock block's | met: no marker in 89 of 442 windows | r20, sign-off |
-| LVS | every pin on its net | met | r20, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | **missed**: 1 M3 corner spacing violation in the router's check, between a net held as a special net and a kept net whose path the router changed outside the route's zone | r20, sign-off |
-| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | **missed**: 22 held nets beside 20 shapes (`reports/eco_exposed.txt` of the ECO's flow folder) | r20, project check |
-| Port buffers | every digital port has a buffer | met | r20, sign-off |
-| Equivalence with the patched RTL, frozen table, crossings, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, no start cell moved or removed, pins, pin order and outline kept | r20, sign-off |
-| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 135,445 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r20, project check |
-| ECO size | `cells_added` at most 150, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 600 | met: 137 cells added, 0 removed, 0 moved, 542 nets rerouted, 15 cells resized by the swaps | r20, sign-off |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +9.5 ps at SS | r21, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r21, sign-off |
+| Static IR drop | 3% per rail | met (r20: worst rail 1.21%, 8.45 mV, at 90.3 mW); macro power is the specification's estimate | r21, sign-off |
+| DRC | no class beyond a stock block's | met | r21, sign-off |
+| LVS | every pin on its net | met | r21, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | not known at this commit: r21's check was still running (r20: 1 M3 corner spacing violation) | r21, sign-off |
+| Clock-domain crossings | every crossing has its scheme | met once the reader's read state is named as the gate of its synchronizers' clear (a separate `--only crossings` run); the full run, with the earlier entry, failed | r21, sign-off |
+| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | **missed**: 10 held nets beside 138 shapes (`reports/eco_exposed.txt` of the ECO's flow folder) | r21, project check |
+| Scan chains | every scan flop on a listed chain, each chain shifting | **missed**: the ECO stage's chain list lacks `u_deskew.joined_any_q_reg`, which the netlist stitches in chain 10 | r21, project check |
+| Port buffers | every digital port has a buffer | met | r21, sign-off |
+| Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r21, sign-off |
+| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 135,029 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r21, project check |
+| ECO size | `cells_added` at most 378, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 1,550 | 298 cells added and 1,138 nets routed by the ECO stage, 13 cells resized by the swaps; the goals' own figures were not yet read at this commit | r21, ECO stage |
 | Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF | r20, `make reports` |
 | Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.3 ps at SS, 217.4 at FF | r20, `make reports` |
 | Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 36.9 ps at SS, 43.5 at FF; between clk_core and clk_cfg leaves 51.4 ps at SS, 58.1 at FF | r20, `make reports` |
 | Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r20, `make reports` |
-| SLVT share | 32% of cells or less | 21.63% of 135,101 cells | r20, `make reports` |
-| Placed cells | about 50,000 (estimate) | 135,101: release 1.0's 134,964 and the ECO's 137 | r20, sign-off |
-| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.86% after routing | r20, `make reports` |
+| SLVT share | 32% of cells or less | 21.63% of 135,262 cells | r21, `make reports` |
+| Placed cells | about 50,000 (estimate) | 135,262: release 1.0's 134,964 and the ECO's 298 | r21, ECO stage |
+| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.90% after routing | r21, `make reports` |
 
 ### Release 1.0 (level `toulonet_pud`)
 
@@ -272,6 +278,10 @@ to the patched RTL's synthesis, no cell of release 1.0 moved or was removed, set
 met in both modes at every corner, and DRC, LVS, IR drop, crossings, the bench on both netlists,
 coverage and mutants pass. The project's reports pass on its database, every kept net's routing
 equals the release's, the scan shift simulation passes through all 16 chains of its netlist, and so does the four-state simulation of the patched RTL.
+
+The deskew mend (commits e33e41d and 9e917e9) is closed in the RTL patch and the bench: the six
+deskew runs, one for each case of the four defects, failed before it and pass with it, beside
+every earlier run; the specification and interface state its rules. Its layout is run r21.
 
 Open and known weaknesses:
 
