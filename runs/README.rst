@@ -248,14 +248,14 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - 9e917e9, 0493382
      - the deskew mend of release 1.1 built by the ECO on release 1.0's routed database: 298
        cells, 1,138 nets routed, no router marker at a routed net or new cell, 10 held nets beside
-       138 shapes off the zone; ECO level sign-off: every check passed by 08:13 UTC but
-       crossings, which passes with the reader's read state under gated_by, and routing, still
-       running (runs/r21_deskew_mend.rst)
+       138 shapes off the zone; ECO level sign-off: SIGNOFF FAIL, 27 passed, on crossings, which
+       passes with the reader's read state under gated_by, and on routing's stale pending row
+       alone (runs/r21_deskew_mend.rst)
      - ECO level +9.5 (sign-off reports, SS)
      - 0
      - met in both modes, +2.7 at FF (sign-off reports)
      - 0
-     - ECO level: no deck marker
+     - ECO level: no deck marker, no router violation
      - 117,166 (patched RTL)
      - 259.2 x 162.0
 

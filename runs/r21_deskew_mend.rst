@@ -144,3 +144,17 @@ differ), the four-state simulation and the reports pass (clk_core insertion 334.
 SLVT 21.63% of 135,262 cells, utilization 54.90%), the scan shift simulation fails because the
 chain list misses ``u_deskew.joined_any_q_reg``, and the list of held nets beside shapes off the
 zone is not empty (10).
+
+The run ended at 08:23 UTC with SIGNOFF FAIL, 27 passed:
+
+.. code-block:: text
+
+    FAIL  routing      5 of 6 items passed, 4101 s
+            fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row toulonet_pud_lane_enable:routing:rules/Corner_Spacing/M3: remove the row
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL toulonet_pud_lane_enable (not signed off): 27 passed; failed: crossings, routing; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=90.362 ... setup_slack_ns=0.009496 hold_slack_ns=0.002695 ...
+
+The router's check finds no violation (r20: 1), and r20's pending row is removed. The next
+sign-off runs with the crossings entry and the pending file as they now stand; the ECO level's
+project checks still fail on the held nets beside shapes off the zone and on the chain list.

@@ -27,10 +27,11 @@ again when the last joined lane leaves and is stepped past a group that is alrea
 a lane reset waits for the reader's reads. Six bench runs, one for each case of the four defects,
 failed before the mend and pass with it, beside every earlier run. Run r21 builds the mend on
 release 1.0's routed database with the lane enable ECO (runs/r21_deskew_mend.rst): its stage routes 1,138 nets with no router marker at a routed net or new cell and no kept net
-changed. In its sign-off every check that had ended at this commit passed, equivalence with the
-patched RTL, the frozen table, DRC, LVS, timing at every corner and IR drop among them, but
-crossings, which passes once the reader's read state is named as the clear's gate of its
-synchronizers; the routing check was still running. The ECO stage lists 10 held nets beside 138
+changed. Its sign-off gave SIGNOFF FAIL, 27 passed, equivalence with the patched RTL, the
+frozen table, DRC, LVS, timing at every corner, IR drop and the ECO's size goals among them. It
+failed crossings, which passes in a run of its own once the reader's read state is named as the
+clear's gate of its synchronizers, and routing only on r20's pending row, since removed: the
+router's check finds no violation. The ECO stage lists 10 held nets beside 138
 routed shapes off its zone, and its chain list misses one of the new flops, which the netlist has
 in chain 10 (the stage's script is mended for the next run), so the ECO level's project checks
 fail. Release 1.1 must go through the ECO stage and its sign-off again before it can be tagged.
@@ -46,7 +47,7 @@ Each release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO with the deskew mend on release 1.0's routed database | r21: every check that had ended passed but crossings (passes with the gate named, separate run); routing still running at this commit. Before the mend, SIGNOFF FAIL, 27 passed (r20) | r20, r21 |
+| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO with the deskew mend on release 1.0's routed database | SIGNOFF FAIL, 27 passed: crossings (passes with the gate named, run of its own) and routing only on its stale pending row, since removed | r20, r21 |
 
 signoff/pending holds the miss of the ECO level with its figure and cause, and one row of the
 project's own view check (see Closed and open).
@@ -98,14 +99,14 @@ figures from the ECO level's function checks.
 | Static IR drop | 3% per rail | met (r20: worst rail 1.21%, 8.45 mV, at 90.3 mW); macro power is the specification's estimate | r21, sign-off |
 | DRC | no class beyond a stock block's | met | r21, sign-off |
 | LVS | every pin on its net | met | r21, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | not known at this commit: r21's check was still running (r20: 1 M3 corner spacing violation) | r21, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | met: no violation in the router's check; the check failed only on r20's pending row, since removed | r21, sign-off |
 | Clock-domain crossings | every crossing has its scheme | met once the reader's read state is named as the gate of its synchronizers' clear (a separate `--only crossings` run); the full run, with the earlier entry, failed | r21, sign-off |
 | ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | **missed**: 10 held nets beside 138 shapes (`reports/eco_exposed.txt` of the ECO's flow folder) | r21, project check |
 | Scan chains | every scan flop on a listed chain, each chain shifting | **missed**: the ECO stage's chain list lacks `u_deskew.joined_any_q_reg`, which the netlist stitches in chain 10 | r21, project check |
 | Port buffers | every digital port has a buffer | met | r21, sign-off |
 | Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r21, sign-off |
 | Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 135,029 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r21, project check |
-| ECO size | `cells_added` at most 378, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 1,550 | 298 cells added and 1,138 nets routed by the ECO stage, 13 cells resized by the swaps; the goals' own figures were not yet read at this commit | r21, ECO stage |
+| ECO size | `cells_added` at most 378, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 1,550 | met (goals 6 of 6): 298 cells added and 1,138 nets routed by the ECO stage, 13 cells resized by the swaps | r21, sign-off |
 | Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF | r20, `make reports` |
 | Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.3 ps at SS, 217.4 at FF | r20, `make reports` |
 | Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 36.9 ps at SS, 43.5 at FF; between clk_core and clk_cfg leaves 51.4 ps at SS, 58.1 at FF | r20, `make reports` |
@@ -285,7 +286,8 @@ every earlier run; the specification and interface state its rules. Its layout i
 
 Open and known weaknesses:
 
-- release 1.1 is not signed off and not tagged: run r21's ECO stage lists 10 held nets beside 138 routed shapes off its
+- release 1.1 is not signed off and not tagged: its next sign-off needs the crossings entry and
+  the pending file as committed after r21; run r21's ECO stage lists 10 held nets beside 138 routed shapes off its
   zone, 9 of them by lane 3's buffer, and its chain list misses `u_deskew.joined_any_q_reg`, which
   the netlist stitches between `u_deskew.read_q[6]_reg` and `u_deskew.load_ahead_q_reg` in chain
   10 (two insertions ahead of one flop kept only the last in the list; mended in the stage's
