@@ -122,7 +122,9 @@ and the test or run that covers it. Bench runs are named as in the testbench gui
      - With wander and synchronizer rounding, releases come 20 to 28 cycles apart and overrun a
        unit with a 24-cycle interval.
      - low
-     - Releases are never sooner than 24 cycles apart.
+     - Releases are never closer than 21 cycles, and every unit accepts a new crossing within 21
+       cycles. A release comes up to 3 cycles early only while every locked lane is read, so
+       releases average 24 cycles.
      - ``skew`` with wander; ``workload`` measures the spacing of trigger words
    * - R17
      - Equal times in the sort and equal costs in the matcher have no stated winner.
@@ -138,9 +140,11 @@ and the test or run that covers it. Bench runs are named as in the testbench gui
      - With the release tied to the previous release, one late release delays every later one,
        and a healthy early lane then overflows and drops one crossing in five.
      - high
-     - Releases follow a fixed 24-cycle schedule. A joined lane that is not complete at its slot
-       is marked missing without delay, except for a short wait of up to 6 cycles for a lane whose
-       group is in progress. A lane leaves on lock loss or four missing releases.
+     - A release comes 24 cycles after the one before, or up to 3 cycles early while every locked
+       lane is read, so a hold is given back within a few crossings. A joined lane that is not
+       complete at the check is marked missing without delay, except for a wait of up to 6 cycles
+       for a lane whose group is in progress. A lane whose wait runs out waits no more until it is
+       read again. A lane leaves on lock loss or four missing releases.
      - ``faults``: a silent lane while the others stay aligned; ``skew``
    * - S2
      - A lane more than one crossing later than the first joined lane always finds its head group

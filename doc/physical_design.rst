@@ -91,10 +91,12 @@ swaps the flops before placement, so that placement and repair see the scan flop
      - ``clk_core``, seven strips of equal count from west to east
      - 1,686 or 1,687
 
-Release 1.1 (the lane enable ECO) stitches its 16 new flops into the chains of release 1.0 near
-where they are placed, so that no scan wire crosses the die. The eight ``LANE_ENABLE`` flops go
-into chain 8 between the two neighbouring flops nearest them, and each core copy of an enable bit
-goes ahead of its mark's flop, four in chain 10 and four in chain 11.
+Release 1.1 (the lane enable ECO with the deskew mend) stitches its 27 new flops into the chains
+of release 1.0 near where they are placed, so that no scan wire crosses the die. The eight
+``LANE_ENABLE`` flops go into chain 8 between the two neighbouring flops nearest them, and each
+core copy of an enable bit goes ahead of its mark's flop, four in chain 10 and four in chain 11.
+The deskew's 11 new flops go into chain 10, each ahead of the deskew register that it stands
+beside.
 
 .. list-table:: Scan chains of release 1.1
    :header-rows: 1
@@ -113,7 +115,7 @@ goes ahead of its mark's flop, four in chain 10 and four in chain 11.
      - 1,687
    * - 10
      - ``clk_core``
-     - 1,690
+     - 1,701
    * - 11
      - ``clk_core``
      - 1,691
@@ -121,9 +123,10 @@ goes ahead of its mark's flop, four in chain 10 and four in chain 11.
      - ``clk_core``
      - 1,686
 
-Chains 8, 9, 11, 13 and 15 hold an odd number of flops in both releases and return their input
-inverted, and the others return it with the same polarity. The longest chain, which sets the
-length of a full load, has 1,687 flops in release 1.0 and 1,691 (chain 11) in release 1.1.
+Chains 8, 9, 11, 13 and 15 hold an odd number of flops in both releases, and chain 10 in release
+1.1. These return their input inverted, and the others return it with the same polarity. The
+longest chain, which sets the length of a full load, has 1,687 flops in release 1.0 and 1,701
+(chain 10) in release 1.1.
 
 After stitching, the scan enable is built again as a tree of its own. The buffers that
 repair put on ``scan_en`` are removed. Each chain's SE pins, with the clock gates of its flops,

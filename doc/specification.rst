@@ -224,7 +224,7 @@ seen on the write side. That is 8 + 14 + 2 + 3 + 1 = 28 entries at most before g
 against 32. The budget holds because the release follows the latest joined lane. A ``PAUSE``
 (below) that makes a later lane join moves the schedule to that lane, which is then the latest
 one. Any other hold is given back within a few crossings, because a release may then come up to
-3 cycles early.
+3 cycles early once every locked lane is read.
 
 Deskew
 ------
@@ -260,7 +260,7 @@ lane is classified, and the first matching row applies:
      - complete, good, crossing E
      - ``READ``
    * - joined
-     - header known, good, crossing E, not complete, waited fewer than 6 cycles, waits allowed
+     - header known, good, crossing E, not complete, waited fewer than 6 cycles, waits not spent
      - ``WAIT``
    * - joined
      - complete, good, crossing later than E+1
@@ -291,10 +291,11 @@ group is complete. A hold moves every later release, and a hold that the lanes d
 given back at up to 3 cycles a crossing by the early releases.
 
 A joined lane that is late or silent is marked missing without delaying the release. A ``WAIT``
-follows one word of wander by at most 6 cycles. Waits are allowed except after a release that
-came more than 28 cycles after the one before, which only a wait that ran out or a long pause
-gives. They are allowed again from a release at which every locked lane is read. A lane whose
-group labelled E is not coming therefore holds one release at most.
+follows one word of wander by at most 6 cycles. A joined lane whose group labelled E is still in
+progress at a release that comes 29 or more cycles after the one before has had its wait run out.
+Its waits are then spent until it is read at a release, and the other lanes keep theirs, whatever
+held that release. A lane whose group labelled E is not coming therefore holds one release at
+most.
 
 A lane pauses or joins only while E is valid. While another lane is joined, a lane may pause at
 most once in each locked period, so that a lane up to 12 words later than those already joined

@@ -21,7 +21,9 @@ reason = "the functional patch adds registers, gates and clock sinks, so logic, 
 # reset buffer tree that has gated loads rather than one a lane, repeaters every 55 um on the
 # enable wires of up to 200 um, and hold pads on the AXI inputs into the new register, so twice the
 # synthesized count is allowed. Until the deskew mend joined the patch the goal was 150, from the
-# 75 cells of the lane enable alone.
+# 75 cells of the lane enable alone. The lane's own wait state adds 7 flops to the deskew, and in
+# a synthesis of the deskew alone (Yosys synth and ABC on the RVT libraries at SS) the patched
+# unit gains 156 cells over the frozen one against 169 before, so the goal stands.
 [[goal]]
 figure = "cells_added"
 max = 378

@@ -151,7 +151,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        .release_data       (release_data[lane])
      );
    end
-@@ -102,6 +116,13 @@
+@@ -102,6 +116,14 @@
    //   Every release with no lane joined gives the pauses back. Without that, a lane left locked
    //   alone with its pause spent can stay one group behind E for good, with the load point
    //   always inside the discard of that group, and never join.
@@ -159,44 +159,42 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +  //   behind in its numbering, not in time, so its pause is spent. Waiting for that group to be written would only move
 +  //   the schedule later.
 +  // - Every hold moves all later releases, so the schedule can also move back: a release comes
-+  //   up to three cycles early while every locked lane is read. After a release held past the wait
-+  //   window, no lane waits until every locked lane is read at a release, so that waits for a
-+  //   group that is not coming do not pile up.
++  //   up to three cycles early while every locked lane is read. A joined lane whose group was
++  //   still in progress at a release after the wait window waits no more until it is read again,
++  //   so that waits for a group that is not coming do not pile up. The other lanes keep their
++  //   waits, whatever held that release.
    // - Crossing numbers are compared modulo 4096 by subtraction, so E wraps from 4095 to 0 freely.
    //   A head group can never equal E by being 4096 crossings later, because the buffer holds four
    //   consecutive crossings and an unlocked lane drains what is left from before.
-@@ -113,25 +134,28 @@
+@@ -113,10 +135,13 @@
    // classify the lanes
    logic class_window;
    logic wait_open;
-+  logic wait_spent_q;
++  logic [7:0] wait_spent_q;
    logic [7:0] joined_q;
    logic [7:0][5:0] pause_count_q;
    logic [7:0] lane_match;
++  logic [7:0] in_progress;
    logic [7:0] behind;
 +  logic [7:0] older_again;
    logic [7:0] read_class;
    logic [7:0] wait_class;
    logic [7:0] pause_class;
-   logic [7:0] discard_class;
- 
-   assign class_window = spacing_q >= CLASS_POINT;
--  assign wait_open = spacing_q < WAIT_END;
-+  assign wait_open = (spacing_q < WAIT_END) && !wait_spent_q;
- 
-   always_comb begin
+@@ -129,9 +154,11 @@
      for (int lane = 0; lane < LANES; lane++) begin
        lane_match[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_equal[lane];
        behind[lane] = expected_valid_q && (catching_up[lane] || (head_known[lane] && head_good[lane] && ((head_equal[lane] && !head_complete[lane]) || head_older[lane])));
 +      older_again[lane] = (joined_q != '0) && lane_locked[lane] && !lane_reset_held[lane] && catching_up[lane] && head_known[lane] && head_good[lane] && head_older[lane];
++      in_progress[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane];
        read_class[lane] = lane_match[lane] && head_complete[lane];
-       wait_class[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane] && wait_open;
+-      wait_class[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane] && wait_open;
 -      discard_class[lane] = joined_q[lane] && lane_locked[lane] && head_known[lane] && head_good[lane] && head_complete[lane] && head_beyond_next[lane];
++      wait_class[lane] = in_progress[lane] && wait_open && !wait_spent_q[lane];
 +      discard_class[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_complete[lane] && head_beyond_next[lane];
        pause_class[lane] = !joined_q[lane] && lane_locked[lane] && (pause_count_q[lane] < 6'(PAUSE_LIMIT)) && behind[lane];
      end
    end
-@@ -153,11 +177,26 @@
+@@ -153,11 +180,26 @@
    end
  
    // decide the release
@@ -225,16 +223,16 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    assign missing_now = ~read_now;
    assign start_read = {LANES{release_now}} & read_now;
    assign start_discard = {LANES{release_now}} & discard_q;
-@@ -173,16 +212,29 @@
+@@ -173,16 +215,29 @@
      end
    end
  
-+  // stop waits after a release held past the wait window
++  // stop the waits of a lane whose wait ran out, until it is read
 +  always_ff @(posedge clock) begin
 +    if (reset) begin
-+      wait_spent_q <= 1'b0;
++      wait_spent_q <= '0;
 +    end else if (release_now) begin
-+      wait_spent_q <= (spacing_q >= WAIT_END) || (wait_spent_q && !all_read);
++      wait_spent_q <= ~read_now & (wait_spent_q | ({LANES{spacing_q >= WAIT_END}} & in_progress));
 +    end
 +  end
 +
@@ -255,7 +253,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          load_crossing = head_crossing[lane];
        end
      end
-@@ -192,20 +244,34 @@
+@@ -192,20 +247,34 @@
    // E means nothing until it has been loaded from a lane, so the readers discard groups older than
    // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
    // group to a free-running E before its header can be loaded, and never joins. E is forgotten
@@ -293,7 +291,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          expected_valid_q <= 1'b0;
        end else if (load_now) begin
          expected_valid_q <= 1'b1;
-@@ -223,7 +289,7 @@
+@@ -223,7 +292,7 @@
        pause_count_q <= '0;
      end else begin
        for (int lane = 0; lane < LANES; lane++) begin
@@ -302,7 +300,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
            joined_q[lane] <= 1'b0;
            missing_run_q[lane] <= '0;
            pause_count_q[lane] <= '0;
-@@ -245,6 +311,9 @@
+@@ -245,6 +314,9 @@
          end else if (class_window && pause_class[lane]) begin
            pause_count_q[lane] <= pause_count_q[lane] + 6'd1;
          end
@@ -312,7 +310,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        end
      end
    end
-@@ -273,13 +342,22 @@
+@@ -273,13 +345,22 @@
      end
    end
  
@@ -336,7 +334,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
      end
    end
  
-@@ -367,7 +445,7 @@
+@@ -367,7 +448,7 @@
    assign record_index = record_index_q;
    assign record = record_q;
    assign record_lane = record_lane_q;

@@ -172,15 +172,17 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # every locked lane read
+set not_read {}
 set unread {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set read_low [pin_net [flop_of u_deskew.read_q\\\[$lane\\\]_reg] QN]
   set read_now [gate NOR2x1 [list $read_low [lindex $lane_reset_nets $lane]]]
+  lappend not_read [gate INVx2 [list [gate NOR3xp33 [list $read_low [lindex $lane_reset_nets $lane] \
+    [lindex $locked_nets $lane]]]]]
   lappend unread [gate NOR2x1 [list [lindex $locked_nets $lane] $read_now]]
 }
 set read_low_half [gate NOR4xp25 [lrange $unread 0 3]]
 set read_high_half [gate NOR4xp25 [lrange $unread 4 7]]
-set all_read [gate AND2x2 [list $read_low_half $read_high_half]]
 
 # release early while every locked lane is read
 # The release is the AND of the hold register's QN with the decode of spacing 24 and up, and every
@@ -234,17 +236,40 @@ for {set bit 0} {$bit < 5} {incr bit} {
   }
 }
 
-# stop waits after a release held past the wait window
-set spent_flop [deskew_flop u_deskew.wait_spent_q_reg $hold_flop]
-set spent_low [output_net $spent_flop QN]
-set wait_open [start_net _033548_ AO21]
-set past_wait [gate INVx2 [list $wait_open]]
-set keep_spent [gate NAND2x1 [list $release_high $all_read]]
-set spent_next [gate AO22x1 [list $release_high $past_wait [gate INVx2 [list $spent_low]] $keep_spent]]
-connect_pin $spent_flop D [gate AND2x2 [list $spent_next $reset_low]]
-set wait_gate [existing_inst _201901_]
-expect_pin $wait_gate A1 [$wait_open getName]
-connect_pin $wait_gate A1 [gate AND2x2 [list $wait_open $spent_low]]
+# stop the waits of a lane whose wait ran out, until it is read
+# The hold register takes each joined lane's wait term as three nets of a pair of OA33 gates, one of
+# them the joined bit's QN. The lane's spent bit joins that net, and the same three nets with E's
+# valid bit give the lane's group in progress.
+set wait_gates {_201892_ _201893_ _201894_ _201896_}
+set past_wait [gate INVx2 [list [start_net _033548_ AO21]]]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set joined_flop [flop_of u_deskew.joined\\\[$lane\\\]_reg]
+  set joined_pin ""
+  foreach load [[lindex $joined_low $lane] getITerms] {
+    if {[[$load getInst] getName] in $wait_gates} {
+      set joined_pin $load
+    }
+  }
+  if {$joined_pin eq ""} {
+    error "joined\[$lane\] reaches no wait gate"
+  }
+  set wait_gate [$joined_pin getInst]
+  set pin_name [[$joined_pin getMTerm] getName]
+  set terms [list [lindex $joined_low $lane] $valid_low]
+  foreach other {1 2 3} {
+    set other_pin [string index $pin_name 0]$other
+    if {$other_pin ne $pin_name} {
+      lappend terms [pin_net $wait_gate $other_pin]
+    }
+  }
+  set in_progress [gate NOR4xp25 $terms]
+  set spent_flop [deskew_flop u_deskew.wait_spent_q\\\[$lane\\\]_reg $joined_flop]
+  set spent [gate INVx2 [list [output_net $spent_flop QN]]]
+  set kept [gate AND2x2 [list [gate AO21x1 [list $past_wait $in_progress $spent]] [lindex $not_read $lane]]]
+  connect_pin $spent_flop D [gate AND2x2 [list [gate AO22x1 [list $release_high $kept $release_low $spent]] \
+    $reset_low]]
+  connect_pin $wait_gate $pin_name [gate OR2x2 [list [lindex $joined_low $lane] $spent]]
+}
 
 # hold a lane reset while the lane's reader reads
 # The deskew reads the held reset everywhere, the gates above too, so the reset's cone is gated for
