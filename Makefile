@@ -664,7 +664,8 @@ picture_lane_enable: $(ECO_ODB)
 # Each run's last lines are printed without the simulator's report, and every run must print
 # BENCH PASS within its time limit.
 DESKEW_DIR := $(ECO_DIR)/deskew_runs
-DESKEW_RUNS := deskew_reload deskew_pause deskew_wait deskew_blocked deskew_restart deskew_lane_reset
+DESKEW_RUNS := deskew_reload deskew_pause deskew_wait deskew_blocked deskew_restart deskew_lane_reset \
+  deskew_relock deskew_parity_lane
 DESKEW_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 DESKEW_SECONDS := 60
 

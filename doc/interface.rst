@@ -311,7 +311,8 @@ Where requests meet
      - leaves. Its bit in ``trigger_word[115:108]`` is 1 from the first missed crossing on
    * - lane that locks
      - joins at the first release whose crossing its head group holds complete, after at most one
-       pause of up to 48 cycles while another lane is joined
+       pause of up to 48 cycles while another lane is joined. A lane enabled again by
+       ``LANE_ENABLE`` joins the same way
    * - locked lane whose head group is complete and labelled later than E+1
      - the group is discarded at the next release, whether the lane is joined or not, so it never
        blocks the lane's buffer

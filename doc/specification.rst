@@ -219,8 +219,9 @@ The depth is set by the earliest lane. Take a lane 12 words ahead of the latest 
 of wander on each of them: its group for crossing E is complete up to 14 words before the latest
 lane's. Counting from the write of its eighth record, the early lane then writes for 14 words of
 skew and wander, about 2 words while the latest lane's pointer is synchronized and the release
-waits for it, and 3 words while the eight reads run, and the read pointer needs 1 more word to be
-seen on the write side. That is 8 + 14 + 2 + 3 + 1 = 28 entries at most before group E is freed,
+waits for it, and 3 words while the eight reads run, and the read pointer needs up to 3 more words
+to be seen on the write side (its Gray register and two ``clk_rxN`` synchronizer flops). That is
+8 + 14 + 2 + 3 + 3 = 30 entries at most before group E is freed,
 against 32. The budget holds because the release follows the latest joined lane. A ``PAUSE``
 (below) that makes a later lane join moves the schedule to that lane, which is then the latest
 one. Any other hold is given back within a few crossings, because a release may then come up to
@@ -246,9 +247,10 @@ while E is valid. E stops being valid when no lane is locked, and when the last 
 leaves, so that it is loaded again from the headers. A lane that is not locked discards its
 complete groups, so that groups left from before an outage never block its buffer.
 
-A lane is joined, locked or neither. The release schedule is checked in every cycle in which the
-readers are idle and at least 21 cycles have passed since the last release. In that cycle each
-lane is classified, and the first matching row applies:
+A lane is joined, locked or neither. The release schedule is checked in every cycle once at least
+21 cycles have passed since the last release. In that cycle each lane is classified, and the first
+matching row applies. A reader that is discarding has no known header, so its lane is not
+``READ``.
 
 .. list-table:: Lane classes at a scheduled release of E
    :header-rows: 1
@@ -275,7 +277,8 @@ lane is classified, and the first matching row applies:
      - complete, good, crossing later than E+1
      - not read, and discard
    * - locked, not joined, may pause
-     - header known, good, and crossing E but not complete, or crossing older than E
+     - header known, good, and crossing E but not complete, or crossing older than E, or an older
+       group being discarded and the next header not yet read
      - ``PAUSE``, waited fewer than 48 cycles
    * - other
      - any
@@ -300,17 +303,21 @@ most.
 A lane pauses or joins only while E is valid. While another lane is joined, a lane may pause at
 most once in each locked period, so that a lane up to 12 words later than those already joined
 can join whatever the lock order. A lane may pause from the moment it locks until it joins or
-until its pause runs out at 48 cycles, and it keeps its pause while it discards an older group
-and reads the next header. If that header is older than E too, while another lane is joined, the
-lane is behind in its numbering and not in time, and its pause is spent at once. A release at
+until it has held releases for 48 cycles, and it keeps its pause while it discards an older group
+and reads the next header. If that header is older than E too, while another lane is joined, and
+the lane has been joined since it locked, it is behind in its numbering and not in time, and its
+pause is spent at once. A lane that has not joined since it locked or was enabled keeps its pause
+through two older groups, because a lane 13 to 14 words late finds them (see "Joining after a
+lock"), and so does a lane enabled again with a group written while it was disabled at its head.
+A release at
 which no lane is joined gives every locked lane its pause back, and a lane that leaves while still
 locked may pause once more. Without this, a lane left locked alone with its pause spent could stay
 one group behind E for good and never join. The classes are evaluated one cycle before the check
 that uses them.
 
 A joined lane leaves when its lock status drops or when it has been missing for four releases in
-a row. With no lane joined, the release of E happens at every scheduled check, with every lane
-marked missing, so every crossing gets a trigger word. In that state E is first loaded from the
+a row. With no lane joined, E is released at every scheduled check that no ``PAUSE`` holds, with
+every lane that does not join marked missing, so every crossing gets a trigger word. In that state E is first loaded from the
 header of the lowest-numbered locked lane that has a good header, and the classes above are then
 taken against the loaded value. When that lane's head group is already complete, it says nothing
 of the lane's phase, so E is loaded with the crossing after it. The lane then discards the group
@@ -326,8 +333,10 @@ A lane that locks while E is valid first writes frame F, the one that begins wit
 header. It joins at F when its reader knows header F at the check of F: it is classed ``PAUSE``
 until group F is complete and then ``JOIN``. Otherwise it is not read at F and is marked missing.
 At the check of F+1 its head group is older than E, so it pauses while it discards group F and
-reads header F+1, and it joins at F+1. It never joins later than F+1 while it stays locked,
-because one pause of 48 cycles covers a lane up to 12 words behind the lanes already joined.
+reads header F+1, and it joins at F+1. A lane 13 to 14 words behind (12 words of skew and a word
+of wander on each lane) can find header F still unknown at the check of F+1. F+1 is then released
+without it, and it pauses through groups F and F+1, which are both older than E, and joins at
+F+2. One pause of 48 cycles covers this.
 
 Which crossing applies depends on how far, d, header F arrives behind the same header of the
 latest joined lane, counted in aligned words at the receivers. A bit offset does not add to d.
@@ -350,13 +359,15 @@ cycles after it. The check of F comes within a few cycles of that group being co
      - F
    * - more than 5 and less than 8 words
      - F or F+1, decided by the synchronizers
-   * - 8 words or more
+   * - 8 to 13 words
      - F+1
+   * - more than 13 words
+     - F+1 or F+2, decided by the synchronizers
 
 The table holds while the release of F follows the completion of the latest joined lane's group F
 by the few cycles allowed for in the buffer depth (see "Lane buffer"). When the schedule is later,
 as after the lane that set it has left, a lane can join at F for larger d, but still never later
-than F+1.
+than F+2.
 
 Lane enable
 ~~~~~~~~~~~

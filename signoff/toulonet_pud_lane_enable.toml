@@ -16,17 +16,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the functional patch adds registers, gates and clock sinks, so logic, netlist, clock_tree and base_layers are not kept"
 
 # ECO size, set from the patch's synthesis
-# Synthesized alone, the patched axi_config gains 56 cells (8 flops) and the patched deskew with its
-# eight readers 133 (12 flops), 189 in all. The ECO adds a gate on each net of a lock, mark or lane
-# reset buffer tree that has gated loads rather than one a lane, repeaters every 55 um on the
-# enable wires of up to 200 um, and hold pads on the AXI inputs into the new register, so twice the
-# synthesized count is allowed. Until the deskew mend joined the patch the goal was 150, from the
-# 75 cells of the lane enable alone. The lane's own wait state adds 7 flops to the deskew, and in
-# a synthesis of the deskew alone (Yosys synth and ABC on the RVT libraries at SS) the patched
-# unit gains 156 cells over the frozen one against 169 before, so the goal stands.
+# Synthesized alone with Yosys and ABC on the RVT libraries at SS, the patched axi_config gains 48
+# cells (8 flops) and the patched deskew with its eight readers 163 (27 flops), 211 in all. The
+# ECO adds a gate on each net of a lock, mark or lane reset buffer tree that has gated loads rather
+# than one a lane, repeaters every 55 um on the enable wires of up to 200 um, and hold pads on the
+# AXI inputs into the new register, so twice the synthesized count is allowed. The goal was 150
+# for the lane enable alone, and 378 for the first deskew mend, from a count of 189.
 [[goal]]
 figure = "cells_added"
-max = 378
+max = 422
 
 # No cell of the release database is removed or moved.
 [[goal]]
@@ -38,11 +36,11 @@ figure = "cells_moved"
 max = 0
 
 # Every net of a new cell, and each start net whose pins change, is routed again: about 1.6 nets
-# for each added cell, 605 for 378. So is each start net whose M1 or M2 wire runs where a new
-# cell now stands, about 2.5 for each added cell at this design's wiring density, 945 for 378.
+# for each added cell, 675 for 422. So is each start net whose M1 or M2 wire runs where a new
+# cell now stands, about 2.5 for each added cell at this design's wiring density, 1,055 for 422.
 [[goal]]
 figure = "nets_rerouted"
-max = 1550
+max = 1730
 
 [[mode]]
 name = "func"
@@ -82,6 +80,8 @@ plusargs = [
   "+test=deskew_blocked",
   "+test=deskew_restart",
   "+test=deskew_lane_reset",
+  "+test=deskew_relock",
+  "+test=deskew_parity_lane",
 ]
 
 # clock-domain crossings

@@ -151,13 +151,15 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        .release_data       (release_data[lane])
      );
    end
-@@ -102,6 +116,14 @@
+@@ -102,6 +116,16 @@
    //   Every release with no lane joined gives the pauses back. Without that, a lane left locked
    //   alone with its pause spent can stay one group behind E for good, with the load point
    //   always inside the discard of that group, and never join.
-+  // - A lane that finds another older group after discarding one while other lanes are joined is
-+  //   behind in its numbering, not in time, so its pause is spent. Waiting for that group to be written would only move
-+  //   the schedule later.
++  // - A lane that has left while locked and finds another older group after discarding one, while
++  //   other lanes are joined, is behind in its numbering, not in time, so its pause is spent.
++  //   Waiting for that group to be written would only move the schedule later. A lane that has not
++  //   joined since it locked keeps its pause through two older groups, because a lane up to 14
++  //   words late, or one enabled again with a group from before at its head, finds them.
 +  // - Every hold moves all later releases, so the schedule can also move back: a release comes
 +  //   up to three cycles early while every locked lane is read. A joined lane whose group was
 +  //   still in progress at a release after the wait window waits no more until it is read again,
@@ -166,7 +168,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    // - Crossing numbers are compared modulo 4096 by subtraction, so E wraps from 4095 to 0 freely.
    //   A head group can never equal E by being 4096 crossings later, because the buffer holds four
    //   consecutive crossings and an unlocked lane drains what is left from before.
-@@ -113,10 +135,13 @@
+@@ -113,10 +137,14 @@
    // classify the lanes
    logic class_window;
    logic wait_open;
@@ -177,14 +179,15 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +  logic [7:0] in_progress;
    logic [7:0] behind;
 +  logic [7:0] older_again;
++  logic [7:0] was_joined_q;
    logic [7:0] read_class;
    logic [7:0] wait_class;
    logic [7:0] pause_class;
-@@ -129,9 +154,11 @@
+@@ -129,9 +157,11 @@
      for (int lane = 0; lane < LANES; lane++) begin
        lane_match[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_equal[lane];
        behind[lane] = expected_valid_q && (catching_up[lane] || (head_known[lane] && head_good[lane] && ((head_equal[lane] && !head_complete[lane]) || head_older[lane])));
-+      older_again[lane] = (joined_q != '0) && lane_locked[lane] && !lane_reset_held[lane] && catching_up[lane] && head_known[lane] && head_good[lane] && head_older[lane];
++      older_again[lane] = (joined_q != '0) && was_joined_q[lane] && lane_locked[lane] && !lane_reset_held[lane] && catching_up[lane] && head_known[lane] && head_good[lane] && head_older[lane];
 +      in_progress[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane];
        read_class[lane] = lane_match[lane] && head_complete[lane];
 -      wait_class[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane] && wait_open;
@@ -194,7 +197,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        pause_class[lane] = !joined_q[lane] && lane_locked[lane] && (pause_count_q[lane] < 6'(PAUSE_LIMIT)) && behind[lane];
      end
    end
-@@ -153,11 +180,26 @@
+@@ -153,11 +183,26 @@
    end
  
    // decide the release
@@ -223,7 +226,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    assign missing_now = ~read_now;
    assign start_read = {LANES{release_now}} & read_now;
    assign start_discard = {LANES{release_now}} & discard_q;
-@@ -173,16 +215,29 @@
+@@ -173,16 +218,29 @@
      end
    end
  
@@ -253,7 +256,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          load_crossing = head_crossing[lane];
        end
      end
-@@ -192,20 +247,34 @@
+@@ -192,20 +250,34 @@
    // E means nothing until it has been loaded from a lane, so the readers discard groups older than
    // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
    // group to a free-running E before its header can be loaded, and never joins. E is forgotten
@@ -291,16 +294,22 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          expected_valid_q <= 1'b0;
        end else if (load_now) begin
          expected_valid_q <= 1'b1;
-@@ -223,7 +292,7 @@
+@@ -219,11 +291,13 @@
+   always_ff @(posedge clock) begin
+     if (reset) begin
+       joined_q <= '0;
++      was_joined_q <= '0;
+       missing_run_q <= '0;
        pause_count_q <= '0;
      end else begin
        for (int lane = 0; lane < LANES; lane++) begin
 -        if (!lane_locked[lane] || lane_reset[lane]) begin
++        was_joined_q[lane] <= lane_locked[lane] && !lane_reset_held[lane] && (was_joined_q[lane] || joined_q[lane]);
 +        if (!lane_locked[lane] || lane_reset_held[lane]) begin
            joined_q[lane] <= 1'b0;
            missing_run_q[lane] <= '0;
            pause_count_q[lane] <= '0;
-@@ -245,6 +314,9 @@
+@@ -245,6 +319,9 @@
          end else if (class_window && pause_class[lane]) begin
            pause_count_q[lane] <= pause_count_q[lane] + 6'd1;
          end
@@ -310,7 +319,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        end
      end
    end
-@@ -273,13 +345,22 @@
+@@ -273,13 +350,22 @@
      end
    end
  
@@ -334,7 +343,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
      end
    end
  
-@@ -367,7 +448,7 @@
+@@ -367,7 +453,7 @@
    assign record_index = record_index_q;
    assign record = record_q;
    assign record_lane = record_lane_q;

@@ -157,13 +157,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
-# spend the pause of a lane that finds another older group after a discard
+# spend the pause of a lane that has left while locked and finds another older group after a
+# discard
 # The OR comes last on the count's own late path, in the fastest threshold voltage.
 set joined_running [gate AND2x2 [list $any_joined $reset_low]]
 for {set lane 0} {$lane < 8} {incr lane} {
   set reader u_deskew.g_reader\\\[$lane\\\].u_reader
-  set again [gate NOR3xp33 [list [lindex $lane_reset_nets $lane] \
-    [pin_net [flop_of $reader.catching_up_reg] QN] [pin_net [flop_of $reader.head_older_reg] QN]]]
+  set was_flop [deskew_flop u_deskew.was_joined_q\\\[$lane\\\]_reg \
+    [flop_of u_deskew.pause_count_q\\\[[expr {$lane * 6 + 5}]\\\]_reg]]
+  set was_low [output_net $was_flop QN]
+  set lock_held [gate NOR2x1 [list [lindex $locked_nets $lane] [lindex $lane_reset_nets $lane]]]
+  connect_pin $was_flop D [gate AND3x1 [list $reset_low $lock_held \
+    [gate NAND2x1 [list $was_low [lindex $joined_low $lane]]]]]
+  set again [gate NOR4xp25 [list [lindex $lane_reset_nets $lane] \
+    [pin_net [flop_of $reader.catching_up_reg] QN] [pin_net [flop_of $reader.head_older_reg] QN] $was_low]]
   set spend [gate AND3x1 [list $joined_running [lindex $lkg_nets $lane] $again]]
   foreach bit {4 5} {
     set flop [flop_of u_deskew.pause_count_q\\\[[expr {$lane * 6 + $bit}]\\\]_reg]
