@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now in the specification
 and the test or run that covers it. Bench runs are named as in the testbench guide
-(``+test=NAME``). Rows S1 to S4 come from a second reading of the plan.
+(``+test=NAME``). Rows S1 to S4 come from a second reading of the plan, and rows D1 to D9 from a
+reading of the deskew rules of release 1.1 after the deskew mend.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,74 @@ and the test or run that covers it. Bench runs are named as in the testbench gui
        gates still take the enable bits directly.
      - ECO run r16 (setup of every path through the ECO's cells); ``config``: ``MISSING`` with
        lanes disabled
+   * - D1
+     - Release 1.1. A lane locks 13 to 14 words behind the joined lanes. Its header F is not yet
+       known at the check of F+1, so F+1 is released without it. After discarding group F it finds
+       header F+1 older than E, its pause is spent at once, and it never joins while the other
+       lanes stay joined.
+     - high
+     - The pause is spent at once only for a lane that has been joined since it locked. A lane
+       that has not keeps its pause through both older groups and joins at F+2 (specification,
+       "Joining after a lock").
+     - ``deskew_lock_late``: lane 0 14 words behind, relocked eight times at different phases
+   * - D2
+     - Release 1.1. A lane 9 words or more behind is enabled again by ``LANE_ENABLE`` between 2
+       and 11 cycles after a release. Its head group was written while it was disabled and is
+       older than E. After discarding it the lane finds the next group older too, its pause is
+       spent, and it never joins while the other lanes stay joined.
+     - high
+     - As D1. A lane enabled again has not joined since its gated lock rose, so it keeps its pause.
+     - ``deskew_enable_late``: lane 0 12 words behind, enabled again 0 to 21 cycles after a
+       release
+   * - D3
+     - Release 1.1. A lane labels every crossing one less than the others. It pauses, discards the
+       group labelled E-1 and joins at the next group, so the schedule follows it 8 words late and
+       a healthy lane more than 8 words earlier overflows.
+     - medium
+     - None. A group labelled one crossing behind cannot be told from a lane 8 words late by its
+       header, and the numbering is outside the link's contract. Listed as open.
+     - none
+   * - D4
+     - Release 1.1. The ``PAUSE`` row of the classes table needs a known header, but after a
+       discard the next header is unknown for two or three checks, so a lane would be "not read"
+       there and miss its join.
+     - low
+     - The row also covers an older group being discarded and the next header not yet read, as
+       the text and the design already did.
+     - ``deskew_pause``, ``deskew_enable_late``
+   * - D5
+     - Release 1.1. The text counts the 48-cycle pause from the lock, the table from the first
+       hold. Counted from the lock, a join at F+1 would need 48 to 50 cycles.
+     - low
+     - The pause ends after it has held releases for 48 cycles.
+     - ``deskew_pause``, ``deskew_lock_late``
+   * - D6
+     - Release 1.1. Checks were only made while the readers are idle. Three disabled lanes that
+       discard at phases 8 cycles apart would leave no idle cycle and stop the releases.
+     - low
+     - The check is made in every cycle from 21 cycles after the last release. A discarding reader
+       has no known header, so its lane is not ``READ``.
+     - ``config`` (lanes disabled in traffic), ``deskew_reload``
+   * - D7
+     - Release 1.1. The depth budget gives the read pointer one word to return to the write side,
+       against up to three for its Gray register and two synchronizer flops. While a locked lane
+       is never read no release comes early, so a hold is not given back.
+     - low
+     - The budget is 30 of 32 entries. The early release is stated as needing every locked lane
+       read. A hold that a wait which ran out adds is not given back while such a lane stays
+       locked, which is listed as open.
+     - ``skew`` and ``tracker12`` with wander, ``deskew_parity_lane``
+   * - D8
+     - Release 1.1. The classes are a cycle old, so a lane disabled or unlocked in the cycle of a
+       check would be read, and a lock drop during the reads could cut them short.
+     - low
+     - The lock status and the lane reset are taken again in the cycle of the release, and reads
+       that have started always run to the end.
+     - ``config``, ``deskew_lane_reset``
+   * - D9
+     - Release 1.1. "With no lane joined every lane is marked missing" contradicts a lane that joins
+       at that release and a pause that holds it.
+     - low
+     - With no lane joined, E is released at every check that no ``PAUSE`` holds, and every lane
+       that does not join is marked missing.
+     - ``deskew_reload``, ``reset_all``

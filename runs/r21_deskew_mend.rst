@@ -94,7 +94,7 @@ The first route of the ECO stage stopped after 46 minutes, in the router's third
 DRT-1231 at ``g_arm[1].u_builder.high_bias_q[44]_reg/SE``, a pin of a kept net that the router
 patched; no new cell stands beside it. The stage now routes that net again whole.
 
-The second route (``make eco`` at commit RUN_COMMIT, 8 threads) ran through:
+The second route (``make eco`` with the stage's scripts as committed in 0493382, 8 threads) ran through:
 
 .. code-block:: text
 

@@ -16,8 +16,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the functional patch adds registers, gates and clock sinks, so logic, netlist, clock_tree and base_layers are not kept"
 
 # ECO size, set from the patch's synthesis
-# Synthesized alone with Yosys and ABC on the RVT libraries at SS, the patched axi_config gains 48
-# cells (8 flops) and the patched deskew with its eight readers 163 (27 flops), 211 in all. The
+# Synthesized alone with Yosys and ABC on the RVT libraries at SS (scripts/unit_cells.sh on the
+# frozen RTL and on the patched copy), the patched axi_config gains 48 cells (8 flops) and the
+# patched deskew with its eight readers 163 (27 flops), 211 in all. The
 # ECO adds a gate on each net of a lock, mark or lane reset buffer tree that has gated loads rather
 # than one a lane, repeaters every 55 um on the enable wires of up to 200 um, and hold pads on the
 # AXI inputs into the new register, so twice the synthesized count is allowed. The goal was 150
@@ -82,6 +83,8 @@ plusargs = [
   "+test=deskew_lane_reset",
   "+test=deskew_relock",
   "+test=deskew_parity_lane",
+  "+test=deskew_enable_late",
+  "+test=deskew_lock_late",
 ]
 
 # clock-domain crossings
