@@ -91,12 +91,12 @@ swaps the flops before placement, so that placement and repair see the scan flop
      - ``clk_core``, seven strips of equal count from west to east
      - 1,686 or 1,687
 
-Release 1.1 (the lane enable ECO with the deskew mend) stitches its 27 new flops into the chains
+Release 1.1 (the lane enable ECO with the deskew mend) stitches its 35 new flops into the chains
 of release 1.0 near where they are placed, so that no scan wire crosses the die. The eight
 ``LANE_ENABLE`` flops go into chain 8 between the two neighbouring flops nearest them, and each
 core copy of an enable bit goes ahead of its mark's flop, four in chain 10 and four in chain 11.
-The deskew's 11 new flops go into chain 10, each ahead of the deskew register that it stands
-beside.
+The deskew's 19 new flops go ahead of the deskew registers that they stand beside, 18 of them in
+chain 10 and one in chain 9.
 
 .. list-table:: Scan chains of release 1.1
    :header-rows: 1
@@ -110,22 +110,25 @@ beside.
    * - 8
      - ``clk_cfg``
      - 227
-   * - 9, 13, 15
+   * - 9
      - ``clk_core``
-     - 1,687
+     - 1,688
    * - 10
      - ``clk_core``
-     - 1,701
+     - 1,708
    * - 11
      - ``clk_core``
      - 1,691
+   * - 13, 15
+     - ``clk_core``
+     - 1,687
    * - 12, 14
      - ``clk_core``
      - 1,686
 
-Chains 8, 9, 11, 13 and 15 hold an odd number of flops in both releases, and chain 10 in release
-1.1. These return their input inverted, and the others return it with the same polarity. The
-longest chain, which sets the length of a full load, has 1,687 flops in release 1.0 and 1,701
+Chains 8, 11, 13 and 15 hold an odd number of flops in both releases, and chain 9 in release 1.0
+only. These return their input inverted, and the others return it with the same polarity. The
+longest chain, which sets the length of a full load, has 1,687 flops in release 1.0 and 1,708
 (chain 10) in release 1.1.
 
 After stitching, the scan enable is built again as a tree of its own. The buffers that

@@ -288,12 +288,12 @@ E is released when at least one lane is joined and every locked lane is ``READ``
 from 21 cycles after the last release on. Otherwise it is released 24 cycles after the last
 release, or later while any lane is ``WAIT`` or ``PAUSE``. At the release the ``READ`` and
 ``JOIN`` lanes start their reads, every other lane is marked missing in the trigger word, E
-becomes E+1 and the count restarts. The lock status and the lane reset are taken again in the
-cycle of the release, so a lane that loses its lock or is disabled in that cycle is not read, and
-eight reads that have started always run to the end. Releases are therefore never closer than 21 cycles. Once the
+becomes E+1 and the count restarts. Releases are therefore never closer than 21 cycles. Once the
 lanes are aligned they come every 24 cycles on average, just after the latest joined lane's
 group is complete. A hold moves every later release, and a hold that the lanes did not need is
-given back at up to 3 cycles a crossing by the early releases.
+given back at up to 3 cycles a crossing by the early releases. The lock status and the lane reset
+are taken again in the cycle of the release, so a lane that loses its lock or is disabled in that
+cycle is not read, and eight reads that have started always run to the end.
 
 A joined lane that is late or silent is marked missing without delaying the release. A ``WAIT``
 follows one word of wander by at most 6 cycles. A joined lane whose group labelled E is still in

@@ -10,31 +10,33 @@ macros, eight lane clocks, the core clock, a divided configuration clock and a s
 
 ![Routed layout of release 1.1](runs/layout_lane_enable.png)
 
-The picture is release 1.1's routed database before fill (run r21),
+The picture is release 1.1's routed database before fill (run r22),
 cells coloured by unit: lane
 buffers along the north edge, lane receivers in their slots below them, the candidate builders,
 sort, clusterers and matcher in the middle, and the two cluster stores in the east column. The
-ECO's 298 cells, the deskew mend's beside the deskew at the upper left, are drawn in black, grown so that each shows. runs/README.rst gives the
+ECO's 403 cells, the deskew mend's beside the deskew at the upper left, are drawn in black, grown so that each shows. runs/README.rst gives the
 colours, and runs/layout.png is release 1.0's picture.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1, the lane enable ECO with the deskew mend, is **not signed
-off** and not tagged. The mend (commits e33e41d and 9e917e9) changes the deskew unit and the lane
-readers so that the release schedule moves back to the latest joined lane, waits and pauses for
-groups that are not coming end, a locked lane discards groups labelled far ahead, E is loaded
-again when the last joined lane leaves and is stepped past a group that is already complete, and
-a lane reset waits for the reader's reads. Six bench runs, one for each case of the four defects,
-failed before the mend and pass with it, beside every earlier run. Run r21 builds the mend on
-release 1.0's routed database with the lane enable ECO (runs/r21_deskew_mend.rst): its stage routes 1,138 nets with no router marker at a routed net or new cell and no kept net
-changed. Its sign-off gave SIGNOFF FAIL, 27 passed, equivalence with the patched RTL, the
-frozen table, DRC, LVS, timing at every corner, IR drop and the ECO's size goals among them. It
-failed crossings, which passes in a run of its own once the reader's read state is named as the
-clear's gate of its synchronizers, and routing only on r20's pending row, since removed: the
-router's check finds no violation. The ECO stage lists 10 held nets beside 138
-routed shapes off its zone, and its chain list misses one of the new flops, which the netlist has
-in chain 10 (the stage's script is mended for the next run), so the ECO level's project checks
-fail. Release 1.1 must go through the ECO stage and its sign-off again before it can be tagged.
+Release 1.0 is signed off. Release 1.1, the lane enable ECO with the deskew mend, is signed off by
+run r22 and tagged `v1.1`. The mend changes the deskew unit and the lane readers so that the release
+schedule moves back to the latest joined lane, a lane whose wait runs out on a group that is not
+coming loses its own waits until it is read while every other lane keeps them, pauses for groups
+that are not coming end, a lane that has not joined since it locked or was enabled keeps its pause
+through two older groups, a locked lane discards groups labelled far ahead, E is loaded again when
+the last joined lane leaves and is stepped past a group that is already complete, and a lane reset
+waits for the reader's reads (commits e33e41d, 9e917e9, aeb9792 and a35e5ef). Ten bench runs, one
+for each case of the defects, failed before their mend and pass with it, beside every earlier run.
+Run r22 builds the mend on release 1.0's routed database with the lane enable ECO
+(runs/r22_deskew_waits.rst): its stage adds 403 cells, routes 1,351 nets with no router marker at a
+routed net or new cell, and leaves 90 routed shapes off its zone with no held net beside them. Its
+sign-off (`make signoff_toulonet_pud_lane_enable`, on the files of commit 4951940) gave SIGNOFF
+PASS, 29 passed, and the ECO level's project checks pass: every kept net's routing equals the
+release's, no held net lies beside a routed shape off the zone, the scan shift simulation goes
+through all 16 chains of the final netlist, and the four-state simulation, the reports and the views
+pass.
+`.ci/run` on a fresh clone of 4951940 with an empty HOME passed in 27 minutes.
 
 Run r20 (runs/r20_new_machine.rst) built both levels from the committed files on a new machine,
 from an empty build folder. Release 1.0's flow gave r14's congestion map and layout picture, and
@@ -47,28 +49,27 @@ Each release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
-| `toulonet_pud_lane_enable` | 1.1 | the lane enable ECO with the deskew mend on release 1.0's routed database | SIGNOFF FAIL, 27 passed: crossings (passes with the gate named, run of its own) and routing only on its stale pending row, since removed | r20, r21 |
+| `toulonet_pud_lane_enable` | 1.1 (tag `v1.1`) | the lane enable ECO with the deskew mend on release 1.0's routed database | SIGNOFF PASS, 29 passed, and the ECO level's project checks (r22) | r20, r21, r22 |
 
-signoff/pending holds the miss of the ECO level with its figure and cause, and one row of the
-project's own view check (see Closed and open).
+signoff/pending holds one row of the project's own view check (see Closed and open).
 
 **Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") and the deskew
 mend (specification, "Deskew") as a functional ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
 release 1.0's database and its sign-off. The RTL, bench and model changes are patches in
 eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts/eco_lane_enable.tcl
 builds the patch's logic on release 1.0's routed database before fill (the deskew mend in
-flow/scripts/eco_deskew.tcl), places its 298 cells in free sites beside their loads without moving
-any cell of the release, stitches the 20 new flops into chains 8, 10 and 11, and routes the changed nets and the nets that ran over the new cells while every
+flow/scripts/eco_deskew.tcl), places its 403 cells in free sites beside their loads without moving
+any cell of the release, stitches the 35 new flops into chains 8 to 11, and routes the changed nets and the nets that ran over the new cells while every
 other net is held as it is (flow/scripts/eco_route.tcl). Held nets near the routes, clock nets
 among them, stay ordinary nets, so that the router checks its routes against them, and get their
 own wires back after the route, unless the router changed their path or patched them beside a
 routed shape, in which case they keep the router's wire and count as routed. The rest are handed
 to the router as special nets, and any of them that lies beside a routed shape off the route's
 zone is listed. The release's own threshold
-voltage swaps on the extracted wires follow (13 cells in r21, for release paths that the rerouted
+voltage swaps on the extracted wires follow (8 cells in r22, for release paths that the rerouted
 nets slowed). Fill, the final database,
 GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst
-to runs/r21_deskew_mend.rst). The ECO level has its own sign-off
+to runs/r22_deskew_waits.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
 goals on the ECO's size.
 
@@ -84,36 +85,35 @@ clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps thresho
 
 ### Release 1.1 (level `toulonet_pud_lane_enable`)
 
-Sign-off figures of release 1.1's final database come from run r21's sign-off and its timing reports,
-except where a row names r20 (the lane enable ECO before the deskew mend),
-the clock, Gray bus, SLVT and outline rows from the project's reports on the same database
-(`make reports` in the ECO's flow folder, run by the ECO level's sign-off target), and bench
-figures from the ECO level's function checks.
+Sign-off figures of release 1.1's final database come from run r22's sign-off (runs/signoff.csv)
+and its logs, the clock, Gray bus, SLVT and outline rows from the project's reports on the same
+database (`make reports` in the ECO's flow folder, run by the ECO level's sign-off target), and
+bench figures from the ECO level's function checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +9.5 ps at SS | r21, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r21, sign-off |
-| Static IR drop | 3% per rail | met (r20: worst rail 1.21%, 8.45 mV, at 90.3 mW); macro power is the specification's estimate | r21, sign-off |
-| DRC | no class beyond a stock block's | met | r21, sign-off |
-| LVS | every pin on its net | met | r21, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | met: no violation in the router's check; the check failed only on r20's pending row, since removed | r21, sign-off |
-| Clock-domain crossings | every crossing has its scheme | met once the reader's read state is named as the gate of its synchronizers' clear (a separate `--only crossings` run); the full run, with the earlier entry, failed | r21, sign-off |
-| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | **missed**: 10 held nets beside 138 shapes (`reports/eco_exposed.txt` of the ECO's flow folder) | r21, project check |
-| Scan chains | every scan flop on a listed chain, each chain shifting | **missed**: the ECO stage's chain list lacks `u_deskew.joined_any_q_reg`, which the netlist stitches in chain 10 | r21, project check |
-| Port buffers | every digital port has a buffer | met | r21, sign-off |
-| Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r21, sign-off |
-| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 135,029 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r21, project check |
-| ECO size | `cells_added` at most 378, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 1,550 | met (goals 6 of 6): 298 cells added and 1,138 nets routed by the ECO stage, 13 cells resized by the swaps | r21, sign-off |
-| Clock insertion, clk_core | 350 ps | 334.8 ps at SS, 232.1 at FF | r20, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.3 ps at SS, 217.4 at FF | r20, `make reports` |
-| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 36.9 ps at SS, 43.5 at FF; between clk_core and clk_cfg leaves 51.4 ps at SS, 58.1 at FF | r20, `make reports` |
-| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r20, `make reports` |
-| SLVT share | 32% of cells or less | 21.63% of 135,262 cells | r21, `make reports` |
-| Placed cells | about 50,000 (estimate) | 135,262: release 1.0's 134,964 and the ECO's 298 | r21, ECO stage |
-| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.90% after routing | r21, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS | r22, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r22, sign-off |
+| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV), at 90.4 mW; macro power is the specification's estimate | r22, sign-off |
+| DRC | no class beyond a stock block's | met | r22, sign-off |
+| LVS | every pin on its net | met | r22, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | met, no violation in the router's check | r22, sign-off |
+| Clock-domain crossings | every crossing has its scheme | met, with the reader's read state named as the gate of its synchronizers' clear | r22, sign-off |
+| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | met: 90 routed shapes off the zone, no held net beside them | r22, project check |
+| Scan chains | every scan flop on a listed chain, each chain shifting | met: 16 chains shift through the final netlist, the longest 1,708 flops | r22, project check |
+| Port buffers | every digital port has a buffer | met | r22, sign-off |
+| Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r22, sign-off |
+| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 134,921 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r22, project check |
+| ECO size | `cells_added` at most 422, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 1,730 | met (goals 6 of 6): 403 cells added and 1,351 nets routed by the ECO stage, 8 cells resized by the swaps | r22, sign-off |
+| Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r22, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.5 ps at SS, 217.5 at FF | r22, `make reports` |
+| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 36.8 ps at SS, 43.4 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r22, `make reports` |
+| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 10.5 ps at SS, 46.6 and 5.1 at FF | r22, `make reports` |
+| SLVT share | 32% of cells or less | 21.60% of 135,367 cells | r22, `make reports` |
+| Placed cells | about 50,000 (estimate) | 135,367: release 1.0's 134,964 and the ECO's 403 | r22, ECO stage |
+| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.93% after routing | r22, `make reports` |
 
 ### Release 1.0 (level `toulonet_pud`)
 
@@ -210,13 +210,13 @@ from a report, a review or a failing test, named in its commit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, release 1.1's six deskew runs, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
+| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, release 1.1's ten deskew runs, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make route` | the flow stages, each saving a database under build/flow/ |
 | `make final`, `make gds`, `make views` | the final database, netlists, parasitics and timing reports, the GDS, and the hand-off views under build/flow/views/ |
 | `make signoff` | signs off both levels, release 1.0 first: rebuilds what has changed up to the GDS, runs the project's reports, the four-state and scan shift simulations and the views, then `signoff run` with every check; then the same for the lane enable ECO (`make signoff_toulonet_pud` and `make signoff_toulonet_pud_lane_enable` run one level) |
 | `make eco_sources`, `make eco_synth`, `make eco` | the ECO's patched copy of the RTL, bench and model under build/eco/lane_enable/src/, its synthesis, and the ECO stage on the release's routed database, which writes build/eco/lane_enable/flow/5_2_eco.odb with its chain list and lists of the cells and nets that it changed |
 | `make eco_final` | fill, final database and GDS of the ECO level |
-| `make deskew_runs` | builds release 1.1's bench with Verilator in build/eco/lane_enable/deskew_runs/ and runs its six deskew runs, each of which must print BENCH PASS (testbench guide, "Deskew runs") |
+| `make deskew_runs` | builds release 1.1's bench with Verilator in build/eco/lane_enable/deskew_runs/ and runs its ten deskew runs, each of which must print BENCH PASS (testbench guide, "Deskew runs") |
 | `make view_check` | times each functional view against flat timing of the netlist and SPEF at the ports on clk_cfg (`FLOW_DIR=` picks the level) |
 | `make cell_classes` | counts the cells of a database by the stage and class that added them (`REPORT_ODB=`) |
 | `make picture_lane_enable` | draws runs/layout_lane_enable.png with the ECO's cells marked |
@@ -274,43 +274,45 @@ rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases i
 (every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
 control mutants 85% to 90% from run to run, against 70%), the ECO stage that routes only the changed nets and the nets over the new
 cells, and the ECO level's sign-off configuration with its frozen table and size goals. In run
-r20 the ECO level passes 27 sign-off checks: the registers of the final netlist are proved equal
-to the patched RTL's synthesis, no cell of release 1.0 moved or was removed, setup and hold are
-met in both modes at every corner, and DRC, LVS, IR drop, crossings, the bench on both netlists,
-coverage and mutants pass. The project's reports pass on its database, every kept net's routing
-equals the release's, the scan shift simulation passes through all 16 chains of its netlist, and so does the four-state simulation of the patched RTL.
+r22 the ECO level gives SIGNOFF PASS, 29 passed: the registers of the final netlist are proved
+equal to the patched RTL's synthesis, no cell of release 1.0 moved or was removed, setup and hold
+are met in both modes at every corner, and DRC, LVS, routing, IR drop, crossings, the bench on
+both netlists, coverage, mutants (93.3%, control 90.0%, whose survivors are the ones that the
+testbench guide shows to be seen at no port) and the ECO's size goals pass. The project's reports
+pass on its database, every kept net's routing equals the release's, no held net lies beside a
+routed shape off the zone, the scan shift simulation passes through all 16 chains of its netlist,
+and so does the four-state simulation of the patched RTL.
 
-The deskew mend (commits e33e41d and 9e917e9) is closed in the RTL patch and the bench: the six
-deskew runs, one for each case of the four defects, failed before it and pass with it, beside
-every earlier run; the specification and interface state its rules. Its layout is run r21.
+The deskew mend (commits e33e41d, 9e917e9, aeb9792 and a35e5ef) is closed in the RTL patch and
+the bench: the ten deskew runs, one for each case of the defects, failed before their mend and pass
+with it, beside every earlier run, and the config run with `+skew=12` passes with seeds 1 to 20
+(it failed on 4 of seeds 1 to 10 before the per-lane waits). The specification and interface state
+its rules, and the design review table holds rows D1 to D9 from a reading of the deskew rules
+after the mend. Its layout is run r22.
 
 Open and known weaknesses:
 
-- release 1.1 is not signed off and not tagged: its next sign-off needs the crossings entry and
-  the pending file as committed after r21; run r21's ECO stage lists 10 held nets beside 138 routed shapes off its
-  zone, 9 of them by lane 3's buffer, and its chain list misses `u_deskew.joined_any_q_reg`, which
-  the netlist stitches between `u_deskew.read_q[6]_reg` and `u_deskew.load_ahead_q_reg` in chain
-  10 (two insertions ahead of one flop kept only the last in the list; mended in the stage's
-  script after r21). The next route is to take r21's shapes off the zone into the zone, as r18
-  and r21 did with r17's and r20's;
-- the deskew mend leaves a probe beyond the bench's runs failing: the config run with `+skew=12`
-  fails on 4 of seeds 1 to 10 (6 before the mend). With seeds 5 and 10 the bench and the model
-  expect the lanes back after every lane was enabled again one crossing earlier than the step of
-  E brings them; with seeds 2 and 8 a healthy lane misses a frame five crossings after such a
-  reload, while the early releases bring the schedule back after a first release held to 31
-  cycles. The six deskew runs drive lanes without wander or with one word of it on two lanes, so
-  none of them covers this (testbench guide, "Deskew runs");
-- the deskew mend's review: the design review table has no rows for the mend, and it has had no
-  review beside the bench runs and the equivalence proof;
+- design review row D3: a lane whose headers number every crossing one less than the truth
+  pauses and joins a group late, so the schedule follows it 8 words late and a healthy lane more
+  than 8 words earlier overflows. Such numbering is outside the link's contract, and nothing in
+  the design tells it from a lane 8 words late;
+- while a locked lane is never read (every header bad, say), no release comes early, so a hold
+  that a wait which ran out added is not given back until that lane leaves or is read (row D7).
+  The parity run shows that the lanes stay aligned in that state with one word of wander; a
+  second lane whose waits run out again and again is not driven;
+- a lane 13 to 14 words behind the joined lanes joins at F+2 when its header F is not yet known at
+  the check of F+1 (specification, "Joining after a lock"), one crossing later than a lane up to
+  13 words behind; the lock run sees it at three of eight phases;
 - the stage stamps hash a stage's inputs, not its outputs: r16's stray `scan_shift` rule
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
   was rebuilt by removing its stamp; no rule guards the outputs themselves;
-- the ECO stage's route peaks at 45.4 GB of the machine's 47 GB (r20), against 25.2 GB when every
-  held net was special (r16): the ordinary held nets, not the thread count, set the router's
-  memory (41.5 GB on 4 threads as on 8). The 1,761 markers that the router leaves between held
-  nets, at the border between ordinary and special ones, cost five more iterations, and it is at
-  these that it patches kept nets;
+- the ECO stage's run peaks at 46.1 million kB (r22; 45.4 in r20 and r21) on a machine of 47 GiB,
+  against 25.2 when every held net was special (r16): the ordinary held nets, not the thread
+  count, set the router's memory (41.5 on 4 threads as on 8). The 1,721 markers that the router
+  leaves between held nets (r22), at the border between ordinary and special ones, cost five more
+  iterations, and it is at these that it patches kept nets. Nothing else of size may run beside
+  it;
 - both levels were built from an empty build folder in r20, by `make signoff_toulonet_pud`,
   `make eco` and `make signoff_toulonet_pud_lane_enable` run one after another (the release's run
   was stopped after its GDS so that the ECO stage could run alone), not by one `make signoff`;
