@@ -186,6 +186,10 @@ The project's checks of the ECO level all pass:
      - SIGNOFF FAIL, 27 passed
      - SIGNOFF PASS, 29 passed
 
-Not checked here: the ECO level's functional views against flat timing (``make view_check`` was
-run on release 1.0's views only), and a second lane whose waits run out again and again while a
-locked lane is never read (design review row D7). Row D3 stays open.
+``make view_check FLOW_DIR=build/eco/lane_enable/flow`` compares the ECO level's functional views
+with flat timing of its netlist and SPEF. As for release 1.0 (r15), hold at the 39 timed
+``clk_cfg`` outputs reads better through the views, by up to 128.8 ps at SS and 81.6 ps at FF
+(r15: 126.5 and 80.4), and setup agrees within 7.4 ps; the pending row stands.
+
+Not checked here: a second lane whose waits run out again and again while a locked lane is never
+read (design review row D7). Row D3 stays open.

@@ -319,8 +319,9 @@ Open and known weaknesses:
 - signoff/pending holds one row of the project's own: `make view_check` fails on hold at the
   `clk_cfg` outputs, which the functional views overstate by up to 126.5 ps at SS, because
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
-  with flat timing within 7.5 ps. The check was run on release 1.0's views, not on the ECO
-  level's, which the same script writes;
+  with flat timing within 7.5 ps. On release 1.1's views (`make view_check
+  FLOW_DIR=build/eco/lane_enable/flow`, run r22) the same 39 items fail, by up to 128.8 ps at SS
+  and 81.6 at FF, with setup within 7.5 ps;
 - the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
