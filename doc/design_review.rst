@@ -124,8 +124,8 @@ reading of the deskew rules of release 1.1 after the deskew mend.
        unit with a 24-cycle interval.
      - low
      - Releases are never closer than 21 cycles, and every unit accepts a new crossing within 21
-       cycles. A release comes up to 3 cycles early only while every locked lane is read, so
-       releases average 24 cycles.
+       cycles. A release comes up to 3 cycles early only while every joined lane is read and no
+       other locked lane is behind E, so releases average 24 cycles.
      - ``skew`` with wander; ``workload`` measures the spacing of trigger words
    * - R17
      - Equal times in the sort and equal costs in the matcher have no stated winner.
@@ -141,8 +141,9 @@ reading of the deskew rules of release 1.1 after the deskew mend.
      - With the release tied to the previous release, one late release delays every later one,
        and a healthy early lane then overflows and drops one crossing in five.
      - high
-     - A release comes 24 cycles after the one before, or up to 3 cycles early while every locked
-       lane is read, so a hold is given back within a few crossings. A joined lane that is not
+     - A release comes 24 cycles after the one before, or up to 3 cycles early while every joined
+       lane is read and no other locked lane is behind E, so a hold is given back within a few
+       crossings, whatever a locked lane with bad headers does. A joined lane that is not
        complete at the check is marked missing without delay, except for a wait of up to 6 cycles
        for a lane whose group is in progress. A lane whose wait runs out waits no more until it is
        read again. A lane leaves on lock loss or four missing releases.
@@ -254,12 +255,15 @@ reading of the deskew rules of release 1.1 after the deskew mend.
    * - D7
      - Release 1.1. The depth budget gives the read pointer one word to return to the write side,
        against up to three for its Gray register and two synchronizer flops. While a locked lane
-       is never read no release comes early, so a hold is not given back.
-     - low
-     - The budget is 30 of 32 entries. The early release is stated as needing every locked lane
-       read. A hold that a wait which ran out adds is not given back while such a lane stays
-       locked, which is listed as open.
-     - ``skew`` and ``tracker12`` with wander, ``deskew_parity_lane``
+       is never read no release comes early, so the holds of waits that ran out add up and a
+       healthy lane within the skew budget drops frames.
+     - medium
+     - The budget is 30 of 32 entries. The early release needs every joined lane read and no other
+       locked lane behind E, so a locked lane with bad headers does not stop it, and the holds of
+       waits that ran out are given back. A lane whose good headers stay older than E still stops
+       it while it is locked, so that a lane that left on such headers can join again. Listed as
+       open.
+     - ``skew`` and ``tracker12`` with wander, ``deskew_parity_lane``, ``deskew_unread_lane``
    * - D8
      - Release 1.1. The classes are a cycle old, so a lane disabled or unlocked in the cycle of a
        check would be read, and a lock drop during the reads could cut them short.

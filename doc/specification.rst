@@ -225,7 +225,8 @@ to be seen on the write side (its Gray register and two ``clk_rxN`` synchronizer
 against 32. The budget holds because the release follows the latest joined lane. A ``PAUSE``
 (below) that makes a later lane join moves the schedule to that lane, which is then the latest
 one. Any other hold is given back within a few crossings, because a release may then come up to
-3 cycles early once every locked lane is read.
+3 cycles early once every joined lane is read and no other locked lane is behind E. A lane that is
+locked but never read because its headers are bad takes no part in that rule.
 
 Deskew
 ------
@@ -284,8 +285,12 @@ matching row applies. A reader that is discarding has no known header, so its la
      - any
      - not read
 
-E is released when at least one lane is joined and every locked lane is ``READ`` or ``JOIN``,
-from 21 cycles after the last release on. Otherwise it is released 24 cycles after the last
+E is released when at least one lane is joined, every joined lane is ``READ`` and no other locked
+lane is behind E, from 21 cycles after the last release on. A lane is behind E when its head group
+is one of those of the ``PAUSE`` row, whether or not the lane may still pause. A lane that is behind
+in its numbering and has left thus keeps the schedule where it can join again. A locked lane whose
+headers are bad, that has no header yet or whose head group is later than E neither holds this
+release nor stops it. Otherwise it is released 24 cycles after the last
 release, or later while any lane is ``WAIT`` or ``PAUSE``. At the release the ``READ`` and
 ``JOIN`` lanes start their reads, every other lane is marked missing in the trigger word, E
 becomes E+1 and the count restarts. Releases are therefore never closer than 21 cycles. Once the

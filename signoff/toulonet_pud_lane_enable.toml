@@ -18,14 +18,15 @@ reason = "the functional patch adds registers, gates and clock sinks, so logic, 
 # ECO size, set from the patch's synthesis
 # Synthesized alone with Yosys and ABC on the RVT libraries at SS (scripts/unit_cells.sh on the
 # frozen RTL and on the patched copy), the patched axi_config gains 48 cells (8 flops) and the
-# patched deskew with its eight readers 163 (27 flops), 211 in all. The
+# patched deskew with its eight readers 208 (35 flops), 256 in all. The
 # ECO adds a gate on each net of a lock, mark or lane reset buffer tree that has gated loads rather
 # than one a lane, repeaters every 55 um on the enable wires of up to 200 um, and hold pads on the
 # AXI inputs into the new register, so twice the synthesized count is allowed. The goal was 150
-# for the lane enable alone, and 378 for the first deskew mend, from a count of 189.
+# for the lane enable alone, 378 for the first deskew mend, from a count of 189, and 422 for
+# release 1.1, from 211.
 [[goal]]
 figure = "cells_added"
-max = 422
+max = 512
 
 # No cell of the release database is removed or moved.
 [[goal]]
@@ -37,11 +38,11 @@ figure = "cells_moved"
 max = 0
 
 # Every net of a new cell, and each start net whose pins change, is routed again: about 1.6 nets
-# for each added cell, 675 for 422. So is each start net whose M1 or M2 wire runs where a new
-# cell now stands, about 2.5 for each added cell at this design's wiring density, 1,055 for 422.
+# for each added cell, 819 for 512. So is each start net whose M1 or M2 wire runs where a new
+# cell now stands, about 2.5 for each added cell at this design's wiring density, 1,280 for 512.
 [[goal]]
 figure = "nets_rerouted"
-max = 1730
+max = 2099
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Release 1.1: LANE_ENABLE register, the gated lock level, and the deskew's release schedule, pauses, discards, reload of E and lane reset hold
+# Release 1.2: LANE_ENABLE register, the gated lock level, and the deskew's release schedule, pauses, discards, reload of E and lane reset hold
 diff -ruN a/rtl/axi_config.sv b/rtl/axi_config.sv
 --- a/rtl/axi_config.sv
 +++ b/rtl/axi_config.sv
@@ -151,7 +151,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        .release_data       (release_data[lane])
      );
    end
-@@ -102,6 +116,16 @@
+@@ -102,6 +116,17 @@
    //   Every release with no lane joined gives the pauses back. Without that, a lane left locked
    //   alone with its pause spent can stay one group behind E for good, with the load point
    //   always inside the discard of that group, and never join.
@@ -161,14 +161,15 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +  //   joined since it locked keeps its pause through two older groups, because a lane up to 14
 +  //   words late, or one enabled again with a group from before at its head, finds them.
 +  // - Every hold moves all later releases, so the schedule can also move back: a release comes
-+  //   up to three cycles early while every locked lane is read. A joined lane whose group was
-+  //   still in progress at a release after the wait window waits no more until it is read again,
-+  //   so that waits for a group that is not coming do not pile up. The other lanes keep their
-+  //   waits, whatever held that release.
++  //   up to three cycles early while every joined lane is read and no locked lane is behind E.
++  //   A locked lane with bad headers or none holds nothing and does not stop the early releases
++  //   either. A joined lane whose group was still in progress at a release after the wait window
++  //   waits no more until it is read again, so that waits for a group that is not coming do not
++  //   pile up. The other lanes keep their waits, whatever held that release.
    // - Crossing numbers are compared modulo 4096 by subtraction, so E wraps from 4095 to 0 freely.
    //   A head group can never equal E by being 4096 crossings later, because the buffer holds four
    //   consecutive crossings and an unlocked lane drains what is left from before.
-@@ -113,10 +137,14 @@
+@@ -113,10 +138,14 @@
    // classify the lanes
    logic class_window;
    logic wait_open;
@@ -183,7 +184,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    logic [7:0] read_class;
    logic [7:0] wait_class;
    logic [7:0] pause_class;
-@@ -129,9 +157,11 @@
+@@ -129,35 +158,59 @@
      for (int lane = 0; lane < LANES; lane++) begin
        lane_match[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_equal[lane];
        behind[lane] = expected_valid_q && (catching_up[lane] || (head_known[lane] && head_good[lane] && ((head_equal[lane] && !head_complete[lane]) || head_older[lane])));
@@ -197,7 +198,28 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        pause_class[lane] = !joined_q[lane] && lane_locked[lane] && (pause_count_q[lane] < 6'(PAUSE_LIMIT)) && behind[lane];
      end
    end
-@@ -153,11 +183,26 @@
+ 
+   logic [7:0] read_q;
+   logic [7:0] discard_q;
++  logic [7:0] counted_q;
+   logic hold_q;
+ 
++  // The early release waits only for the joined lanes and the locked lanes behind E, so a lane
++  // with bad headers, or none, does not stop it. A lane behind in its numbering must stop it, or
++  // the schedule runs ahead of a lane that left on such headers with its pause spent, and that
++  // lane cannot join again.
+   always_ff @(posedge clock) begin
+     if (reset) begin
+       read_q <= '0;
+       discard_q <= '0;
++      counted_q <= '0;
+       hold_q <= 1'b0;
+     end else begin
+       read_q <= read_class;
+       discard_q <= discard_class;
++      counted_q <= joined_q | (lane_locked & behind);
+       hold_q <= class_window && (|(wait_class | pause_class));
+     end
    end
  
    // decide the release
@@ -210,7 +232,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +  logic early_q;
 +
 +  assign read_now = read_q & lane_locked & ~lane_reset_held;
-+  assign all_read = (lane_locked & ~read_now) == '0;
++  assign all_read = (lane_locked & counted_q & ~read_now) == '0;
  
 -  assign release_now = (spacing_q >= RELEASE_POINT) && !hold_q;
 -  assign read_now = read_q & lane_locked & ~lane_reset;
@@ -226,7 +248,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    assign missing_now = ~read_now;
    assign start_read = {LANES{release_now}} & read_now;
    assign start_discard = {LANES{release_now}} & discard_q;
-@@ -173,16 +218,29 @@
+@@ -173,16 +226,29 @@
      end
    end
  
@@ -256,7 +278,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          load_crossing = head_crossing[lane];
        end
      end
-@@ -192,20 +250,34 @@
+@@ -192,20 +258,34 @@
    // E means nothing until it has been loaded from a lane, so the readers discard groups older than
    // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
    // group to a free-running E before its header can be loaded, and never joins. E is forgotten
@@ -294,7 +316,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          expected_valid_q <= 1'b0;
        end else if (load_now) begin
          expected_valid_q <= 1'b1;
-@@ -219,11 +291,13 @@
+@@ -219,11 +299,13 @@
    always_ff @(posedge clock) begin
      if (reset) begin
        joined_q <= '0;
@@ -309,7 +331,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
            joined_q[lane] <= 1'b0;
            missing_run_q[lane] <= '0;
            pause_count_q[lane] <= '0;
-@@ -245,6 +319,9 @@
+@@ -245,6 +327,9 @@
          end else if (class_window && pause_class[lane]) begin
            pause_count_q[lane] <= pause_count_q[lane] + 6'd1;
          end
@@ -319,7 +341,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        end
      end
    end
-@@ -273,13 +350,22 @@
+@@ -273,13 +358,22 @@
      end
    end
  
@@ -343,7 +365,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
      end
    end
  
-@@ -367,7 +453,7 @@
+@@ -367,7 +461,7 @@
    assign record_index = record_index_q;
    assign record = record_q;
    assign record_lane = record_lane_q;

@@ -178,7 +178,26 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
-# every locked lane read
+# count the joined lanes and the locked lanes behind E
+# A lane is behind while it catches up, or while its good header is older than E, or equal to it
+# and incomplete. The register stands beside the lane's read class.
+set reset_high [true_value_near [flop_of u_clock_reset.u_core_reset_sync.reset_reg] $deskew_x $deskew_y]
+set counted_low {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set reader u_deskew.g_reader\\\[$lane\\\].u_reader
+  set catching [gate NOR2x1 [list [lindex $locked_nets $lane] \
+    [pin_net [flop_of $reader.catching_up_reg] QN]]]
+  set late [gate OAI21xp5 [list [pin_net [flop_of $reader.head_equal_reg] QN] \
+    [start_net [lindex $complete_nets $lane] ""] [pin_net [flop_of $reader.head_older_reg] QN]]]
+  set behind_low [gate A2O1A1Ixp33 [list [lindex $lkg_nets $lane] $late $catching $valid_high]]
+  set counted_flop [deskew_flop u_deskew.counted_q\\\[$lane\\\]_reg \
+    [flop_of u_deskew.read_q\\\[$lane\\\]_reg]]
+  connect_pin $counted_flop D [gate AOI21xp5 [list [lindex $joined_low $lane] $behind_low \
+    $reset_high]]
+  lappend counted_low [output_net $counted_flop QN]
+}
+
+# every counted lane read
 set not_read {}
 set unread {}
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -186,12 +205,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set read_now [gate NOR2x1 [list $read_low [lindex $lane_reset_nets $lane]]]
   lappend not_read [gate INVx2 [list [gate NOR3xp33 [list $read_low [lindex $lane_reset_nets $lane] \
     [lindex $locked_nets $lane]]]]]
-  lappend unread [gate NOR2x1 [list [lindex $locked_nets $lane] $read_now]]
+  lappend unread [gate NOR3xp33 [list [lindex $locked_nets $lane] $read_now \
+    [lindex $counted_low $lane]]]
 }
 set read_low_half [gate NOR4xp25 [lrange $unread 0 3]]
 set read_high_half [gate NOR4xp25 [lrange $unread 4 7]]
 
-# release early while every locked lane is read
+# release early while every counted lane is read
 # The release is the AND of the hold register's QN with the decode of spacing 24 and up, and every
 # use of either one pairs it with the other, so an early release joins both. Only the spacing
 # counter reads the decode alone, and it is loaded with 1 at an early release. The early release

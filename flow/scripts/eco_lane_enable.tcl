@@ -123,7 +123,7 @@ proc gate {function inputs {vt ""}} {
     INVx2 {A} BUFx2 {A} OR2x2 {A B} OR4x1 {A B C D} NOR2x1 {A B} AND2x2 {A B} AND3x1 {A B C}
     NAND2x1 {A B} AO21x1 {A1 A2 B} AO221x1 {A1 A2 B1 B2 C} NAND3xp33 {A B C} NAND4xp25 {A B C D}
     NOR3xp33 {A B C} NOR4xp25 {A B C D} AND4x1 {A B C D} AO22x1 {A1 A2 B1 B2} AO31x2 {A1 A2 A3 B}
-    XOR2xp5 {A B}
+    XOR2xp5 {A B} AOI21xp5 {A1 A2 B} OAI21xp5 {A1 A2 B} A2O1A1Ixp33 {A1 A2 B C}
   } $function]
   if {[llength $pins] != [llength $inputs]} {
     error "$function takes [llength $pins] inputs"
