@@ -389,7 +389,7 @@ clean_flow:
 	rm -rf $(FLOW_DIR)
 
 # continuous integration
-# The function checks of both levels, the model's own checks, release 1.1's deskew runs, the flow
+# The function checks of both levels, the model's own checks, release 1.2's deskew runs, the flow
 # through placement, the early sign-off of the placed database and of the ECO's synthesized netlist,
 # and the floorplan check.
 SIGNOFF_CONFIG := signoff/toulonet_pud.toml
@@ -492,7 +492,7 @@ excerpts: $(SIGNOFF_OUT)/report.json scripts/timing_excerpts.py
 	python3 scripts/timing_excerpts.py --signoff $(SIGNOFF_OUT) --reports $(REPORTS) --run $(RUN) \
 	  --out runs/$(RUN)_timing_excerpts.txt --doc doc/integration.rst 2>&1 | tee $(LOGS)/excerpts.log
 
-# lane enable ECO of release 1.1
+# lane enable ECO of release 1.2
 # The frozen RTL, bench and model stay as they are: the patches in eco/lane_enable/ are applied to
 # a copy in the build folder, which the ECO level's synthesis, bench and sign-off read.
 ECO_DIR := build/eco/lane_enable
@@ -659,13 +659,13 @@ picture_lane_enable: $(ECO_ODB)
 	python3 scripts/layout_picture.py $(ECO_FLOW)/placement.csv runs/layout_lane_enable.png \
 	  --mark $(ECO_FLOW)/reports/eco_cells.txt
 
-# deskew and lane reader runs of release 1.1, on the patched bench in a build folder of their own
+# deskew and lane reader runs of release 1.2, on the patched bench in a build folder of their own
 # The kit cells that no model of the copy defines are taken from the platform's Verilog models.
 # Each run's last lines are printed without the simulator's report, and every run must print
 # BENCH PASS within its time limit.
 DESKEW_DIR := $(ECO_DIR)/deskew_runs
 DESKEW_RUNS := deskew_reload deskew_pause deskew_wait deskew_blocked deskew_restart deskew_lane_reset \
-  deskew_relock deskew_parity_lane deskew_enable_late deskew_lock_late
+  deskew_relock deskew_parity_lane deskew_enable_late deskew_lock_late deskew_unread_lane
 DESKEW_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 DESKEW_SECONDS := 60
 

@@ -75,7 +75,7 @@ plusargs = [
   "+test=reset_lane +seed=3 +verilator+rand+reset+2 +verilator+seed+4",
   "+test=skew +verilator+rand+reset+2 +verilator+seed+6",
   "+test=scan_clock",
-  # deskew and lane reader cases of release 1.1 (make deskew_runs)
+  # deskew and lane reader cases of release 1.2 (make deskew_runs)
   "+test=deskew_reload",
   "+test=deskew_pause",
   "+test=deskew_wait",
@@ -86,6 +86,7 @@ plusargs = [
   "+test=deskew_parity_lane",
   "+test=deskew_enable_late",
   "+test=deskew_lock_late",
+  "+test=deskew_unread_lane",
 ]
 
 # clock-domain crossings
