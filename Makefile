@@ -665,7 +665,8 @@ picture_lane_enable: $(ECO_ODB)
 # BENCH PASS within its time limit.
 DESKEW_DIR := $(ECO_DIR)/deskew_runs
 DESKEW_RUNS := deskew_reload deskew_pause deskew_wait deskew_blocked deskew_restart deskew_lane_reset \
-  deskew_relock deskew_parity_lane deskew_enable_late deskew_lock_late deskew_unread_lane
+  deskew_relock deskew_parity_lane deskew_enable_late deskew_lock_late deskew_unread_lane \
+  deskew_pause_wander
 DESKEW_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 DESKEW_SECONDS := 60
 

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now in the specification
 and the test or run that covers it. Bench runs are named as in the testbench guide
-(``+test=NAME``). Rows S1 to S4 come from a second reading of the plan, and rows D1 to D9 from a
-reading of the deskew rules of release 1.1 after the deskew mend.
+(``+test=NAME``). Rows S1 to S4 come from a second reading of the plan, rows D1 to D9 from a
+reading of the deskew rules of release 1.1 after the deskew mend, and rows D10 and D11 from a
+reading of release 1.2's early release rule, worked by hand through the RTL. Row D10 was then
+driven by a bench run, and row D11 was not simulated.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +262,10 @@ reading of the deskew rules of release 1.1 after the deskew mend.
      - medium
      - The budget is 30 of 32 entries. The early release needs every joined lane read and no other
        locked lane behind E, so a locked lane with bad headers does not stop it, and the holds of
-       waits that ran out are given back. A lane whose good headers stay older than E still stops
-       it while it is locked, so that a lane that left on such headers can join again. Listed as
-       open.
+       waits that ran out are given back. A lane whose good headers stay two or more crossings
+       behind for good, which is outside the link's contract, is behind E while it is locked and
+       stops the early releases, and two waits that run out beside it overflow a lane 12 words
+       ahead. Listed as open, with row D10.
      - ``skew`` and ``tracker12`` with wander, ``deskew_parity_lane``, ``deskew_unread_lane``
    * - D8
      - Release 1.1. The classes are a cycle old, so a lane disabled or unlocked in the cycle of a
@@ -278,3 +281,27 @@ reading of the deskew rules of release 1.1 after the deskew mend.
      - With no lane joined, E is released at every check that no ``PAUSE`` holds, and every lane
        that does not join is marked missing.
      - ``deskew_reload``, ``reset_all``
+   * - D10
+     - Release 1.1, and 1.2 before the fix. Lane 0 is the latest lane, lane 1 1.7 words ahead,
+       and lane 0 sends six headers two crossings behind from crossing K while its phase moves
+       later by 2 cycles to a word. It leaves at K+3, and its pause is spent at once when it finds the second
+       older header. From K+6 its group labelled E is still in progress at every release, so it is
+       not read, and it is not joined, so it cannot ``WAIT``. It never joins while the others stay
+       joined, and it stays behind E, so no release comes early and holds that waits add are kept.
+     - high
+     - A lane that has been joined in its locked period may ``WAIT`` for its group labelled E as a
+       joined lane does, up to 6 cycles and with the same spent rule, so it joins again at its
+       first good group. The specification gives no rate for the wander, and at the bench's usual
+       rate (a word over 720 edges) the lane moves too little in six frames to miss its join.
+     - ``deskew_pause_wander``: lane 0 moves a word later over its six shifted frames
+   * - D11
+     - Release 1.2. Lane 0 is 4 words behind the joined lanes, still locked at its receiver, and
+       disabled. Its reader starts to discard group E-1, and the lane is enabled during that
+       discard. A disabled reader does not mark the discard as catching up, so the lane is not
+       behind E until header E is known, one cycle before the check, and the early release is
+       decided a cycle before that. E is released without the lane, which joins at E+1 where
+       "Joining after a lock" gives E. An enable taken in the cycle of a check has the same effect
+       for a lane 1 to 3 words behind, since the counted register takes the lock one cycle old.
+     - low
+     - None. The lane joins one crossing later and no other lane loses a frame. Listed as open.
+     - none

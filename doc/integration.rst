@@ -344,14 +344,14 @@ its clean rebuild r14.
      - 1,686
      - same polarity
 
-Release 1.1 (the lane enable ECO with the deskew mend) keeps these chains and stitches its 35 new
+Release 1.2 (the lane enable ECO with the deskew mend) keeps these chains and stitches its 43 new
 flops into four of them. The eight ``LANE_ENABLE`` flops go into chain 8, the eight core copies
-of the enable bits go into chains 10 and 11, four in each, and the deskew's 19 new flops go into
-chain 10, but one into chain 9. The counts below are those of the ECO's list in run r22. The ECO writes its own list to
-``build/eco/lane_enable/flow/reports/scan_chains.txt``, and that list is the one for a release 1.1
-netlist.
+of the enable bits go into chains 10 and 11, four in each, and the deskew's 27 new flops go into
+chain 10, but two into chain 9. The counts below are those of the ECO's list in run r23. The ECO
+writes its own list to ``build/eco/lane_enable/flow/reports/scan_chains.txt``, and that list is the
+one for a release 1.2 netlist.
 
-.. list-table:: Scan chains of release 1.1
+.. list-table:: Scan chains of release 1.2
    :header-rows: 1
 
    * - Chains
@@ -368,12 +368,12 @@ netlist.
      - inverted
    * - 9
      - ``clk_core``
-     - 1,688
-     - same polarity
+     - 1,689
+     - inverted
    * - 10
      - ``clk_core``
-     - 1,708
-     - same polarity
+     - 1,715
+     - inverted
    * - 11
      - ``clk_core``
      - 1,691
@@ -394,7 +394,7 @@ odd number of flops returns its input inverted. To shift:
 2. Set ``test_mode`` to 1, and ``scan_en`` to 1 a cycle later. Every tree now runs on
    ``clk_scan``, and the clock gates are held open by ``scan_en``.
 3. Shift at up to 100 MHz (10 ns). A full load takes as many cycles as the longest chain has
-   flops, 1,687 in release 1.0 and 1,708 (chain 10) in release 1.1. ``scan_in`` and ``scan_out``
+   flops, 1,687 in release 1.0 and 1,715 (chain 10) in release 1.2. ``scan_in`` and ``scan_out``
    are timed against ``clk_scan`` with 2.0 ns in and out.
 4. To leave, set ``scan_en`` to 0 first and ``test_mode`` to 0 a cycle later, so that no scan flop
    shifts on the pulse that the return to a functional clock can give. Then assert every reset,

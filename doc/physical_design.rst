@@ -91,14 +91,14 @@ swaps the flops before placement, so that placement and repair see the scan flop
      - ``clk_core``, seven strips of equal count from west to east
      - 1,686 or 1,687
 
-Release 1.1 (the lane enable ECO with the deskew mend) stitches its 35 new flops into the chains
+Release 1.2 (the lane enable ECO with the deskew mend) stitches its 43 new flops into the chains
 of release 1.0 near where they are placed, so that no scan wire crosses the die. The eight
 ``LANE_ENABLE`` flops go into chain 8 between the two neighbouring flops nearest them, and each
 core copy of an enable bit goes ahead of its mark's flop, four in chain 10 and four in chain 11.
-The deskew's 19 new flops go ahead of the deskew registers that they stand beside, 18 of them in
-chain 10 and one in chain 9.
+The deskew's 27 new flops go ahead of the deskew registers that they stand beside, 25 of them in
+chain 10 and two in chain 9.
 
-.. list-table:: Scan chains of release 1.1
+.. list-table:: Scan chains of release 1.2
    :header-rows: 1
 
    * - Chains
@@ -112,10 +112,10 @@ chain 10 and one in chain 9.
      - 227
    * - 9
      - ``clk_core``
-     - 1,688
+     - 1,689
    * - 10
      - ``clk_core``
-     - 1,708
+     - 1,715
    * - 11
      - ``clk_core``
      - 1,691
@@ -126,10 +126,10 @@ chain 10 and one in chain 9.
      - ``clk_core``
      - 1,686
 
-Chains 8, 11, 13 and 15 hold an odd number of flops in both releases, and chain 9 in release 1.0
-only. These return their input inverted, and the others return it with the same polarity. The
-longest chain, which sets the length of a full load, has 1,687 flops in release 1.0 and 1,708
-(chain 10) in release 1.1.
+Chains 8, 9, 11, 13 and 15 hold an odd number of flops in both releases, and chain 10 in release
+1.2 only. These return their input inverted, and the others return it with the same polarity. The
+longest chain, which sets the length of a full load, has 1,687 flops in release 1.0 and 1,715
+(chain 10) in release 1.2.
 
 After stitching, the scan enable is built again as a tree of its own. The buffers that
 repair put on ``scan_en`` are removed. Each chain's SE pins, with the clock gates of its flops,

@@ -281,6 +281,9 @@ matching row applies. A reader that is discarding has no known header, so its la
      - header known, good, and crossing E but not complete, or crossing older than E, or an older
        group being discarded and the next header not yet read
      - ``PAUSE``, waited fewer than 48 cycles
+   * - locked, not joined, joined earlier in this locked period
+     - header known, good, crossing E, not complete, waited fewer than 6 cycles, waits not spent
+     - ``WAIT``
    * - other
      - any
      - not read
@@ -288,24 +291,26 @@ matching row applies. A reader that is discarding has no known header, so its la
 E is released when at least one lane is joined, every joined lane is ``READ`` and no other locked
 lane is behind E, from 21 cycles after the last release on. A lane is behind E when its head group
 is one of those of the ``PAUSE`` row, whether or not the lane may still pause. A lane that is behind
-in its numbering and has left thus keeps the schedule where it can join again. A locked lane whose
-headers are bad, that has no header yet or whose head group is later than E neither holds this
-release nor stops it. Otherwise it is released 24 cycles after the last
-release, or later while any lane is ``WAIT`` or ``PAUSE``. At the release the ``READ`` and
-``JOIN`` lanes start their reads, every other lane is marked missing in the trigger word, E
-becomes E+1 and the count restarts. Releases are therefore never closer than 21 cycles. Once the
-lanes are aligned they come every 24 cycles on average, just after the latest joined lane's
-group is complete. A hold moves every later release, and a hold that the lanes did not need is
-given back at up to 3 cycles a crossing by the early releases. The lock status and the lane reset
-are taken again in the cycle of the release, so a lane that loses its lock or is disabled in that
-cycle is not read, and eight reads that have started always run to the end.
+in its numbering and has left thus keeps the schedule where it was while it stays behind. A locked
+lane whose headers are bad, that has no header yet or whose head group is later than E neither holds
+this release nor stops it. Otherwise it is released 24 cycles after the last release, or later while
+any lane is ``WAIT`` or ``PAUSE``. At the release the ``READ`` and ``JOIN`` lanes start their reads,
+every other lane is marked missing in the trigger word, E becomes E+1 and the count restarts.
+Releases are therefore never closer than 21 cycles. Once the lanes are aligned they come every 24
+cycles on average, just after the latest joined lane's group is complete. A hold moves every later
+release, and a hold that the lanes did not need is given back at up to 3 cycles a crossing by the
+early releases. The lock status and the lane reset are taken again in the cycle of the release, so a
+lane that loses its lock or is disabled in that cycle is not read, and eight reads that have started
+always run to the end.
 
 A joined lane that is late or silent is marked missing without delaying the release. A ``WAIT``
-follows one word of wander by at most 6 cycles. A joined lane whose group labelled E is still in
-progress at a release that comes 29 or more cycles after the one before has had its wait run out.
-Its waits are then spent until it is read at a release, and the other lanes keep theirs, whatever
-held that release. A lane whose group labelled E is not coming therefore holds one release at
-most.
+follows one word of wander by at most 6 cycles. A lane that has left while still locked may ``WAIT``
+too when it does not pause, so that a lane that left on headers behind in its numbering and has
+since wandered later joins again at its first good group, although its pause is spent. A lane whose
+group labelled E is still in progress at a release that comes 29 or more cycles after the one before
+has had its wait run out. Its waits are then spent until it is read at a release, and the other
+lanes keep theirs, whatever held that release. A lane whose group labelled E is not coming therefore
+holds one release at most.
 
 A lane pauses or joins only while E is valid. While another lane is joined, a lane may pause at
 most once in each locked period, so that a lane up to 12 words later than those already joined

@@ -151,7 +151,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        .release_data       (release_data[lane])
      );
    end
-@@ -102,6 +116,17 @@
+@@ -102,6 +116,20 @@
    //   Every release with no lane joined gives the pauses back. Without that, a lane left locked
    //   alone with its pause spent can stay one group behind E for good, with the load point
    //   always inside the discard of that group, and never join.
@@ -160,6 +160,9 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +  //   Waiting for that group to be written would only move the schedule later. A lane that has not
 +  //   joined since it locked keeps its pause through two older groups, because a lane up to 14
 +  //   words late, or one enabled again with a group from before at its head, finds them.
++  // - A lane that has been joined in its locked period waits for its group labelled E as a joined
++  //   lane does, also after it has left. Its pause is spent once it finds a second older group, so
++  //   without the wait a lane that left on shifted headers and has wandered later never joins.
 +  // - Every hold moves all later releases, so the schedule can also move back: a release comes
 +  //   up to three cycles early while every joined lane is read and no locked lane is behind E.
 +  //   A locked lane with bad headers or none holds nothing and does not stop the early releases
@@ -169,7 +172,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    // - Crossing numbers are compared modulo 4096 by subtraction, so E wraps from 4095 to 0 freely.
    //   A head group can never equal E by being 4096 crossings later, because the buffer holds four
    //   consecutive crossings and an unlocked lane drains what is left from before.
-@@ -113,10 +138,14 @@
+@@ -113,10 +141,14 @@
    // classify the lanes
    logic class_window;
    logic wait_open;
@@ -184,12 +187,12 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    logic [7:0] read_class;
    logic [7:0] wait_class;
    logic [7:0] pause_class;
-@@ -129,35 +158,59 @@
+@@ -129,35 +161,59 @@
      for (int lane = 0; lane < LANES; lane++) begin
        lane_match[lane] = expected_valid_q && lane_locked[lane] && head_known[lane] && head_good[lane] && head_equal[lane];
        behind[lane] = expected_valid_q && (catching_up[lane] || (head_known[lane] && head_good[lane] && ((head_equal[lane] && !head_complete[lane]) || head_older[lane])));
 +      older_again[lane] = (joined_q != '0) && was_joined_q[lane] && lane_locked[lane] && !lane_reset_held[lane] && catching_up[lane] && head_known[lane] && head_good[lane] && head_older[lane];
-+      in_progress[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane];
++      in_progress[lane] = (joined_q[lane] || was_joined_q[lane]) && lane_match[lane] && !head_complete[lane];
        read_class[lane] = lane_match[lane] && head_complete[lane];
 -      wait_class[lane] = joined_q[lane] && lane_match[lane] && !head_complete[lane] && wait_open;
 -      discard_class[lane] = joined_q[lane] && lane_locked[lane] && head_known[lane] && head_good[lane] && head_complete[lane] && head_beyond_next[lane];
@@ -248,7 +251,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
    assign missing_now = ~read_now;
    assign start_read = {LANES{release_now}} & read_now;
    assign start_discard = {LANES{release_now}} & discard_q;
-@@ -173,16 +226,29 @@
+@@ -173,16 +229,29 @@
      end
    end
  
@@ -278,7 +281,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          load_crossing = head_crossing[lane];
        end
      end
-@@ -192,20 +258,34 @@
+@@ -192,20 +261,34 @@
    // E means nothing until it has been loaded from a lane, so the readers discard groups older than
    // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
    // group to a free-running E before its header can be loaded, and never joins. E is forgotten
@@ -316,7 +319,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          expected_valid_q <= 1'b0;
        end else if (load_now) begin
          expected_valid_q <= 1'b1;
-@@ -219,11 +299,13 @@
+@@ -219,11 +302,13 @@
    always_ff @(posedge clock) begin
      if (reset) begin
        joined_q <= '0;
@@ -331,7 +334,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
            joined_q[lane] <= 1'b0;
            missing_run_q[lane] <= '0;
            pause_count_q[lane] <= '0;
-@@ -245,6 +327,9 @@
+@@ -245,6 +330,9 @@
          end else if (class_window && pause_class[lane]) begin
            pause_count_q[lane] <= pause_count_q[lane] + 6'd1;
          end
@@ -341,7 +344,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        end
      end
    end
-@@ -273,13 +358,22 @@
+@@ -273,13 +361,22 @@
      end
    end
  
@@ -365,7 +368,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
      end
    end
  
-@@ -367,7 +461,7 @@
+@@ -367,7 +464,7 @@
    assign record_index = record_index_q;
    assign record = record_q;
    assign record_lane = record_lane_q;

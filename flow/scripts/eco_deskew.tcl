@@ -161,11 +161,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # discard
 # The OR comes last on the count's own late path, in the fastest threshold voltage.
 set joined_running [gate AND2x2 [list $any_joined $reset_low]]
+set was_lows {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set reader u_deskew.g_reader\\\[$lane\\\].u_reader
   set was_flop [deskew_flop u_deskew.was_joined_q\\\[$lane\\\]_reg \
     [flop_of u_deskew.pause_count_q\\\[[expr {$lane * 6 + 5}]\\\]_reg]]
   set was_low [output_net $was_flop QN]
+  lappend was_lows $was_low
   set lock_held [gate NOR2x1 [list [lindex $locked_nets $lane] [lindex $lane_reset_nets $lane]]]
   connect_pin $was_flop D [gate AND3x1 [list $reset_low $lock_held \
     [gate NAND2x1 [list $was_low [lindex $joined_low $lane]]]]]
@@ -265,8 +267,9 @@ for {set bit 0} {$bit < 5} {incr bit} {
 
 # stop the waits of a lane whose wait ran out, until it is read
 # The hold register takes each joined lane's wait term as three nets of a pair of OA33 gates, one of
-# them the joined bit's QN. The lane's spent bit joins that net, and the same three nets with E's
-# valid bit give the lane's group in progress.
+# them the joined bit's QN. A lane joined in its locked period waits too, so that net becomes the
+# AND of the joined and joined-before QNs, and the lane's spent bit joins it. The same three nets
+# with E's valid bit give the lane's group in progress.
 set wait_gates {_201892_ _201893_ _201894_ _201896_}
 set past_wait [gate INVx2 [list [start_net _033548_ AO21]]]
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -282,7 +285,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   set wait_gate [$joined_pin getInst]
   set pin_name [[$joined_pin getMTerm] getName]
-  set terms [list [lindex $joined_low $lane] $valid_low]
+  set neither_low [gate AND2x2 [list [lindex $joined_low $lane] [lindex $was_lows $lane]]]
+  set terms [list $neither_low $valid_low]
   foreach other {1 2 3} {
     set other_pin [string index $pin_name 0]$other
     if {$other_pin ne $pin_name} {
@@ -295,7 +299,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set kept [gate AND2x2 [list [gate AO21x1 [list $past_wait $in_progress $spent]] [lindex $not_read $lane]]]
   connect_pin $spent_flop D [gate AND2x2 [list [gate AO22x1 [list $release_high $kept $release_low $spent]] \
     $reset_low]]
-  connect_pin $wait_gate $pin_name [gate OR2x2 [list [lindex $joined_low $lane] $spent]]
+  connect_pin $wait_gate $pin_name [gate OR2x2 [list $neither_low $spent]]
 }
 
 # hold a lane reset while the lane's reader reads
