@@ -296,10 +296,15 @@ Open and known weaknesses:
   pauses and joins a group late, so the schedule follows it 8 words late and a healthy lane more
   than 8 words earlier overflows. Such numbering is outside the link's contract, and nothing in
   the design tells it from a lane 8 words late;
-- while a locked lane is never read (every header bad, say), no release comes early, so a hold
-  that a wait which ran out added is not given back until that lane leaves or is read (row D7).
-  The parity run shows that the lanes stay aligned in that state with one word of wander; a
-  second lane whose waits run out again and again is not driven;
+- a lane whose good headers stay two or more crossings behind for good, which is outside the
+  link's contract, stops the early releases while it is locked (row D7), so two waits that run
+  out beside it overflow a lane 12 words ahead;
+- design review row D11 (low, found by reading the RTL, not simulated): a lane enabled again
+  while its reader discards an older group, or in the cycle of a check, can join one crossing
+  later than "Joining after a lock" gives, because the early release is decided before it counts
+  as behind E;
+- the pause wander run moves lane 0 a word in six frames, about 15 times the bench's usual wander
+  rate. The specification gives no rate, and at the usual one the case of row D10 does not arise;
 - a lane 13 to 14 words behind the joined lanes joins at F+2 when its header F is not yet known at
   the check of F+1 (specification, "Joining after a lock"), one crossing later than a lane up to
   13 words behind; the lock run sees it at three of eight phases;
