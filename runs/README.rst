@@ -271,6 +271,20 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - ECO level: no deck marker, no router violation
      - 119,620 (sign-off's synth_cells, patched RTL)
      - 259.2 x 162.0
+   * - r23
+     - d725e38, 27ef464, 18a9c21
+     - the deskew mend of release 1.2 with early releases past a lane that is never read and waits
+       after a lane has left, built by the ECO on release 1.0's routed database: 452 cells, 1,474
+       nets routed, no router marker at a routed net or new cell, 6 shapes off the zone with no
+       held net beside them; ECO level sign-off: SIGNOFF PASS, 29 passed, and the project's checks pass
+       (runs/r23_early_release.rst)
+     - ECO level +10.1 (sign-off, SS)
+     - 0
+     - met in both modes, +2.7 at FF (sign-off)
+     - 0
+     - ECO level: no deck marker, no router violation
+     - 117,572 (sign-off's synth_cells, patched RTL)
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten

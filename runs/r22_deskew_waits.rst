@@ -36,7 +36,8 @@ Four bench runs drive the cases (testbench guide, "Deskew runs"): ``deskew_reloc
 ``deskew_parity_lane`` for the waits, ``deskew_enable_late`` and ``deskew_lock_late`` for the late
 joins. Each fails on the RTL of r21 and passes on the mended RTL, and so do the 25 runs that passed
 before (Verilator 5.046). The config run with ``+skew=12``, which failed on 4 of seeds 1 to 10 with
-r21's RTL, passes with seeds 1 to 20.
+r21's RTL, passes with seeds 1 to 20. (Correction, run r23: those 20 runs ran the workload case. The config case fails with
+9 of seeds 1 to 20 with r22's RTL, as with r21's.)
 
 The ECO
 -------

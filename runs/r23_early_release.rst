@@ -80,12 +80,118 @@ A first ``make eco`` with the early release mend alone (commit d725e38) ran to i
 held net beside them, 45 minutes at a peak of 45.6 million kB, 10 swaps. The reading of its rule
 then found row D10, so its database was kept aside and not signed off.
 
-STAGE_D10
+The stage that was signed off (``make eco`` at commit 18a9c21, 8 threads) ran through:
+
+.. code-block:: text
+
+    deskew: 315 cells added
+    lane enable: 452 cells added, 748 nets changed
+    lane enable: 723 nets across new cells routed again
+    eco route: routes 1472 nets; keeps 32926 ordinary nets near them and 101797 special nets
+    [INFO DRT-0199]   Number of violations = 5702.   (then down to 1747, held to the end)
+    eco route: 32924 ordinary kept nets given back their own wires; 1343 had patches or other entries from the router, 2 of them patched beside a routed shape; 0 had their path shapes changed; 2 keep the router's wire
+    eco route: leaves 0 markers at routed nets or new cells, 1747 between kept nets and start cells alone, 6 routed shapes off the zone, 0 special nets beside them
+    lane enable: 1474 nets routed (2 of them kept nets that the router changed), 1747 router markers between kept nets and start cells alone
+    elapsed 2613.69 s, peak 45294668 kB
+
+The stage before it, at commit 27ef464, left 125 routed shapes off the zone with three held nets
+beside them (``_015779_``, ``_030913_``, ``_109425_``). The 235 shapes that the two stages of r23
+left off the zone were then added to flow/eco_route_zone.txt, and the stage was run again: 6 shapes
+off the zone and no held net beside them, so the list of exposed nets is empty. It took 44 minutes
+at a peak of 45.3 million kB. The router patched two kept nets (``_106013_``, ``_106042_``) beside
+a routed shape; they keep the router's wire and count as routed. The release's timing ECO scripts
+then swapped 13 cells (12 for setup, 1 for hold), for setup +9.7 ps at SS and hold +2.7 ps at FF by
+their own estimate.
+
+Scan chains: the 43 new flops stand in chains 8 (227 flops), 9 (1,689), 10 (1,715) and 11
+(1,691), so a full load takes 1,715 cycles. Chains 9 and 10 now return their input inverted.
 
 Sign-off of the ECO level
 -------------------------
 
-SIGNOFF_D10
+``make signoff_toulonet_pud_lane_enable SIGNOFF_FLAGS=--record`` ran on the files of commit
+18a9c21, beside a local CI run on a fresh clone of the same commit with an empty HOME (passed in 19
+minutes).
+
+.. code-block:: text
+
+    PASS  bench        24 of 24 items passed, 197 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  coverage     4 of 4 items passed, 221 s
+    PASS  frozen       5 of 5 items passed, 425 s
+    PASS  crossings    4 of 4 items passed, 513 s
+    PASS  gatesim      24 of 24 items passed, 905 s
+    PASS  slack        36 of 36 items passed, 1118 s
+    PASS  drc          3 of 3 items passed, 1166 s
+    PASS  lvs          7 of 7 items passed, 1169 s
+    PASS  mutants      2 of 2 items passed, 1354 s
+    PASS  ir           2 of 2 items passed, 2123 s
+    PASS  routing      5 of 5 items passed, 2570 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS toulonet_pud_lane_enable: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=90.402 period_ns=1.0396 setup_slack_ns=0.010063 hold_slack_ns=0.002695 timed_endpoints=57222 ...
+
+Every other check passed too (lock, size, structure, design, placement, grid, parasitics,
+electrical, corners, macros, power, rtl, constrained, clocks, exceptions, sdc). Coverage is 100% of
+lines and branches. Mutants score 90.0% (27 of 30) and control mutants 85.0% (17 of 20), against
+93.3% and 90.0% in r22, whose draw was another. Five of the six survivors are those that the
+testbench guide ("Known limits") shows to be seen at no port. The sixth, lane 6's receiver reset
+synchronizer stuck released (``reset_sync.sv`` line 14, survivor 10), is new to the draw, and the
+lane reset run does not see it: the core side of the lane reset still marks the lane missing and
+rejoins it.
+
+The project's checks of the ECO level all pass:
+
+.. code-block:: text
+
+    def_net_diff: 135870 nets in the release, 136322 in the ECO, 1474 routed by the ECO, 134847 kept
+    def_net_diff: 0 kept nets differ; patches gained by layer: {}; 0 release nets missing
+    eco_exposed: no special net beside a route off the zone
+    scan_shift_sim: PASS: 16 chains shift through the netlist, with scan_en high at every SE pin
+    FOUR-STATE PASS: 12 control outputs known in every one of 400 core cycles
+    PASS clk_core.insertion: 335.1 ps at u_matcher.out_clusters_a[98]_reg/CLK, at most 350
+    PASS slvt.share: 21.60% of 135416 cells are SLVT, at most 32%
+    INFO utilization_pct 54.95, cells, taps and macros over the core
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r22
+     - r23
+   * - Cells added by the ECO stage
+     - 403
+     - 452
+   * - Nets routed
+     - 1,351
+     - 1,474
+   * - Routed shapes off the zone, held nets beside them
+     - 90, 0
+     - 6, 0
+   * - Setup at SS (sign-off)
+     - +10.1 ps
+     - +10.1 ps
+   * - Hold at FF (sign-off)
+     - +2.7 ps
+     - +2.7 ps
+   * - Power
+     - 90.39 mW
+     - 90.40 mW
+   * - Longest scan chain
+     - 1,708
+     - 1,715
+   * - Verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+
+``make view_check FLOW_DIR=build/eco/lane_enable/flow`` compares the ECO level's functional views
+with flat timing of its netlist and SPEF. As before, hold at the 39 timed ``clk_cfg`` outputs reads
+better through the views, by up to 128.9 ps at SS and 81.7 ps at FF, and setup agrees within
+7.4 ps; the pending row stands.
+
+The config run with ``+skew=12``, which is not a listed run, fails with 9 of seeds 1 to 20 with
+this RTL and with r22's alike (testbench guide, "Lane enable cases"). r22's record had it passing,
+but those runs had run the workload case.
 
 Not checked here: row D11 (a lane enabled while its reader discards, joining one crossing late) was
 found by reading and not simulated. Row D3 stays open, and a lane whose good headers stay two or

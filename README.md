@@ -8,35 +8,38 @@ It keeps each arm's clusters for 256 crossings for readout on accept, and passes
 merger's 256-bit bus through with two cycles of latency. It is one flat ASAP7 block with ten SRAM
 macros, eight lane clocks, the core clock, a divided configuration clock and a scan clock.
 
-![Routed layout of release 1.1](runs/layout_lane_enable.png)
+![Routed layout of release 1.2](runs/layout_lane_enable.png)
 
-The picture is release 1.1's routed database before fill (run r22),
-cells coloured by unit: lane
+The picture is release 1.2's routed database before fill (run r23), cells coloured by unit: lane
 buffers along the north edge, lane receivers in their slots below them, the candidate builders,
 sort, clusterers and matcher in the middle, and the two cluster stores in the east column. The
-ECO's 403 cells, the deskew mend's beside the deskew at the upper left, are drawn in black, grown so that each shows. runs/README.rst gives the
-colours, and runs/layout.png is release 1.0's picture.
+ECO's 452 cells, the deskew mend's beside the deskew at the upper left, are drawn in black, grown
+so that each shows. runs/README.rst gives the colours, and runs/layout.png is release 1.0's
+picture.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1, the lane enable ECO with the deskew mend, is signed off by
-run r22 and tagged `v1.1`. The mend changes the deskew unit and the lane readers so that the release
-schedule moves back to the latest joined lane, a lane whose wait runs out on a group that is not
-coming loses its own waits until it is read while every other lane keeps them, pauses for groups
-that are not coming end, a lane that has not joined since it locked or was enabled keeps its pause
-through two older groups, a locked lane discards groups labelled far ahead, E is loaded again when
-the last joined lane leaves and is stepped past a group that is already complete, and a lane reset
-waits for the reader's reads (commits e33e41d, 9e917e9, aeb9792 and a35e5ef). Ten bench runs, one
-for each case of the defects, failed before their mend and pass with it, beside every earlier run.
-Run r22 builds the mend on release 1.0's routed database with the lane enable ECO
-(runs/r22_deskew_waits.rst): its stage adds 403 cells, routes 1,351 nets with no router marker at a
-routed net or new cell, and leaves 90 routed shapes off its zone with no held net beside them. Its
-sign-off (`make signoff_toulonet_pud_lane_enable`, on the files of commit 4951940) gave SIGNOFF
+Release 1.0 is signed off. Release 1.2, the lane enable ECO with the deskew mend, is signed off by
+run r23 and tagged `v1.2`; release 1.1 (tag `v1.1`, run r22) is the one before it. The mend changes
+the deskew unit and the lane readers so that the release schedule moves back to the latest joined
+lane, early releases wait only for the joined lanes and the locked lanes behind E, so that a locked
+lane with bad headers no longer keeps the holds, a lane whose wait runs out on a group that is not
+coming loses its own waits until it is read while every other lane keeps them, a lane that has left
+while still locked may wait for its group as a joined lane does, pauses for groups that are not
+coming end, a lane that has not joined since it locked or was enabled keeps its pause through two
+older groups, a locked lane discards groups labelled far ahead, E is loaded again when the last
+joined lane leaves and is stepped past a group that is already complete, and a lane reset waits for
+the reader's reads (commits e33e41d, 9e917e9, aeb9792, a35e5ef, d725e38 and 27ef464). Twelve bench
+runs, one for each case of the defects, failed before their mend and pass with it, beside every
+earlier run. Run r23 builds the mend on release 1.0's routed database with the lane enable ECO
+(runs/r23_early_release.rst): its stage adds 452 cells, routes 1,474 nets with no router marker at a
+routed net or new cell, and leaves 6 routed shapes off its zone with no held net beside them. Its
+sign-off (`make signoff_toulonet_pud_lane_enable`, on the files of commit 18a9c21) gave SIGNOFF
 PASS, 29 passed, and the ECO level's project checks pass: every kept net's routing equals the
 release's, no held net lies beside a routed shape off the zone, the scan shift simulation goes
 through all 16 chains of the final netlist, and the four-state simulation, the reports and the views
 pass.
-`.ci/run` on a fresh clone of 4951940 with an empty HOME passed in 27 minutes.
+`.ci/run` on a fresh clone of 18a9c21 with an empty HOME passed in 19 minutes.
 
 Run r20 (runs/r20_new_machine.rst) built both levels from the committed files on a new machine,
 from an empty build folder. Release 1.0's flow gave r14's congestion map and layout picture, and
@@ -49,27 +52,27 @@ Each release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
-| `toulonet_pud_lane_enable` | 1.1 (tag `v1.1`) | the lane enable ECO with the deskew mend on release 1.0's routed database | SIGNOFF PASS, 29 passed, and the ECO level's project checks (r22) | r20, r21, r22 |
+| `toulonet_pud_lane_enable` | 1.2 (tag `v1.2`) | the lane enable ECO with the deskew mend on release 1.0's routed database | SIGNOFF PASS, 29 passed, and the ECO level's project checks (r23) | r20 to r23 |
 
 signoff/pending holds one row of the project's own view check (see Closed and open).
 
-**Release 1.1** adds the `LANE_ENABLE` register (specification, "Lane enable") and the deskew
+**Release 1.2**, like release 1.1 before it, adds the `LANE_ENABLE` register (specification, "Lane enable") and the deskew
 mend (specification, "Deskew") as a functional ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
 release 1.0's database and its sign-off. The RTL, bench and model changes are patches in
 eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts/eco_lane_enable.tcl
 builds the patch's logic on release 1.0's routed database before fill (the deskew mend in
-flow/scripts/eco_deskew.tcl), places its 403 cells in free sites beside their loads without moving
-any cell of the release, stitches the 35 new flops into chains 8 to 11, and routes the changed nets and the nets that ran over the new cells while every
+flow/scripts/eco_deskew.tcl), places its 452 cells in free sites beside their loads without moving
+any cell of the release, stitches the 43 new flops into chains 8 to 11, and routes the changed nets and the nets that ran over the new cells while every
 other net is held as it is (flow/scripts/eco_route.tcl). Held nets near the routes, clock nets
 among them, stay ordinary nets, so that the router checks its routes against them, and get their
 own wires back after the route, unless the router changed their path or patched them beside a
 routed shape, in which case they keep the router's wire and count as routed. The rest are handed
 to the router as special nets, and any of them that lies beside a routed shape off the route's
 zone is listed. The release's own threshold
-voltage swaps on the extracted wires follow (8 cells in r22, for release paths that the rerouted
+voltage swaps on the extracted wires follow (13 cells in r23, for release paths that the rerouted
 nets slowed). Fill, the final database,
 GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst
-to runs/r22_deskew_waits.rst). The ECO level has its own sign-off
+to runs/r23_early_release.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
 goals on the ECO's size.
 
@@ -83,9 +86,9 @@ clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps thresho
 
 ## Targets and results
 
-### Release 1.1 (level `toulonet_pud_lane_enable`)
+### Release 1.2 (level `toulonet_pud_lane_enable`)
 
-Sign-off figures of release 1.1's final database come from run r22's sign-off (runs/signoff.csv)
+Sign-off figures of release 1.2's final database come from run r23's sign-off (runs/signoff.csv)
 and its logs, the clock, Gray bus, SLVT and outline rows from the project's reports on the same
 database (`make reports` in the ECO's flow folder, run by the ECO level's sign-off target), and
 bench figures from the ECO level's function checks.
@@ -94,26 +97,26 @@ bench figures from the ECO level's function checks.
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS | r22, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r22, sign-off |
-| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV), at 90.4 mW; macro power is the specification's estimate | r22, sign-off |
-| DRC | no class beyond a stock block's | met | r22, sign-off |
-| LVS | every pin on its net | met | r22, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | met, no violation in the router's check | r22, sign-off |
-| Clock-domain crossings | every crossing has its scheme | met, with the reader's read state named as the gate of its synchronizers' clear | r22, sign-off |
-| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | met: 90 routed shapes off the zone, no held net beside them | r22, project check |
-| Scan chains | every scan flop on a listed chain, each chain shifting | met: 16 chains shift through the final netlist, the longest 1,708 flops | r22, project check |
-| Port buffers | every digital port has a buffer | met | r22, sign-off |
-| Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r22, sign-off |
-| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 134,921 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r22, project check |
-| ECO size | `cells_added` at most 422, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 1,730 | met (goals 6 of 6): 403 cells added and 1,351 nets routed by the ECO stage, 8 cells resized by the swaps | r22, sign-off |
-| Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r22, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 320.5 ps at SS, 217.5 at FF | r22, `make reports` |
-| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 36.8 ps at SS, 43.4 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r22, `make reports` |
-| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 10.5 ps at SS, 46.6 and 5.1 at FF | r22, `make reports` |
-| SLVT share | 32% of cells or less | 21.60% of 135,367 cells | r22, `make reports` |
-| Placed cells | about 50,000 (estimate) | 135,367: release 1.0's 134,964 and the ECO's 403 | r22, ECO stage |
-| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.93% after routing | r22, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS | r23, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r23, sign-off |
+| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV), at 90.4 mW; macro power is the specification's estimate | r23, sign-off |
+| DRC | no class beyond a stock block's | met | r23, sign-off |
+| LVS | every pin on its net | met | r23, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | met, no violation in the router's check | r23, sign-off |
+| Clock-domain crossings | every crossing has its scheme | met, with the reader's read state named as the gate of its synchronizers' clear | r23, sign-off |
+| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | met: 6 routed shapes off the zone, no held net beside them | r23, project check |
+| Scan chains | every scan flop on a listed chain, each chain shifting | met: 16 chains shift through the final netlist, the longest 1,715 flops | r23, project check |
+| Port buffers | every digital port has a buffer | met | r23, sign-off |
+| Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r23, sign-off |
+| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 134,847 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r23, project check |
+| ECO size | `cells_added` at most 536, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 2,198 | met (goals 6 of 6): 452 cells added and 1,474 nets routed by the ECO stage, 13 cells resized by the swaps | r23, sign-off |
+| Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r23, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 321.0 ps at SS, 217.9 at FF | r23, `make reports` |
+| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 37.3 ps at SS, 43.8 at FF; between clk_core and clk_cfg leaves 51.4 ps at SS, 58.1 at FF | r23, `make reports` |
+| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r23, `make reports` |
+| SLVT share | 32% of cells or less | 21.60% of 135,416 cells | r23, `make reports` |
+| Placed cells | about 50,000 (estimate) | 135,416: release 1.0's 134,964 and the ECO's 452 | r23, ECO stage |
+| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.95% after routing | r23, `make reports` |
 
 ### Release 1.0 (level `toulonet_pud`)
 
@@ -210,13 +213,13 @@ from a report, a review or a failing test, named in its commit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, release 1.2's eleven deskew runs, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
+| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, release 1.2's twelve deskew runs, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make route` | the flow stages, each saving a database under build/flow/ |
 | `make final`, `make gds`, `make views` | the final database, netlists, parasitics and timing reports, the GDS, and the hand-off views under build/flow/views/ |
 | `make signoff` | signs off both levels, release 1.0 first: rebuilds what has changed up to the GDS, runs the project's reports, the four-state and scan shift simulations and the views, then `signoff run` with every check; then the same for the lane enable ECO (`make signoff_toulonet_pud` and `make signoff_toulonet_pud_lane_enable` run one level) |
 | `make eco_sources`, `make eco_synth`, `make eco` | the ECO's patched copy of the RTL, bench and model under build/eco/lane_enable/src/, its synthesis, and the ECO stage on the release's routed database, which writes build/eco/lane_enable/flow/5_2_eco.odb with its chain list and lists of the cells and nets that it changed |
 | `make eco_final` | fill, final database and GDS of the ECO level |
-| `make deskew_runs` | builds release 1.2's bench with Verilator in build/eco/lane_enable/deskew_runs/ and runs its eleven deskew runs, each of which must print BENCH PASS (testbench guide, "Deskew runs") |
+| `make deskew_runs` | builds release 1.2's bench with Verilator in build/eco/lane_enable/deskew_runs/ and runs its twelve deskew runs, each of which must print BENCH PASS (testbench guide, "Deskew runs") |
 | `make view_check` | times each functional view against flat timing of the netlist and SPEF at the ports on clk_cfg (`FLOW_DIR=` picks the level) |
 | `make cell_classes` | counts the cells of a database by the stage and class that added them (`REPORT_ODB=`) |
 | `make picture_lane_enable` | draws runs/layout_lane_enable.png with the ECO's cells marked |
@@ -269,29 +272,33 @@ routed netlist with the `shift_scan_enable_high` assertion behind the shift-mode
 the flow from RTL to a routed GDS signed off by the sign-off command (run r13, and its clean build
 r14 from an empty build folder), with every target of the table above met.
 
-Closed for release 1.1: the `LANE_ENABLE` register in the specification and interface, review
-rows E1 to E3, the RTL, bench and model patches, the bench's lane enable cases in the config run
-(every run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% and
-control mutants 85% to 90% from run to run, against 70%), the ECO stage that routes only the changed nets and the nets over the new
-cells, and the ECO level's sign-off configuration with its frozen table and size goals. In run
-r22 the ECO level gives SIGNOFF PASS, 29 passed: the registers of the final netlist are proved
-equal to the patched RTL's synthesis, no cell of release 1.0 moved or was removed, setup and hold
-are met in both modes at every corner, and DRC, LVS, routing, IR drop, crossings, the bench on
-both netlists, coverage, mutants (93.3%, control 90.0%, whose survivors are the ones that the
-testbench guide shows to be seen at no port) and the ECO's size goals pass. The project's reports
-pass on its database, every kept net's routing equals the release's, no held net lies beside a
-routed shape off the zone, the scan shift simulation passes through all 16 chains of its netlist,
-and so does the four-state simulation of the patched RTL.
+Closed for release 1.2: the `LANE_ENABLE` register in the specification and interface, review rows
+E1 to E3, the RTL, bench and model patches, the bench's lane enable cases in the config run (every
+run passing on the patched RTL, coverage 100% of lines and branches, mutants 90.0% against 85% and
+control mutants 85.0% against 70% in r23, 93.3% and 90.0% in r22 from another draw), the ECO stage
+that routes only the changed nets and the nets over the new cells, and the ECO level's sign-off
+configuration with its frozen table and size goals. In run r23 the ECO level gives SIGNOFF PASS, 29
+passed: the registers of the final netlist are proved equal to the patched RTL's synthesis, no cell
+of release 1.0 moved or was removed, setup and hold are met in both modes at every corner, and DRC,
+LVS, routing, IR drop, crossings, the bench on both netlists, coverage, mutants and the ECO's size
+goals pass. The project's reports pass on its database, every kept net's routing equals the
+release's, no held net lies beside a routed shape off the zone, the scan shift simulation passes
+through all 16 chains of its netlist, and so does the four-state simulation of the patched RTL.
 
-The deskew mend (commits e33e41d, 9e917e9, aeb9792 and a35e5ef) is closed in the RTL patch and
-the bench: the ten deskew runs, one for each case of the defects, failed before their mend and pass
-with it, beside every earlier run, and the config run with `+skew=12` passes with seeds 1 to 20
-(it failed on 4 of seeds 1 to 10 before the per-lane waits). The specification and interface state
-its rules, and the design review table holds rows D1 to D9 from a reading of the deskew rules
-after the mend. Its layout is run r22.
+The deskew mend (commits e33e41d, 9e917e9, aeb9792, a35e5ef, d725e38 and 27ef464) is closed in the
+RTL patch and the bench: the twelve deskew runs, one for each case of the defects, failed before
+their mend and pass with it, beside every earlier run. The specification and interface state its
+rules, and the design review table holds rows D1 to D9 from a reading of the deskew rules after the
+mend and rows D10 and D11 from a reading of the early release rule. Its layout is run r23.
 
 Open and known weaknesses:
 
+- the config run with `+skew=12`, which is not a listed run, fails with 9 of seeds 1 to 20 after
+  every lane was disabled and enabled again, with release 1.1's RTL and release 1.2's alike: with 6
+  the first trigger word after the lanes come back skips two crossings where the bench allows one,
+  and with 3 a healthy lane is missing at a crossing where the model has it read. An earlier statement that it
+  passed with seeds 1 to 20 rested on runs of the workload case (testbench guide, "Lane enable
+  cases" and "Deskew runs");
 - design review row D3: a lane whose headers number every crossing one less than the truth
   pauses and joins a group late, so the schedule follows it 8 words late and a healthy lane more
   than 8 words earlier overflows. Such numbering is outside the link's contract, and nothing in
@@ -312,10 +319,11 @@ Open and known weaknesses:
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
   was rebuilt by removing its stamp; no rule guards the outputs themselves;
-- the ECO stage's run peaks at 46.1 million kB (r22; 45.4 in r20 and r21) on a machine of 47 GiB,
+- the ECO stage's run peaks at 45.3 million kB (r23; 46.1 in r22, 45.4 in r20 and r21) on a
+  machine of 47 GiB,
   against 25.2 when every held net was special (r16): the ordinary held nets, not the thread
-  count, set the router's memory (41.5 on 4 threads as on 8). The 1,721 markers that the router
-  leaves between held nets (r22), at the border between ordinary and special ones, cost five more
+  count, set the router's memory (41.5 on 4 threads as on 8). The 1,747 markers that the router
+  leaves between held nets (r23), at the border between ordinary and special ones, cost five more
   iterations, and it is at these that it patches kept nets. Nothing else of size may run beside
   it;
 - both levels were built from an empty build folder in r20, by `make signoff_toulonet_pud`,
@@ -324,9 +332,13 @@ Open and known weaknesses:
 - signoff/pending holds one row of the project's own: `make view_check` fails on hold at the
   `clk_cfg` outputs, which the functional views overstate by up to 126.5 ps at SS, because
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
-  with flat timing within 7.5 ps. On release 1.1's views (`make view_check
-  FLOW_DIR=build/eco/lane_enable/flow`, run r22) the same 39 items fail, by up to 128.8 ps at SS
-  and 81.6 at FF, with setup within 7.5 ps;
+  with flat timing within 7.5 ps. On release 1.2's views (`make view_check
+  FLOW_DIR=build/eco/lane_enable/flow`, run r23) the same 39 items fail, by up to 128.9 ps at SS
+  and 81.7 at FF, with setup within 7.5 ps (release 1.1, run r22: 128.8 and 81.6);
+- the mutants check of r23 draws a mutant that no run catches and that is seen at the ports: lane
+  6's receiver reset synchronizer stuck released. The lane reset run sees only the core side of a
+  lane reset, which marks the lane missing and rejoins it, so it does not tell whether the
+  receiver itself was reset;
 - the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
