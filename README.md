@@ -275,15 +275,16 @@ r14 from an empty build folder), with every target of the table above met.
 Closed for release 1.2: the `LANE_ENABLE` register in the specification and interface, review rows
 E1 to E3, the RTL, bench and model patches, the bench's lane enable cases in the config run (every
 run passing on the patched RTL, coverage 100% of lines and branches, mutants 90.0% against 85% and
-control mutants 85.0% against 70% in r23, 93.3% and 90.0% in r22 from another draw), the ECO stage
-that routes only the changed nets and the nets over the new cells, and the ECO level's sign-off
-configuration with its frozen table and size goals. In run r23 the ECO level gives SIGNOFF PASS, 29
-passed: the registers of the final netlist are proved equal to the patched RTL's synthesis, no cell
-of release 1.0 moved or was removed, setup and hold are met in both modes at every corner, and DRC,
-LVS, routing, IR drop, crossings, the bench on both netlists, coverage, mutants and the ECO's size
-goals pass. The project's reports pass on its database, every kept net's routing equals the
-release's, no held net lies beside a routed shape off the zone, the scan shift simulation passes
-through all 16 chains of its netlist, and so does the four-state simulation of the patched RTL.
+control mutants 85.0% against 70% in r23's sign-off, and 93.3% and 85.0% once the lane reset run
+checks that the receiver itself was reset), the ECO stage that routes only the changed nets and the
+nets over the new cells, and the ECO level's sign-off configuration with its frozen table and size
+goals. In run r23 the ECO level gives SIGNOFF PASS, 29 passed: the registers of the final netlist
+are proved equal to the patched RTL's synthesis, no cell of release 1.0 moved or was removed, setup
+and hold are met in both modes at every corner, and DRC, LVS, routing, IR drop, crossings, the bench
+on both netlists, coverage, mutants and the ECO's size goals pass. The project's reports pass on its
+database, every kept net's routing equals the release's, no held net lies beside a routed shape off
+the zone, the scan shift simulation passes through all 16 chains of its netlist, and so does the
+four-state simulation of the patched RTL.
 
 The deskew mend (commits e33e41d, 9e917e9, aeb9792, a35e5ef, d725e38 and 27ef464) is closed in the
 RTL patch and the bench: the twelve deskew runs, one for each case of the defects, failed before
@@ -335,10 +336,6 @@ Open and known weaknesses:
   with flat timing within 7.5 ps. On release 1.2's views (`make view_check
   FLOW_DIR=build/eco/lane_enable/flow`, run r23) the same 39 items fail, by up to 128.9 ps at SS
   and 81.7 at FF, with setup within 7.5 ps (release 1.1, run r22: 128.8 and 81.6);
-- the mutants check of r23 draws a mutant that no run catches and that is seen at the ports: lane
-  6's receiver reset synchronizer stuck released. The lane reset run sees only the core side of a
-  lane reset, which marks the lane missing and rejoins it, so it does not tell whether the
-  receiver itself was reset;
 - the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
