@@ -134,15 +134,16 @@ minutes).
 Every other check passed too (lock, size, structure, design, placement, grid, parasitics,
 electrical, corners, macros, power, rtl, constrained, clocks, exceptions, sdc). Coverage is 100% of
 lines and branches. Mutants score 90.0% (27 of 30) and control mutants 85.0% (17 of 20), against
-93.3% and 90.0% in r22, whose draw was another. Five of the six survivors are those that the testbench guide ("Known limits") shows to be seen at no
-port. The sixth, lane 6's receiver reset synchronizer stuck released (``reset_sync.sv`` line 14,
-survivor 10), is new to the draw. The lane reset run did not see it, because the core side of the
-lane reset still marked the lane missing and rejoined it. The run now also needs the lane missing
-from at least four trigger words, since a reset receiver locks again only at its fourth good header:
-the mended design gives 5 to 7, and a copy with lane 6's receiver reset tied off gives 1 and 3 and
-fails. ``signoff run --only bench,mutants,coverage`` with that bench (same draw) passes with mutants
-at 93.3% (28 of 30) and control mutants at 85.0%, the survivors being the five of the guide. The
-gate-level runs and the rest of sign-off were not repeated with that bench.
+93.3% and 90.0% in r22. Five of the six survivors are those that the testbench guide ("Known
+limits") shows to be seen at no port. The sixth, lane 6's receiver reset synchronizer stuck released
+(``reset_sync.sv`` line 14, survivor 10), is new to the draw. The lane reset run did not see it,
+because the core side of the lane reset still marked the lane missing and rejoined it. The run now
+also needs the lane missing from at least four trigger words, since a reset receiver locks again
+only at its fourth good header: the mended design gives 5 to 7, and a copy with lane 6's receiver
+reset tied off gives 1 and 3 and fails. ``signoff run --only bench,mutants,coverage`` with that
+bench (same draw) passes with mutants at 93.3% (28 of 30) and control mutants at 85.0%, the
+survivors being the five of the guide. The gate-level runs and the rest of sign-off were not
+repeated with that bench.
 
 The project's checks of the ECO level all pass:
 
