@@ -39,7 +39,8 @@ PASS, 29 passed, and the ECO level's project checks pass: every kept net's routi
 release's, no held net lies beside a routed shape off the zone, the scan shift simulation goes
 through all 16 chains of the final netlist, and the four-state simulation, the reports and the views
 pass.
-`.ci/run` on a fresh clone of 18a9c21 with an empty HOME passed in 19 minutes.
+`.ci/run` on a fresh clone of 18a9c21 with an empty HOME passed in 19 minutes, and on one of 23f2457
+(with the lane reset run's new check) in 17 minutes.
 
 Run r20 (runs/r20_new_machine.rst) built both levels from the committed files on a new machine,
 from an empty build folder. Release 1.0's flow gave r14's congestion map and layout picture, and
