@@ -666,7 +666,7 @@ picture_lane_enable: $(ECO_ODB)
 DESKEW_DIR := $(ECO_DIR)/deskew_runs
 DESKEW_RUNS := deskew_reload deskew_pause deskew_wait deskew_blocked deskew_restart deskew_lane_reset \
   deskew_relock deskew_parity_lane deskew_enable_late deskew_lock_late deskew_unread_lane \
-  deskew_pause_wander
+  deskew_pause_wander deskew_enable_forget
 DESKEW_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 DESKEW_SECONDS := 60
 

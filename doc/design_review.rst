@@ -7,7 +7,8 @@ and the test or run that covers it. Bench runs are named as in the testbench gui
 (``+test=NAME``). Rows S1 to S4 come from a second reading of the plan, rows D1 to D9 from a
 reading of the deskew rules of release 1.1 after the deskew mend, and rows D10 and D11 from a
 reading of release 1.2's early release rule, worked by hand through the RTL. Row D10 was then
-driven by a bench run, and row D11 was not simulated.
+driven by a bench run, and row D11 was not simulated. Row D12 comes from ``LANE_ENABLE`` writes
+near a release, and its case is a bench run.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,20 @@ driven by a bench run, and row D11 was not simulated.
      - low
      - None. The lane joins one crossing later and no other lane loses a frame. Listed as open.
      - none
+   * - D12
+     - Release 1.2. Eight lanes are joined, and lane 1 is enabled again after six crossings
+       disabled, with its group labelled E complete before the release. Every other lane is
+       disabled one or two cycles before that release, so E is forgotten in the cycle of the
+       release or the cycle before, while lane 1, classed a cycle earlier against the valid E, is
+       read and joins. A joined lane with E not valid is never read, and E cannot be loaded while
+       a lane is joined. Lane 1 is marked missing four times, E is then loaded from a head group
+       crossings old, trigger words repeat, and healthy lanes are missing for dozens of crossings.
+       A lane reset or lock loss of every joined lane in those cycles takes the same path. When
+       the lanes leave in the cycle before E is loaded, the load is taken but E is marked not
+       valid in the same cycle, so a release goes out with every lane missing and a crossing
+       number is skipped and then repeated.
+     - high
+     - A release that reads a lane, or a load of E, in the cycle in which E would stop being valid
+       keeps it, and no lane is read, so none joins, while E is not valid.
+     - ``deskew_enable_forget``: lane 1 joins at a release before which every other lane is
+       disabled, or reset, at cycles around it

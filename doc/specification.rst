@@ -245,8 +245,10 @@ its crossing is older than E. The read pointer never jumps.
 
 E is valid once it has been loaded from a lane's header, and a group counts as older than E only
 while E is valid. E stops being valid when no lane is locked, and when the last joined lane
-leaves, so that it is loaded again from the headers. A lane that is not locked discards its
-complete groups, so that groups left from before an outage never block its buffer.
+leaves, so that it is loaded again from the headers. A release that reads a lane in the cycle in
+which E would stop being valid keeps it, because that lane joins there, and a load of E in that
+cycle keeps the loaded value valid. No lane is read, so none joins, while E is not valid. A lane that is not locked discards its complete groups, so that
+groups left from before an outage never block its buffer.
 
 A lane is joined, locked or neither. The release schedule is checked in every cycle once at least
 21 cycles have passed since the last release. In that cycle each lane is classified, and the first

@@ -18,15 +18,15 @@ reason = "the functional patch adds registers, gates and clock sinks, so logic, 
 # ECO size, set from the patch's synthesis
 # Synthesized alone with Yosys and ABC on the RVT libraries at SS (scripts/unit_cells.sh on the
 # frozen RTL and on the patched copy), the patched axi_config gains 48 cells (8 flops) and the
-# patched deskew with its eight readers 220 (35 flops), 268 in all. The
+# patched deskew with its eight readers 226 (35 flops), 274 in all. The
 # ECO adds a gate on each net of a lock, mark or lane reset buffer tree that has gated loads rather
 # than one a lane, repeaters every 55 um on the enable wires of up to 200 um, and hold pads on the
 # AXI inputs into the new register, so twice the synthesized count is allowed. The goal was 150
-# for the lane enable alone, 378 for the first deskew mend, from a count of 189, and 422 for
-# release 1.1, from 211.
+# for the lane enable alone, 378 for the first deskew mend, from a count of 189, 422 for release
+# 1.1, from 211, and 536 for release 1.2, from 268.
 [[goal]]
 figure = "cells_added"
-max = 536
+max = 548
 
 # No cell of the release database is removed or moved.
 [[goal]]
@@ -38,11 +38,11 @@ figure = "cells_moved"
 max = 0
 
 # Every net of a new cell, and each start net whose pins change, is routed again: about 1.6 nets
-# for each added cell, 858 for 536. So is each start net whose M1 or M2 wire runs where a new
-# cell now stands, about 2.5 for each added cell at this design's wiring density, 1,340 for 536.
+# for each added cell, 877 for 548. So is each start net whose M1 or M2 wire runs where a new
+# cell now stands, about 2.5 for each added cell at this design's wiring density, 1,370 for 548.
 [[goal]]
 figure = "nets_rerouted"
-max = 2198
+max = 2247
 
 [[mode]]
 name = "func"
@@ -88,6 +88,7 @@ plusargs = [
   "+test=deskew_lock_late",
   "+test=deskew_unread_lane",
   "+test=deskew_pause_wander",
+  "+test=deskew_enable_forget",
 ]
 
 # clock-domain crossings

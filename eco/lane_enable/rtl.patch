@@ -1,5 +1,4 @@
-# Release 1.2: LANE_ENABLE register, the gated lock level, and the deskew's release schedule, pauses, discards, reload of E and lane reset hold
-diff -ruN a/rtl/axi_config.sv b/rtl/axi_config.sv
+# Release 1.3: LANE_ENABLE register, the gated lock level, and the deskew's release schedule, pauses, discards, reload of E and lane reset hold
 --- a/rtl/axi_config.sv
 +++ b/rtl/axi_config.sv
 @@ -30,6 +30,7 @@
@@ -234,11 +233,9 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +  logic all_read;
 +  logic early_q;
 +
-+  assign read_now = read_q & lane_locked & ~lane_reset_held;
++  assign read_now = read_q & lane_locked & ~lane_reset_held & {LANES{expected_valid_q}};
 +  assign all_read = (lane_locked & counted_q & ~read_now) == '0;
- 
--  assign release_now = (spacing_q >= RELEASE_POINT) && !hold_q;
--  assign read_now = read_q & lane_locked & ~lane_reset;
++
 +  always_ff @(posedge clock) begin
 +    if (reset) begin
 +      early_q <= 1'b0;
@@ -246,7 +243,9 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
 +      early_q <= !release_now && (spacing_q >= EARLY_POINT - 5'd1) && (joined_q != '0) && all_read;
 +    end
 +  end
-+
+ 
+-  assign release_now = (spacing_q >= RELEASE_POINT) && !hold_q;
+-  assign read_now = read_q & lane_locked & ~lane_reset;
 +  assign release_now = ((spacing_q >= RELEASE_POINT) && !hold_q) || ((spacing_q >= EARLY_POINT) && early_q);
    assign missing_now = ~read_now;
    assign start_read = {LANES{release_now}} & read_now;
@@ -281,13 +280,20 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          load_crossing = head_crossing[lane];
        end
      end
-@@ -192,20 +261,34 @@
+@@ -190,17 +259,34 @@
+ 
+   // advance E at a release, or load it while no lane is joined
    // E means nothing until it has been loaded from a lane, so the readers discard groups older than
-   // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
-   // group to a free-running E before its header can be loaded, and never joins. E is forgotten
+-  // E, and the lanes pause and join, only after that. Otherwise a lane that locks alone loses every
+-  // group to a free-running E before its header can be loaded, and never joins. E is forgotten
 -  // when no lane is locked.
-+  // when no lane is locked, and in the cycle after the last joined lane leaves, so that it is
-+  // loaded again from the headers.
++  // E, and the lanes pause, join and are read, only after that. Otherwise a lane that locks alone
++  // loses every group to a free-running E before its header can be loaded, and never joins. E is
++  // forgotten when no lane is locked, and in the cycle after the last joined lane leaves unless a
++  // release reads a lane or E is loaded in that cycle, so that it is loaded again from the
++  // headers. No lane is joined while E is not valid: the read classes are a cycle old at the
++  // release, so a lane whose class was taken against E before it was forgotten is not read, and a
++  // lane that joins at the release of the cycle in which E would be forgotten keeps E.
    assign load_now = (spacing_q == LOAD_POINT) && (joined_q == '0) && load_found;
  
 +  // step E on after a load from a complete group
@@ -313,13 +319,16 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
          expected_q <= expected_q + 12'd1;
        end else if (load_now) begin
          expected_q <= load_crossing;
-       end
--      if (lane_locked == '0) begin
-+      if (lane_locked == '0 || (joined_any_q && joined_q == '0)) begin
+@@ -209,6 +295,8 @@
          expected_valid_q <= 1'b0;
        end else if (load_now) begin
          expected_valid_q <= 1'b1;
-@@ -219,11 +302,13 @@
++      end else if (joined_any_q && joined_q == '0 && !(release_now && read_now != '0)) begin
++        expected_valid_q <= 1'b0;
+       end
+     end
+   end
+@@ -219,11 +307,13 @@
    always_ff @(posedge clock) begin
      if (reset) begin
        joined_q <= '0;
@@ -334,7 +343,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
            joined_q[lane] <= 1'b0;
            missing_run_q[lane] <= '0;
            pause_count_q[lane] <= '0;
-@@ -245,6 +330,9 @@
+@@ -245,6 +335,9 @@
          end else if (class_window && pause_class[lane]) begin
            pause_count_q[lane] <= pause_count_q[lane] + 6'd1;
          end
@@ -344,7 +353,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
        end
      end
    end
-@@ -273,13 +361,22 @@
+@@ -273,13 +366,22 @@
      end
    end
  
@@ -368,7 +377,7 @@ diff -ruN a/rtl/deskew.sv b/rtl/deskew.sv
      end
    end
  
-@@ -367,7 +464,7 @@
+@@ -367,7 +469,7 @@
    assign record_index = record_index_q;
    assign record = record_q;
    assign record_lane = record_lane_q;

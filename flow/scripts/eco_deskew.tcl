@@ -56,11 +56,9 @@ proc deskew_flop {name neighbour} {
   return $flop
 }
 
-# forget E in the cycle after the last joined lane leaves
+# note a joined lane a cycle late, for forgetting E
 set had_flop [deskew_flop u_deskew.joined_any_q_reg $valid_flop]
 connect_pin $had_flop D [gate AND2x2 [list $any_joined $reset_low]]
-set stay [gate OR2x2 [list [output_net $had_flop QN] $any_joined]]
-connect_pin $valid_flop D [gate AND2x2 [list [pin_net $valid_flop D] $stay]]
 
 # discard a group beyond the next crossing while E is valid, joined or not
 # Each lane's discard class is an AND of the joined bit with its other terms, so E's valid bit
@@ -202,11 +200,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # every counted lane read
 set not_read {}
 set unread {}
+set read_lanes {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set read_low [pin_net [flop_of u_deskew.read_q\\\[$lane\\\]_reg] QN]
   set read_now [gate NOR2x1 [list $read_low [lindex $lane_reset_nets $lane]]]
-  lappend not_read [gate INVx2 [list [gate NOR3xp33 [list $read_low [lindex $lane_reset_nets $lane] \
-    [lindex $locked_nets $lane]]]]]
+  set read_locked [gate NOR3xp33 [list $read_low [lindex $lane_reset_nets $lane] \
+    [lindex $locked_nets $lane]]]
+  lappend read_lanes $read_locked
+  lappend not_read [gate INVx2 [list $read_locked]]
   lappend unread [gate NOR3xp33 [list [lindex $locked_nets $lane] $read_now \
     [lindex $counted_low $lane]]]
 }
@@ -265,6 +266,15 @@ for {set bit 0} {$bit < 5} {incr bit} {
   }
 }
 
+# forget E in the cycle after the last joined lane leaves, unless a release reads a lane or E
+# is loaded in that cycle
+# The start database's valid input already takes the load while a lane is locked.
+set read_none [gate AND2x2 [list [gate NOR4xp25 [lrange $read_lanes 0 3]] \
+  [gate NOR4xp25 [lrange $read_lanes 4 7]]]]
+set joining [gate NOR2x1 [list $release_low $read_none]]
+set stay [gate OR4x1 [list [output_net $had_flop QN] $any_joined $joining $load_now]]
+connect_pin $valid_flop D [gate AND2x2 [list [pin_net $valid_flop D] $stay]]
+
 # stop the waits of a lane whose wait ran out, until it is read
 # The hold register takes each joined lane's wait term as three nets of a pair of OA33 gates, one of
 # them the joined bit's QN. A lane joined in its locked period waits too, so that net becomes the
@@ -300,6 +310,17 @@ for {set lane 0} {$lane < 8} {incr lane} {
   connect_pin $spent_flop D [gate AND2x2 [list [gate AO22x1 [list $release_high $kept $release_low $spent]] \
     $reset_low]]
   connect_pin $wait_gate $pin_name [gate OR2x2 [list $neither_low $spent]]
+}
+
+# read no lane while E is not valid
+# The read classes are registered a cycle before the release, against the E of that cycle. Every
+# functional load of each read class register, the gates above too, takes the class ANDed with
+# E's valid bit. The scan chain keeps the raw value.
+proc functional_class {name pin} {
+  return [expr {$pin ni {SI SE}}]
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+  gate_cone [pin_net [flop_of u_deskew.read_q\\\[$lane\\\]_reg] QN] $valid_low functional_class
 }
 
 # hold a lane reset while the lane's reader reads

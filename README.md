@@ -19,6 +19,16 @@ picture.
 
 ## Status
 
+Release 1.3 is in the RTL and bench patches and is not yet laid out: the last finished layout is
+release 1.2's, commit 53be3e1 (run r23), and `make` now builds release 1.3. It mends the rule for
+E's valid bit (specification, "Deskew"; design review row D12). No lane is read, so none joins,
+while E is not valid, and a release that reads a lane, or a load of E, in the cycle in which E
+would stop being valid after the last joined lane leaves keeps it. Before the mend, a lane that
+joined at a release before which every other lane was disabled was left joined with E forgotten,
+and healthy lanes lost frames for dozens of crossings. The bench run `deskew_enable_forget` fails
+on release 1.2's RTL with each of seeds 1 to 20 and passes on release 1.3's with all 20, and every
+other deskew run passes. The ECO builds the mend without a new flop (flow/scripts/eco_deskew.tcl).
+
 Release 1.0 is signed off. Release 1.2, the lane enable ECO with the deskew mend, is signed off by
 run r23 and tagged `v1.2`; release 1.1 (tag `v1.1`, run r22) is the one before it. The mend changes
 the deskew unit and the lane readers so that the release schedule moves back to the latest joined
@@ -53,7 +63,7 @@ Each release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
-| `toulonet_pud_lane_enable` | 1.2 (tag `v1.2`) | the lane enable ECO with the deskew mend on release 1.0's routed database | SIGNOFF PASS, 29 passed, and the ECO level's project checks (r23) | r20 to r23 |
+| `toulonet_pud_lane_enable` | 1.3 | the lane enable ECO with the deskew mend on release 1.0's routed database | not yet laid out; release 1.2 (tag `v1.2`, commit 53be3e1) gave SIGNOFF PASS, 29 passed, and the ECO level's project checks (r23) | r20 to r23 |
 
 signoff/pending holds one row of the project's own view check (see Closed and open).
 
@@ -214,13 +224,13 @@ from a report, a review or a failing test, named in its commit.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, release 1.2's twelve deskew runs, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
+| `make ci` | the test command: lock, design, bench, mutants and coverage checks of both levels, the reference models' checks, release 1.3's thirteen deskew runs, the flow through placement, timing repair and scan stitching, the early sign-off of the stitched database and of the ECO's netlist after the release's floorplan and scan swap, and the floorplan and scan check; the function checks and the ECO's synthesis run beside the flow and their logs are printed when all end |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make route` | the flow stages, each saving a database under build/flow/ |
 | `make final`, `make gds`, `make views` | the final database, netlists, parasitics and timing reports, the GDS, and the hand-off views under build/flow/views/ |
 | `make signoff` | signs off both levels, release 1.0 first: rebuilds what has changed up to the GDS, runs the project's reports, the four-state and scan shift simulations and the views, then `signoff run` with every check; then the same for the lane enable ECO (`make signoff_toulonet_pud` and `make signoff_toulonet_pud_lane_enable` run one level) |
 | `make eco_sources`, `make eco_synth`, `make eco` | the ECO's patched copy of the RTL, bench and model under build/eco/lane_enable/src/, its synthesis, and the ECO stage on the release's routed database, which writes build/eco/lane_enable/flow/5_2_eco.odb with its chain list and lists of the cells and nets that it changed |
 | `make eco_final` | fill, final database and GDS of the ECO level |
-| `make deskew_runs` | builds release 1.2's bench with Verilator in build/eco/lane_enable/deskew_runs/ and runs its twelve deskew runs, each of which must print BENCH PASS (testbench guide, "Deskew runs") |
+| `make deskew_runs` | builds release 1.3's bench with Verilator in build/eco/lane_enable/deskew_runs/ and runs its thirteen deskew runs, each of which must print BENCH PASS (testbench guide, "Deskew runs") |
 | `make view_check` | times each functional view against flat timing of the netlist and SPEF at the ports on clk_cfg (`FLOW_DIR=` picks the level) |
 | `make cell_classes` | counts the cells of a database by the stage and class that added them (`REPORT_ODB=`) |
 | `make picture_lane_enable` | draws runs/layout_lane_enable.png with the ECO's cells marked |
@@ -293,10 +303,16 @@ their mend and pass with it, beside every earlier run. The specification and int
 rules, and the design review table holds rows D1 to D9 from a reading of the deskew rules after the
 mend and rows D10 and D11 from a reading of the early release rule. Its layout is run r23.
 
+Release 1.3's mend of E's valid bit (design review row D12) is closed in the RTL patch and the
+bench: `deskew_enable_forget` drives it with two disable trials and ten lane reset trials around
+the release at which lane 1 joins, and fails on release 1.2's RTL, on an RTL that still reads a
+lane while E is not valid, and on one whose forgetting of E overrides a load in the same cycle,
+each with all of seeds 1 to 20. It passes on release 1.3's RTL with all 20. Its layout is open.
+
 Open and known weaknesses:
 
 - the config run with `+skew=12`, which is not a listed run, fails with 9 of seeds 1 to 20 after
-  every lane was disabled and enabled again, with release 1.1's RTL and release 1.2's alike: with 6
+  every lane was disabled and enabled again, with the same seeds on release 1.1's, 1.2's and 1.3's RTL: with 6
   the first trigger word after the lanes come back skips two crossings where the bench allows one,
   and with 3 a healthy lane is missing at a crossing where the model has it read. An earlier statement that it
   passed with seeds 1 to 20 rested on runs of the workload case (testbench guide, "Lane enable
