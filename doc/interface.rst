@@ -333,6 +333,11 @@ Where requests meet
        joins later as a lane that has just locked
    * - ``LANE_ENABLE`` cleared for a lane that its receiver has unlocked or that a lane reset holds
      - no change: the lane is already handled as unlocked
+   * - every joined lane leaves, by a lock loss, a ``LANE_ENABLE`` write or a lane reset, in the
+       cycles before a release at which another lane joins (added in release 1.3)
+     - if E is still valid in the cycle of the release, the lane is read, joins and keeps E. If E
+       has already stopped being valid, the lane is not read there, every lane is marked missing,
+       and the lane joins once E has been loaded again from the headers
    * - ``rst_cfg_n`` while lanes are disabled (added in release 1.1)
      - ``LANE_ENABLE`` is 0xFF from the ``clk_cfg`` edge at which the synchronized cfg reset
        reaches the register file. Each locked lane then joins as a lane that has just locked,
