@@ -285,6 +285,20 @@ clocks are ideal). Hold, overflow and DRC are not measured before routing.
      - ECO level: no deck marker, no router violation
      - 117,572 (sign-off's synth_cells, patched RTL)
      - 259.2 x 162.0
+   * - r24
+     - e4b136a, 22392e3
+     - the mend of release 1.3, no lane joined while E is not valid, built by the ECO on release
+       1.0's routed database, rebuilt from the committed files on a new machine: 464 cells, 1,491
+       nets routed, no router marker at a routed net or new cell, 20 shapes off the zone with no
+       held net beside them; ECO level sign-off: SIGNOFF PASS, 29 passed, and the project's checks
+       pass (runs/r24_forget_e.rst)
+     - ECO level +10.1 (sign-off, SS)
+     - 0
+     - met in both modes, +2.7 at FF (sign-off)
+     - 0
+     - ECO level: no deck marker, no router violation
+     - 118,540 (sign-off's synth_cells, patched RTL)
+     - 259.2 x 162.0
 
 From r06 on, slack is read with propagated clocks after the trees. The synthesized cells are
 Yosys's count, with the ten macros. The sign-off command's ``synth_cells`` in signoff.csv is ten

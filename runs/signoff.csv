@@ -18,7 +18,7 @@ toulonet_pud,wire_length_um,1.00721e+06
 toulonet_pud_lane_enable,bench_cycles_per_crossing,24
 toulonet_pud_lane_enable,bench_latency_cycles,56
 toulonet_pud_lane_enable,bench_release_latency_cycles,42
-toulonet_pud_lane_enable,cell_area_um2,17906.1
+toulonet_pud_lane_enable,cell_area_um2,17907.2
 toulonet_pud_lane_enable,core_area_um2,39636
 toulonet_pud_lane_enable,die_area_um2,41990.4
 toulonet_pud_lane_enable,excepted_endpoints,12780
@@ -26,8 +26,8 @@ toulonet_pud_lane_enable,exceptions,15
 toulonet_pud_lane_enable,hold_slack_ns,0.002695
 toulonet_pud_lane_enable,max_delays_ns,0.6
 toulonet_pud_lane_enable,period_ns,1.0396
-toulonet_pud_lane_enable,power_mw,90.4018
-toulonet_pud_lane_enable,setup_slack_ns,0.010063
-toulonet_pud_lane_enable,synth_cells,117572
+toulonet_pud_lane_enable,power_mw,90.4026
+toulonet_pud_lane_enable,setup_slack_ns,0.010129
+toulonet_pud_lane_enable,synth_cells,118536
 toulonet_pud_lane_enable,timed_endpoints,57222
-toulonet_pud_lane_enable,wire_length_um,1.01435e+06
+toulonet_pud_lane_enable,wire_length_um,1.01445e+06

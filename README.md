@@ -8,29 +8,35 @@ It keeps each arm's clusters for 256 crossings for readout on accept, and passes
 merger's 256-bit bus through with two cycles of latency. It is one flat ASAP7 block with ten SRAM
 macros, eight lane clocks, the core clock, a divided configuration clock and a scan clock.
 
-![Routed layout of release 1.2](runs/layout_lane_enable.png)
+![Routed layout of release 1.3](runs/layout_lane_enable.png)
 
-The picture is release 1.2's routed database before fill (run r23), cells coloured by unit: lane
+The picture is release 1.3's routed database before fill (run r24), cells coloured by unit: lane
 buffers along the north edge, lane receivers in their slots below them, the candidate builders,
 sort, clusterers and matcher in the middle, and the two cluster stores in the east column. The
-ECO's 452 cells, the deskew mend's beside the deskew at the upper left, are drawn in black, grown
+ECO's 464 cells, the deskew mend's beside the deskew at the upper left, are drawn in black, grown
 so that each shows. runs/README.rst gives the colours, and runs/layout.png is release 1.0's
 picture.
 
 ## Status
 
-Release 1.3 is in the RTL and bench patches and is not yet laid out: the last finished layout is
-release 1.2's, commit 53be3e1 (run r23), and `make` now builds release 1.3. It mends the rule for
-E's valid bit (specification, "Deskew"; design review row D12). No lane is read, so none joins,
-while E is not valid, and a release that reads a lane, or a load of E, in the cycle in which E
-would stop being valid after the last joined lane leaves keeps it. Before the mend, a lane that
-joined at a release before which every other lane was disabled was left joined with E forgotten,
-and healthy lanes lost frames for dozens of crossings. The bench run `deskew_enable_forget` fails
-on release 1.2's RTL with each of seeds 1 to 20 and passes on release 1.3's with all 20, and every
-other deskew run passes. The ECO builds the mend without a new flop (flow/scripts/eco_deskew.tcl).
+Release 1.0 is signed off. Release 1.3, the lane enable ECO with the deskew mend, is signed off by
+run r24 (runs/r24_forget_e.rst) and tagged `v1.3`. It mends release 1.2's rule for E's valid bit
+(specification, "Deskew"; design review row D12): no lane is read, so none joins, while E is not
+valid, and a release that reads a lane, or a load of E, in the cycle in which E would stop being
+valid after the last joined lane leaves keeps it. Before the mend, a lane that joined at a release
+before which every other lane was disabled was left joined with E forgotten, and healthy lanes
+lost frames for dozens of crossings. The bench run `deskew_enable_forget` fails on release 1.2's
+RTL with each of seeds 1 to 20 and passes on release 1.3's with all 20, and every other deskew run
+passes. The ECO builds the mend without a new flop (flow/scripts/eco_deskew.tcl). Run r24 built
+release 1.0's database again from the committed files on a new machine, and the ECO on it: its
+stage adds 464 cells, routes 1,491 nets with no router marker at a routed net or new cell, and
+leaves 20 routed shapes off its zone with no held net beside them. Its sign-off (`make
+signoff_toulonet_pud_lane_enable`, on the files of commit 22392e3) gave SIGNOFF PASS, 29 passed,
+and the ECO level's project checks pass. `.ci/run` on a fresh clone of 22392e3 with an empty HOME
+passed in 25 minutes, beside that sign-off.
 
-Release 1.0 is signed off. Release 1.2, the lane enable ECO with the deskew mend, is signed off by
-run r23 and tagged `v1.2`; release 1.1 (tag `v1.1`, run r22) is the one before it. The mend changes
+Release 1.2 (tag `v1.2`, commit 53be3e1, run r23) and release 1.1 (tag `v1.1`, run r22) are the
+ones before it. The deskew mend of releases 1.1 and 1.2 changes
 the deskew unit and the lane readers so that the release schedule moves back to the latest joined
 lane, early releases wait only for the joined lanes and the locked lanes behind E, so that a locked
 lane with bad headers no longer keeps the holds, a lane whose wait runs out on a group that is not
@@ -41,16 +47,8 @@ older groups, a locked lane discards groups labelled far ahead, E is loaded agai
 joined lane leaves and is stepped past a group that is already complete, and a lane reset waits for
 the reader's reads (commits e33e41d, 9e917e9, aeb9792, a35e5ef, d725e38 and 27ef464). Twelve bench
 runs, one for each case of the defects, failed before their mend and pass with it, beside every
-earlier run. Run r23 builds the mend on release 1.0's routed database with the lane enable ECO
-(runs/r23_early_release.rst): its stage adds 452 cells, routes 1,474 nets with no router marker at a
-routed net or new cell, and leaves 6 routed shapes off its zone with no held net beside them. Its
-sign-off (`make signoff_toulonet_pud_lane_enable`, on the files of commit 18a9c21) gave SIGNOFF
-PASS, 29 passed, and the ECO level's project checks pass: every kept net's routing equals the
-release's, no held net lies beside a routed shape off the zone, the scan shift simulation goes
-through all 16 chains of the final netlist, and the four-state simulation, the reports and the views
-pass.
-`.ci/run` on a fresh clone of 18a9c21 with an empty HOME passed in 19 minutes, and on one of 23f2457
-(with the lane reset run's new check) in 17 minutes.
+earlier run. Release 1.2's layout is run r23 (runs/r23_early_release.rst), signed off with SIGNOFF
+PASS, 29 passed, on the files of commit 18a9c21.
 
 Run r20 (runs/r20_new_machine.rst) built both levels from the committed files on a new machine,
 from an empty build folder. Release 1.0's flow gave r14's congestion map and layout picture, and
@@ -63,16 +61,16 @@ Each release is one level in signoff/:
 | Level | Release | Database | Verdict | Run |
 |---|---|---|---|---|
 | `toulonet_pud` | 1.0 (tag `v1.0`) | the flow from the frozen RTL | SIGNOFF PASS, 28 passed, and with the release bars (r14) | r13, r14, r20 |
-| `toulonet_pud_lane_enable` | 1.3 | the lane enable ECO with the deskew mend on release 1.0's routed database | not yet laid out; release 1.2 (tag `v1.2`, commit 53be3e1) gave SIGNOFF PASS, 29 passed, and the ECO level's project checks (r23) | r20 to r23 |
+| `toulonet_pud_lane_enable` | 1.3 (tag `v1.3`) | the lane enable ECO with the deskew mend on release 1.0's routed database | SIGNOFF PASS, 29 passed, and the ECO level's project checks (r24) | r20 to r24 |
 
 signoff/pending holds one row of the project's own view check (see Closed and open).
 
-**Release 1.2**, like release 1.1 before it, adds the `LANE_ENABLE` register (specification, "Lane enable") and the deskew
+**Release 1.3**, like releases 1.1 and 1.2 before it, adds the `LANE_ENABLE` register (specification, "Lane enable") and the deskew
 mend (specification, "Deskew") as a functional ECO. The frozen RTL, bench, model and flow scripts stay as they are, so `make` still rebuilds
 release 1.0's database and its sign-off. The RTL, bench and model changes are patches in
 eco/lane_enable/ that `make` applies to a copy in the build folder. flow/scripts/eco_lane_enable.tcl
 builds the patch's logic on release 1.0's routed database before fill (the deskew mend in
-flow/scripts/eco_deskew.tcl), places its 452 cells in free sites beside their loads without moving
+flow/scripts/eco_deskew.tcl), places its 464 cells in free sites beside their loads without moving
 any cell of the release, stitches the 43 new flops into chains 8 to 11, and routes the changed nets and the nets that ran over the new cells while every
 other net is held as it is (flow/scripts/eco_route.tcl). Held nets near the routes, clock nets
 among them, stay ordinary nets, so that the router checks its routes against them, and get their
@@ -80,10 +78,10 @@ own wires back after the route, unless the router changed their path or patched 
 routed shape, in which case they keep the router's wire and count as routed. The rest are handed
 to the router as special nets, and any of them that lies beside a routed shape off the route's
 zone is listed. The release's own threshold
-voltage swaps on the extracted wires follow (13 cells in r23, for release paths that the rerouted
+voltage swaps on the extracted wires follow (14 cells in r24, for release paths that the rerouted
 nets slowed). Fill, the final database,
 GDS, views and the project's reports then run as for release 1.0 (runs/r16_lane_enable_eco.rst
-to runs/r23_early_release.rst). The ECO level has its own sign-off
+to runs/r24_forget_e.rst). The ECO level has its own sign-off
 configuration with the same locked limits, a `[frozen]` table against release 1.0's database and
 goals on the ECO's size.
 
@@ -97,9 +95,9 @@ clock leaves, pads the hold misses at FF, upsizes slew drivers and swaps thresho
 
 ## Targets and results
 
-### Release 1.2 (level `toulonet_pud_lane_enable`)
+### Release 1.3 (level `toulonet_pud_lane_enable`)
 
-Sign-off figures of release 1.2's final database come from run r23's sign-off (runs/signoff.csv)
+Sign-off figures of release 1.3's final database come from run r24's sign-off (runs/signoff.csv)
 and its logs, the clock, Gray bus, SLVT and outline rows from the project's reports on the same
 database (`make reports` in the ECO's flow folder, run by the ECO level's sign-off target), and
 bench figures from the ECO level's function checks.
@@ -108,26 +106,26 @@ bench figures from the ECO level's function checks.
 |---|---|---|---|
 | Throughput | 24 core cycles per crossing or fewer | 24 | bench, `bench_cycles_per_crossing` |
 | Release to trigger word | 48 cycles or fewer | 41 by the specification's table; the bench prints 42, the upper end of its 41 or 42 | specification, bench |
-| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS | r23, sign-off |
-| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r23, sign-off |
-| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV), at 90.4 mW; macro power is the specification's estimate | r23, sign-off |
-| DRC | no class beyond a stock block's | met | r23, sign-off |
-| LVS | every pin on its net | met | r23, sign-off |
-| Routing | every net routed with no open or short, the technology LEF's rules | met, no violation in the router's check | r23, sign-off |
-| Clock-domain crossings | every crossing has its scheme | met, with the reader's read state named as the gate of its synchronizers' clear | r23, sign-off |
-| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | met: 6 routed shapes off the zone, no held net beside them | r23, project check |
-| Scan chains | every scan flop on a listed chain, each chain shifting | met: 16 chains shift through the final netlist, the longest 1,715 flops | r23, project check |
-| Port buffers | every digital port has a buffer | met | r23, sign-off |
-| Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r23, sign-off |
-| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 134,847 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r23, project check |
-| ECO size | `cells_added` at most 536, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 2,198 | met (goals 6 of 6): 452 cells added and 1,474 nets routed by the ECO stage, 13 cells resized by the swaps | r23, sign-off |
-| Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r23, `make reports` |
-| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 321.0 ps at SS, 217.9 at FF | r23, `make reports` |
-| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 37.3 ps at SS, 43.8 at FF; between clk_core and clk_cfg leaves 51.4 ps at SS, 58.1 at FF | r23, `make reports` |
-| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r23, `make reports` |
-| SLVT share | 32% of cells or less | 21.60% of 135,416 cells | r23, `make reports` |
-| Placed cells | about 50,000 (estimate) | 135,416: release 1.0's 134,964 and the ECO's 452 | r23, ECO stage |
-| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.95% after routing | r23, `make reports` |
+| Setup, every clock and corner | 0 ps | met in `func` and `shift` at every corner, +10.1 ps at SS | r24, sign-off |
+| Hold, every corner | 0 ps | met in `func` and `shift` at every corner, +2.7 ps at FF | r24, sign-off |
+| Static IR drop | 3% per rail | VDD 1.18% (8.27 mV), VSS 1.21% (8.45 mV), at 90.4 mW; macro power is the specification's estimate | r24, sign-off |
+| DRC | no class beyond a stock block's | met | r24, sign-off |
+| LVS | every pin on its net | met | r24, sign-off |
+| Routing | every net routed with no open or short, the technology LEF's rules | met, no violation in the router's check | r24, sign-off |
+| Clock-domain crossings | every crossing has its scheme | met, with the reader's read state named as the gate of its synchronizers' clear | r24, sign-off |
+| ECO route's zone | no held net beside a routed shape, or a shape that a kept net gained, off the zone | met: 20 routed shapes off the zone, no held net beside them | r24, project check |
+| Scan chains | every scan flop on a listed chain, each chain shifting | met: 16 chains shift through the final netlist, the longest 1,715 flops | r24, project check |
+| Port buffers | every digital port has a buffer | met | r24, sign-off |
+| Equivalence with the patched RTL, frozen table, bench on both netlists, power grid | pass | pass: registers proved equal to the patched synthesis, with the sorts' stage 3 tag registers listed as moved by synthesis, no start cell moved or removed, pins, pin order and outline kept | r24, sign-off |
+| Kept nets | the release's routing on every net that the ECO did not route | met: 0 of 134,842 kept nets differ from the release's DEF (`scripts/def_net_diff.py`) | r24, project check |
+| ECO size | `cells_added` at most 548, `cells_removed` and `cells_moved` 0, `nets_rerouted` at most 2,247 | met (goals 6 of 6): 464 cells added and 1,447 nets rerouted by the sign-off's count (1,491 routed by the ECO stage), 14 cells resized by the swaps | r24, sign-off |
+| Clock insertion, clk_core | 350 ps | 335.1 ps at SS, 232.2 at FF | r24, `make reports` |
+| Clock insertion, clk_cfg from the clk_core pin | 420 ps | 321.4 ps at SS, 218.3 at FF | r24, `make reports` |
+| Clock skew | 80 ps | lanes 12.6 to 30.6 ps at SS; clk_core 57.4 ps at SS, 45.7 at FF; clk_cfg 37.7 ps at SS, 44.3 at FF; between clk_core and clk_cfg leaves 51.3 ps at SS, 58.1 at FF | r24, `make reports` |
+| Gray bus bit delay and spread | 600 ps, 150 ps | at most 92.6 and 12.4 ps at SS, 46.6 and 5.9 at FF | r24, `make reports` |
+| SLVT share | 32% of cells or less | 21.61% of 135,428 cells | r24, `make reports` |
+| Placed cells | about 50,000 (estimate) | 135,428: release 1.0's 134,964 and the ECO's 464 | r24, ECO stage |
+| Outline | at most 41,991 um2 | 259.2 x 162.0 um, 54.95% after routing | r24, `make reports` |
 
 ### Release 1.0 (level `toulonet_pud`)
 
@@ -283,13 +281,12 @@ routed netlist with the `shift_scan_enable_high` assertion behind the shift-mode
 the flow from RTL to a routed GDS signed off by the sign-off command (run r13, and its clean build
 r14 from an empty build folder), with every target of the table above met.
 
-Closed for release 1.2: the `LANE_ENABLE` register in the specification and interface, review rows
+Closed for release 1.3: the `LANE_ENABLE` register in the specification and interface, review rows
 E1 to E3, the RTL, bench and model patches, the bench's lane enable cases in the config run (every
-run passing on the patched RTL, coverage 100% of lines and branches, mutants 90.0% against 85% and
-control mutants 85.0% against 70% in r23's sign-off, and 93.3% and 85.0% once the lane reset run
-checks that the receiver itself was reset), the ECO stage that routes only the changed nets and the
-nets over the new cells, and the ECO level's sign-off configuration with its frozen table and size
-goals. In run r23 the ECO level gives SIGNOFF PASS, 29 passed: the registers of the final netlist
+run passing on the patched RTL, coverage 100% of lines and branches, mutants 93.3% against 85% and
+control mutants 90.0% against 70% in r24's sign-off), the ECO stage that routes only the changed
+nets and the nets over the new cells, and the ECO level's sign-off configuration with its frozen
+table and size goals. In run r24 the ECO level gives SIGNOFF PASS, 29 passed: the registers of the final netlist
 are proved equal to the patched RTL's synthesis, no cell of release 1.0 moved or was removed, setup
 and hold are met in both modes at every corner, and DRC, LVS, routing, IR drop, crossings, the bench
 on both netlists, coverage, mutants and the ECO's size goals pass. The project's reports pass on its
@@ -301,13 +298,14 @@ The deskew mend (commits e33e41d, 9e917e9, aeb9792, a35e5ef, d725e38 and 27ef464
 RTL patch and the bench: the twelve deskew runs, one for each case of the defects, failed before
 their mend and pass with it, beside every earlier run. The specification and interface state its
 rules, and the design review table holds rows D1 to D9 from a reading of the deskew rules after the
-mend and rows D10 and D11 from a reading of the early release rule. Its layout is run r23.
+mend and rows D10 and D11 from a reading of the early release rule. Its layout is run r23, and
+run r24 with the mend below.
 
 Release 1.3's mend of E's valid bit (design review row D12) is closed in the RTL patch and the
 bench: `deskew_enable_forget` drives it with two disable trials and ten lane reset trials around
 the release at which lane 1 joins, and fails on release 1.2's RTL, on an RTL that still reads a
 lane while E is not valid, and on one whose forgetting of E overrides a load in the same cycle,
-each with all of seeds 1 to 20. It passes on release 1.3's RTL with all 20. Its layout is open.
+each with all of seeds 1 to 20. It passes on release 1.3's RTL with all 20. Its layout is run r24.
 
 Open and known weaknesses:
 
@@ -337,22 +335,24 @@ Open and known weaknesses:
   synthesized the release's RTL into the ECO's flow folder over the ECO's synthesis, and nothing
   noticed until r18's equivalence check found 16 registers without a partner. The ECO synthesis
   was rebuilt by removing its stamp; no rule guards the outputs themselves;
-- the ECO stage's run peaks at 45.3 million kB (r23; 46.1 in r22, 45.4 in r20 and r21) on a
+- the ECO stage's run peaks at 45.8 million kB (r24; 45.3 in r23, 46.1 in r22, 45.4 in r20 and r21) on a
   machine of 47 GiB,
   against 25.2 when every held net was special (r16): the ordinary held nets, not the thread
-  count, set the router's memory (41.5 on 4 threads as on 8). The 1,747 markers that the router
-  leaves between held nets (r23), at the border between ordinary and special ones, cost five more
+  count, set the router's memory (41.5 on 4 threads as on 8). The 1,733 markers that the router
+  leaves between held nets (r24), at the border between ordinary and special ones, cost five more
   iterations, and it is at these that it patches kept nets. Nothing else of size may run beside
   it;
 - both levels were built from an empty build folder in r20, by `make signoff_toulonet_pud`,
   `make eco` and `make signoff_toulonet_pud_lane_enable` run one after another (the release's run
-  was stopped after its GDS so that the ECO stage could run alone), not by one `make signoff`;
+  was stopped after its GDS so that the ECO stage could run alone), not by one `make signoff`. In
+  r24 release 1.0's database was built again to its final DEF, and its sign-off was not run again;
 - signoff/pending holds one row of the project's own: `make view_check` fails on hold at the
   `clk_cfg` outputs, which the functional views overstate by up to 126.5 ps at SS, because
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
   with flat timing within 7.5 ps. On release 1.2's views (`make view_check
   FLOW_DIR=build/eco/lane_enable/flow`, run r23) the same 39 items fail, by up to 128.9 ps at SS
-  and 81.7 at FF, with setup within 7.5 ps (release 1.1, run r22: 128.8 and 81.6);
+  and 81.7 at FF, with setup within 7.5 ps (release 1.1, run r22: 128.8 and 81.6). It has not
+  been read on release 1.3's views;
 - the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
