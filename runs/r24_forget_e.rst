@@ -180,8 +180,9 @@ The project's checks of the ECO level all pass:
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 29 passed
 
-``make view_check`` was started on the ECO level's views after the sign-off and had not ended when
-this record was written, so the pending row keeps r23's figures.
+``make view_check FLOW_DIR=build/eco/lane_enable/flow`` (8 minutes, after the sign-off) gives
+r23's result: hold at the 39 timed ``clk_cfg`` outputs reads better through the views by up to
+128.9 ps at SS and 81.7 ps at FF, and setup agrees within 7.4 ps, so the pending row stands.
 
 Not checked here: release 1.0's sign-off was not run again on its rebuilt database, whose timing
 ECO gave r20's swaps and slack. Row D11 (a lane enabled while its reader discards, joining one

@@ -351,8 +351,8 @@ Open and known weaknesses:
   `write_timing_model` gives the latest clock-to-output only (run r15). Setup and input hold agree
   with flat timing within 7.5 ps. On release 1.2's views (`make view_check
   FLOW_DIR=build/eco/lane_enable/flow`, run r23) the same 39 items fail, by up to 128.9 ps at SS
-  and 81.7 at FF, with setup within 7.5 ps (release 1.1, run r22: 128.8 and 81.6). It has not
-  been read on release 1.3's views;
+  and 81.7 at FF, with setup within 7.5 ps (release 1.1, run r22: 128.8 and 81.6), and on
+  release 1.3's (run r24) likewise, by up to 128.9 ps at SS and 81.7 at FF;
 - the bench does not drive a `LANE_ENABLE` bit cleared while its receiver is unlocked or its lane
   reset is held, and the config run no longer compares `LOST` and `ABSORBED` with the case's
   totals, since it now holds a cfg reset. The probe that takes the catch-up clear from the lock
